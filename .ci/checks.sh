@@ -5,8 +5,8 @@ threads=${CI_THREADS:-8}
 
 # FUNCTION
 # The slice is tested where it stands, in the top's bench, so both configurations run the same bench.
-signoff run signoff/rmc_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
-signoff run signoff/rmc_slice.toml --only lock,design,bench -j "$threads" --out build/signoff/ci_slice_function
+signoff run signoff/rmc_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
+signoff run signoff/rmc_slice.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_slice_function
 
 # SLICE THROUGH GLOBAL PLACEMENT
 # slice-gp runs the post-placement check: unconstrained endpoints, unmatched constraints, illegal macros, open supplies.

@@ -1,8 +1,64 @@
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM joins the leaf net of the nearest flop whose clock comes from the root through tree
+# buffers alone. A leaf behind a clock gate would stop the SRAM's clock with the gate.
+proc ungated_leaf {net root} {
+  while {[$net getName] ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set root [lindex $::sram_clock_pins 0 1]
+set leaves {}
+set checked [dict create]
+foreach inst [expr {$root eq "" ? {} : [$block getInsts]}] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {![dict exists $checked $net]} {
+    dict set checked $net [ungated_leaf $net $root]
+  }
+  if {[dict get $checked $net]} {
+    lappend leaves [list {*}[$inst getLocation] $net]
+  }
+}
+if {$root ne "" && [llength $leaves] == 0} {
+  utl::error FLW 202 "No flop hangs on an ungated leaf of $root."
+}
+
+foreach pin $::sram_clock_pins {
+  lassign $pin iterm root_name
+  lassign [$iterm getAvgXY] found x y
+  set best {}
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 203 "[[$iterm getInst] getName]/clk on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its flop."
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again here and the repair that the flow skipped runs against them.
 set ::clock_tree_built 1
-source $::env(SLICE_SDC)
+source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper

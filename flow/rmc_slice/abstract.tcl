@@ -5,7 +5,12 @@ foreach library $::env(LIBS) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(SIGNOFF_MODE) func
 source $::env(SDC)
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner a session: with both corners loaded the fast view takes the slow clock-to-output and hides

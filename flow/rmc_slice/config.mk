@@ -62,9 +62,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(COMMON)/post_global_place.tcl
 export SCAN_CHAINS                   = 4
 export SCAN_PORT_BUFFER              = BUFx2_ASAP7_75t_L
-# The SRAM inputs need about 50 ps of hold at every corner from a typical-only model, and the top's
-# flat timing reads a few ps worse than the slice alone, so hold is repaired to 20 ps.
-export HOLD_SLACK_MARGIN             = 20
+# Flat timing reads hold a few ps worse inside a slice than the slice alone, so hold is repaired to
+# 10 ps. A margin of 20 ps took 8,124 buffers for 8,022 flops, mostly on scan links (run slice_route_1).
+export HOLD_SLACK_MARGIN             = 10
 export SETUP_SLACK_MARGIN            = 0
 export TNS_END_PERCENT               = 100
 
@@ -72,5 +72,15 @@ export TNS_END_PERCENT               = 100
 # Repair waits for the hook, which reads the SDC again once port delays can follow the tree. The flow
 # has unset SDC_FILE by then.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SLICE_SDC              = $(SDC_FILE)
+export FLOW_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(COMMON)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ROUTING
+export SKIP_REPORT_METRICS    = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# GDS
+# The platform ships no layout of the fakeram macros, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY        = fakeram.*

@@ -15,7 +15,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-check slice-check-cases
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-route-again slice-final-again slice-abstract slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-early slice-clean
 
 # FLOW
@@ -35,6 +36,22 @@ slice-place: slice-gp
 
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
+
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+
+# Stages again from a kept database, without the dependency checks of the targets above
+slice-cts-again:
+	$(SLICE_ORFS) do-cts
+
+slice-route-again:
+	$(SLICE_ORFS) do-route
+
+slice-final-again:
+	$(SLICE_ORFS) do-finish
 
 # CHECKS AFTER GLOBAL PLACEMENT
 SLICE_LIBS = $$($(SLICE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
@@ -96,15 +113,34 @@ SLICE_EARLY_DB ?= $(SLICE_RESULTS)/3_place.odb
 slice-early:
 	signoff run signoff/rmc_slice.toml --early $(SLICE_EARLY_DB)
 
-# ABSTRACT FOR THE TOP
-# Views of the placed slice, one corner a session; the routed slice will replace them.
+# VIEWS FOR THE TOP
+# One corner a session. The placed slice's views let the top start before the slice is routed; the
+# routed slice's are written from the flow's extracted parasitics.
 SLICE_FAST_LIBS = $$($(SLICE_ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
-SLICE_VIEW = PLACED_DB=$(SLICE_RESULTS)/3_place.odb SDC=flow/rmc_slice/rmc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+SLICE_TYP_LIBS  = $$($(SLICE_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $(SLICE_MACRO_LIBS_TYP)
+SLICE_MACRO_LIBS_TYP = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib
+SLICE_PLACED_VIEWS = $(SLICE_WORK)/views_place
+SLICE_VIEW = SDC=flow/rmc_slice/rmc_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 slice-abstract:
-	$(SLICE_VIEW) LIBS="$(SLICE_LIBS)" VIEW_CORNER=slow VIEW_LIB=$(SLICE_RESULTS)/rmc_slice_slow.lib \
+	mkdir -p $(SLICE_PLACED_VIEWS)
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/3_place.odb LIBS="$(SLICE_LIBS)" VIEW_CORNER=slow \
+		VIEW_LIB=$(SLICE_PLACED_VIEWS)/rmc_slice_slow.lib VIEW_LEF=$(SLICE_PLACED_VIEWS)/rmc_slice.lef \
+		$(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/3_place.odb LIBS="$(SLICE_FAST_LIBS)" VIEW_CORNER=fast \
+		VIEW_LIB=$(SLICE_PLACED_VIEWS)/rmc_slice_fast.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/3_place.odb LIBS="$(SLICE_TYP_LIBS)" VIEW_CORNER=typ \
+		VIEW_LIB=$(SLICE_PLACED_VIEWS)/rmc_slice_typ.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+
+slice-views:
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/6_final.odb LIBS="$(SLICE_LIBS)" VIEW_CORNER=slow \
+		VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_LIB=$(SLICE_RESULTS)/rmc_slice_slow.lib \
 		VIEW_LEF=$(SLICE_RESULTS)/rmc_slice.lef $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
-	$(SLICE_VIEW) LIBS="$(SLICE_FAST_LIBS)" VIEW_CORNER=fast VIEW_LIB=$(SLICE_RESULTS)/rmc_slice_fast.lib \
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/6_final.odb LIBS="$(SLICE_FAST_LIBS)" VIEW_CORNER=fast \
+		VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_LIB=$(SLICE_RESULTS)/rmc_slice_fast.lib \
+		$(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/6_final.odb LIBS="$(SLICE_TYP_LIBS)" VIEW_CORNER=typ \
+		VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_LIB=$(SLICE_RESULTS)/rmc_slice_typ.lib \
 		$(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
 
 slice-clean:

@@ -75,4 +75,20 @@ export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/post_global_place.tcl
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
+export FLOW_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(COMMON_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# FINISH
+# The platform gives M8 and M9 no resistance, which stops the final report's extraction and drop
+# analysis. Sign-off runs its own drop analysis from the bumps, so the flow's is left out.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
+export PWR_NETS_VOLTAGES    =
+export GND_NETS_VOLTAGES    =
+export ADDITIONAL_GDS       = $(REPO)/build/rmc_slice/results/asap7/rmc_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY      = fakeram.*

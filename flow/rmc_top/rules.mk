@@ -6,10 +6,11 @@ TOP_THREADS  ?= 4
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # SLICE VIEWS
-# The slice flow's abstract is used once it exists. Until then a stand-in of the slice outline and
-# port list is written into the build folder.
+# The routed slice's views are used once they exist, else the placed slice's. Before either, a
+# stand-in of the slice outline and port list is written into the build folder.
 TOP_SLICE_ROUTED = $(CURDIR)/build/rmc_slice/results/asap7/rmc_slice/base
-TOP_SLICE_VIEWS ?= $(if $(wildcard $(TOP_SLICE_ROUTED)/rmc_slice.lef),$(TOP_SLICE_ROUTED),$(TOP_WORK)/slice_abstract)
+TOP_SLICE_PLACED = $(CURDIR)/build/rmc_slice/views_place
+TOP_SLICE_VIEWS ?= $(or $(patsubst %/rmc_slice.lef,%,$(firstword $(wildcard $(TOP_SLICE_ROUTED)/rmc_slice.lef $(TOP_SLICE_PLACED)/rmc_slice.lef))),$(TOP_WORK)/slice_abstract)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -19,12 +20,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: top-slice-abstract top-synth top-floorplan top-place top-floorplan-again top-place-again top-check top-cases top-upf
+.PHONY: top-slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-floorplan-again top-place-again
+.PHONY: top-cts-again top-route-again top-final-again top-check top-cases top-upf
 .PHONY: top-timing top-early top-early-synth top-picture top-bumps
 
 # FLOW
 top-slice-abstract:
-	$(if $(filter $(TOP_SLICE_ROUTED),$(TOP_SLICE_VIEWS)),,python3 flow/rmc_top/slice_abstract.py --out $(TOP_SLICE_VIEWS))
+	$(if $(filter $(TOP_WORK)/slice_abstract,$(TOP_SLICE_VIEWS)),python3 flow/rmc_top/slice_abstract.py --out $(TOP_SLICE_VIEWS))
 
 top-synth: top-slice-abstract
 	TMPDIR=/tmp $(TOP_ORFS) synth
@@ -35,12 +37,30 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
 # Stages again from a kept database, without the dependency checks of the targets above
 top-floorplan-again:
 	$(TOP_ORFS) do-floorplan
 
 top-place-again:
 	$(TOP_ORFS) do-place
+
+top-cts-again:
+	$(TOP_ORFS) do-cts
+
+top-route-again:
+	$(TOP_ORFS) do-route
+
+top-final-again:
+	$(TOP_ORFS) do-finish
 
 # CHECKS
 TOP_CHECK = PLACED_DB=$(TOP_RESULTS)/3_place.odb $(TOP_OPENROAD) flow/rmc_top/check_floorplan.tcl
