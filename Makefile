@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all bench model ci clean
+.PHONY: all bench model ci signoff clean
 
 all: bench
 
@@ -14,6 +14,12 @@ bench:
 
 model:
 	$(MAKE) --no-print-directory -C model model
+
+# SIGN-OFF
+# Both levels from this checkout to GDS, then the sign-off command and the project's own checks.
+# Every step runs; the target fails at the end if any of them failed.
+signoff:
+	sh flow/signoff.sh
 
 # CONTINUOUS INTEGRATION
 ci:

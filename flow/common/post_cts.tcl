@@ -61,6 +61,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# SCAN ENABLE
+# A slice placed from constraints that held scan_en at 0 has an unbuffered scan enable. From here on
+# it is free, so that it gets a buffer tree and the shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

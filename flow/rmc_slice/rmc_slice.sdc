@@ -1,4 +1,4 @@
-set mode func
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -83,8 +83,13 @@ set_input_delay {*}$outside -max $budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
+# Sign-off holds scan_en constant in every mode. The flow times it only so that it gets a buffer tree,
+# and gives it the whole cycle, since it changes only between shift cycles of 10 ns.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

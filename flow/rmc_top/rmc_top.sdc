@@ -91,6 +91,12 @@ for {set chain 0} {$chain < 36} {incr chain} {
 set test_in [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max [expr {$clk_period / 2}] $test_in
 set_input_delay {*}$core -min 0 $test_in
+
+# Sign-off holds scan_en and test_mode constant in every mode. The flow times them only so that they
+# get buffer trees, and gives them the whole cycle, since they change only between shift cycles.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+}
 set_output_delay {*}$core -max [expr {$clk_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 

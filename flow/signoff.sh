@@ -1,0 +1,36 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/.."
+threads=${SIGNOFF_THREADS:-8}
+out=build/signoff
+failed=""
+
+step() {
+  name=$1
+  shift
+  echo "== $name"
+  if ! "$@"; then
+    failed="$failed $name"
+  fi
+}
+
+# LAYOUT
+step slice-layout make slice-final slice-views SLICE_THREADS="$threads"
+step top-layout make top-final TOP_THREADS="$threads"
+
+# SIGN-OFF COMMAND
+# The slice is run first: the top's levels check reads the slice's verdict.
+step slice-signoff signoff run signoff/rmc_slice.toml -j "$threads" --out $out/rmc_slice
+step top-signoff signoff run signoff/rmc_top.toml -j "$threads" --out $out/rmc_top
+
+# PROJECT CHECKS
+step flat-timing sh flow/flat_timing.sh $out/flat_timing.txt
+step clock-tree make slice-clocks top-clocks
+step gates sh tests/gates/run.sh all
+step ir-maps make ir-maps
+
+if [ -n "$failed" ]; then
+  echo "SIGNOFF TARGET FAILED:$failed"
+  exit 1
+fi
+echo "SIGNOFF TARGET DONE"
