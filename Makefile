@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all bench model ci signoff clean
+.PHONY: all bench model ci signoff clean slice-clocks top-clocks clock-cases ir-maps ir-cases flat-timing
 
 all: bench
 
@@ -20,6 +20,46 @@ model:
 # Every step runs; the target fails at the end if any of them failed.
 signoff:
 	sh flow/signoff.sh
+
+# CLOCK TREES, IR MAPS AND FLAT TIMING
+# Reports of the project's own, on the routed databases and on sign-off's parasitics and drop files.
+CLOCK_REPORT = openroad -no_init -no_splash -exit -threads 4 flow/common/clock_report.tcl
+SIGNOFF_OUT ?= build/signoff
+
+slice-clocks:
+	DB=$(SLICE_RESULTS)/6_final.odb SDC=flow/rmc_slice/rmc_slice.sdc LIBS="$(SLICE_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" \
+		SPEF=$(SLICE_RESULTS)/6_final.spef REPORT=build/rmc_slice/clock_report.txt $(CLOCK_REPORT)
+
+top-clocks:
+	DB=$(TOP_RESULTS)/6_final.odb SDC=flow/rmc_top/rmc_top.sdc LIBS="$(TOP_SLOW_LIBS)" \
+		REPORT=build/rmc_top/clock_report.txt $(CLOCK_REPORT)
+
+# Each bad input must make the clock report fail.
+clock-cases:
+	@for case in tests/cases/reports_clock_*.tcl; do \
+		echo "== $$case"; \
+		if DB=$(SLICE_RESULTS)/4_cts.odb SDC=flow/rmc_slice/rmc_slice.sdc LIBS="$(SLICE_LIBS)" CLOCK_CASE=$$case \
+			REPORT=build/rmc_slice/clock_case.txt $(CLOCK_REPORT) > build/rmc_slice/clock_case.log 2>&1; then \
+			echo "$$case was not caught"; exit 1; fi; \
+	done
+
+IR_MAP = python3 flow/common/ir_map.py --supply 0.7
+
+ir-maps:
+	$(IR_MAP) --csv $(SIGNOFF_OUT)/rmc_slice/ir --net VDD --png runs/ir_slice_vdd.png
+	$(IR_MAP) --csv $(SIGNOFF_OUT)/rmc_slice/ir --net VSS --png runs/ir_slice_vss.png
+	$(IR_MAP) --csv $(SIGNOFF_OUT)/rmc_top/ir --net VDD_AON --png runs/ir_top_vdd_aon.png
+	$(IR_MAP) --csv $(SIGNOFF_OUT)/rmc_top/ir --net VDD_SW --png runs/ir_top_vdd_sw.png
+	$(IR_MAP) --csv $(SIGNOFF_OUT)/rmc_top/ir --net VSS --png runs/ir_top_vss.png
+
+ir-cases:
+	@for case in tests/cases/reports_ir_*.csv; do \
+		echo "== $$case"; \
+		if $(IR_MAP) --csv $$case --net VDD --png build/ir_case.png; then echo "$$case was not caught"; exit 1; fi; \
+	done
+
+flat-timing:
+	sh flow/flat_timing.sh $(SIGNOFF_OUT)/flat_timing.txt
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -24,9 +24,11 @@ step slice-signoff signoff run signoff/rmc_slice.toml -j "$threads" --out $out/r
 step top-signoff signoff run signoff/rmc_top.toml -j "$threads" --out $out/rmc_top
 
 # PROJECT CHECKS
-step flat-timing sh flow/flat_timing.sh $out/flat_timing.txt
-step clock-tree make slice-clocks top-clocks
-step gates sh tests/gates/run.sh all
+step flat-timing make flat-timing
+step clock-trees make slice-clocks top-clocks
+step scan-shift sh tests/gates/run.sh scan
+step reset sh tests/gates/run.sh reset
+step power-down sh tests/gates/run.sh power
 step ir-maps make ir-maps
 
 if [ -n "$failed" ]; then

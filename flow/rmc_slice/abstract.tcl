@@ -9,6 +9,9 @@ if {[info exists ::env(VIEW_SPEF)]} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)
 } else {
+  if {[info exists ::env(VIEW_PROPAGATED)]} {
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 

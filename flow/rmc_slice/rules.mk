@@ -16,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
-.PHONY: slice-route-again slice-final-again slice-abstract slice-views slice-check slice-check-cases
+.PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-early slice-clean
 
 # FLOW
@@ -131,6 +131,19 @@ slice-abstract:
 		VIEW_LIB=$(SLICE_PLACED_VIEWS)/rmc_slice_fast.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
 	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/3_place.odb LIBS="$(SLICE_TYP_LIBS)" VIEW_CORNER=typ \
 		VIEW_LIB=$(SLICE_PLACED_VIEWS)/rmc_slice_typ.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+
+# Views of the slice after its clock tree, with propagated clocks and placement parasitics
+SLICE_CTS_VIEWS = $(SLICE_WORK)/views_cts
+
+slice-cts-views:
+	mkdir -p $(SLICE_CTS_VIEWS)
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/4_cts.odb VIEW_PROPAGATED=1 LIBS="$(SLICE_LIBS)" VIEW_CORNER=slow \
+		VIEW_LIB=$(SLICE_CTS_VIEWS)/rmc_slice_slow.lib VIEW_LEF=$(SLICE_CTS_VIEWS)/rmc_slice.lef \
+		$(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/4_cts.odb VIEW_PROPAGATED=1 LIBS="$(SLICE_FAST_LIBS)" VIEW_CORNER=fast \
+		VIEW_LIB=$(SLICE_CTS_VIEWS)/rmc_slice_fast.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
+	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/4_cts.odb VIEW_PROPAGATED=1 LIBS="$(SLICE_TYP_LIBS)" VIEW_CORNER=typ \
+		VIEW_LIB=$(SLICE_CTS_VIEWS)/rmc_slice_typ.lib $(SLICE_OPENROAD) flow/rmc_slice/abstract.tcl
 
 slice-views:
 	$(SLICE_VIEW) PLACED_DB=$(SLICE_RESULTS)/6_final.odb LIBS="$(SLICE_LIBS)" VIEW_CORNER=slow \

@@ -6,11 +6,13 @@ TOP_THREADS  ?= 4
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 # SLICE VIEWS
-# The routed slice's views are used once they exist, else the placed slice's. Before either, a
-# stand-in of the slice outline and port list is written into the build folder.
+# The routed slice's views are used once they exist, else those after the slice's clock tree, else
+# the placed slice's. Before any, a stand-in of the slice outline and port list is written into the
+# build folder.
 TOP_SLICE_ROUTED = $(CURDIR)/build/rmc_slice/results/asap7/rmc_slice/base
+TOP_SLICE_CTS    = $(CURDIR)/build/rmc_slice/views_cts
 TOP_SLICE_PLACED = $(CURDIR)/build/rmc_slice/views_place
-TOP_SLICE_VIEWS ?= $(or $(patsubst %/rmc_slice.lef,%,$(firstword $(wildcard $(TOP_SLICE_ROUTED)/rmc_slice.lef $(TOP_SLICE_PLACED)/rmc_slice.lef))),$(TOP_WORK)/slice_abstract)
+TOP_SLICE_VIEWS ?= $(or $(patsubst %/rmc_slice.lef,%,$(firstword $(wildcard $(TOP_SLICE_ROUTED)/rmc_slice.lef $(TOP_SLICE_CTS)/rmc_slice.lef $(TOP_SLICE_PLACED)/rmc_slice.lef))),$(TOP_WORK)/slice_abstract)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \

@@ -1,0 +1,81 @@
+Top placement for routing
+=========================
+
+The top was placed again for the first routed pass, on the views of the placed slice (``build/rmc_slice/views_place``), with the clock-tree and routing stages added to the flow.
+Six placements were needed before the tree could start.
+Timing below is the slow corner with placement parasitics and ideal clocks, read from the placed database with the flow's own constraints.
+
+Placement stops in the placer's rebuffering
+-------------------------------------------
+
+The first two runs stopped in timing-driven global placement::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [CRITICAL RSZ-2008] buffering pin input389/Y: wire step options empty
+
+``input389`` is the port buffer of ``pwr_sw_good``, which ``buffer_ports`` had left on its pin at the north edge (196.1, 488.3 um), above a slice row.
+Holding the 166 port nets over the slices out of buffering let placement finish (``top_place_10``, below), but once the scan enable was among the nets of few loads again (``top_place_11``), the stop moved to ``input336``, the port buffer of ``mem_rsp_write_ack``, which stood on its pin at x = 585.97 um, east of the core's edge at 584.92 um.
+So the cause is a port buffer outside the rows, not the slices.
+Wire-length-driven placement avoided the stop (``top_place_12`` and ``top_place_13``) but left the broadcast request bus driven from one ``BUFx24`` to six slices over 450 um.
+Every port net except the clocks is now held out of buffering (``set_dont_touch``) until timing-driven global placement ends (806 nets), and ``repair_design`` buffers them afterwards from placed cells.
+Both timing-driven iterations then finished.
+
+Chains on nets of many loads
+----------------------------
+
+With the ports held, ``repair_design`` in the resize step buffered the scan enable, which reaches 18,989 pins, as one chain of about 80 ``BUFx16f``::
+
+   4811.0 v load_slew20189/Y (BUFx16f_ASAP7_75t_R)
+   4820.4 v u_mem_response.mrsp_rdata[47]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+   -3735.3   slack (VIOLATED)
+
+The core reset inverter (493 loads) was chained the same way, 11 buffers and 760 ps.
+A hook after global placement (``test_fanout.tcl``) now builds a tree for every signal net of more than 64 loads that is not a clock: loads are split by position into groups of at most 24, each group behind a buffer at its centre (``BUFx4`` at the leaves, ``BUFx12`` above), level by level up to the driver.
+On the scan enable this gave 1,092 buffers in three levels, and on the reset 34 buffers in two.
+
+The scan enable also had only half the period, from a port on the south edge 200 um from the spine.
+Sign-off holds ``scan_en`` and ``test_mode`` constant in every mode, so the flow's own mode now gives them the whole cycle, only so that they are buffered.
+The slice's constraints had the same fault the other way round: their default mode held ``scan_en`` at 0, so the slice was placed with its scan enable unbuffered on 8,086 pins, and the views of the placed slice carry that net's load on the ``scan_en`` pin (9.75 ns of slew at the top).
+The slice's default is now the flow's own mode, as at the top.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ps)
+     - placed TNS (ps)
+   * - top_place_9
+     - timing-driven placement
+     - stopped (RSZ-2008)
+     -
+   * - top_place_10
+     - port nets over the slices held
+     - -3,735
+     - -34,156,072
+   * - top_place_11
+     - only those of fewer than 16 loads held
+     - stopped (RSZ-2008)
+     -
+   * - top_place_12
+     - wire-length-driven placement
+     - -3,219
+     - -31,815,100
+   * - top_place_13
+     - own tree on the scan enable, wire-length-driven
+     - -745
+     - -5,834,113
+   * - top_place_14
+     - timing-driven, every port net held, scan enable over the whole cycle
+     - -386
+     - -642
+   * - top_place_15
+     - trees on every net of more than 64 loads
+     - -194
+     - -222
+
+The worst path of ``top_place_15`` runs from ``core_rst_n`` to ``egress_idle`` (-194 ps), and the only other failing endpoint is the power sequencer's step register (-26 ps).
+Both are left to the repair after the clock tree.

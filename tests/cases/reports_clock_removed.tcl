@@ -1,0 +1,4 @@
+# EVERY CLOCK REMOVED
+foreach clock [all_clocks] {
+  delete_clock $clock
+}

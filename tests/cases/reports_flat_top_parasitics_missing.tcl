@@ -1,0 +1,2 @@
+# TOP PARASITICS MISSING
+set top_spef $::env(TOP_OUT)/parasitics/missing.spef
