@@ -26,3 +26,20 @@ top_place_6,rmc_top,placement (3_place),placed slice,,-0.065,-10.470,0.016,,,,6a
 top_place_7,rmc_top,placement (3_place),placed slice,54040,-0.107,-14.884,0.020,,,10663,f4f9081
 top_synth_8,rmc_top,synthesis,placed slice,49772,,,,,,8740,bb3429c
 top_place_8,rmc_top,placement (3_place),placed slice,52905,0.016,0.000,0.019,,,10588,bb3429c
+slice_route_1,rmc_slice,4_1_cts (20 ps hold margin),,,,,-0.041,,,,uncommitted
+slice_route_4,rmc_slice,3_place,,48996,,,,,,7059,e13d689
+slice_route_4,rmc_slice,4_1_cts,,,0.000,0.000,0.010,,,,f8cf300
+slice_route_4,rmc_slice,5_1_grt,,,0.002,0.000,0.010,0,,,f8cf300
+slice_route_4,rmc_slice,5_2_route (first optimization pass),,,,,,,3303,,f8cf300
+top_place_9,rmc_top,3_3_place_gp (RSZ-2008),placed slice,,,,,,,,uncommitted
+top_place_10,rmc_top,3_place,placed slice,,-3.735,-34156.072,,,,,uncommitted
+top_place_11,rmc_top,3_3_place_gp (RSZ-2008),placed slice,,,,,,,,uncommitted
+top_place_12,rmc_top,3_place,placed slice,,-3.219,-31815.100,,,,,uncommitted
+top_place_13,rmc_top,3_place,placed slice,,-0.745,-5834.113,,,,,uncommitted
+top_place_14,rmc_top,3_place,placed slice,,-0.386,-0.642,,,,,uncommitted
+top_place_15,rmc_top,3_place,placed slice,,-0.194,-0.222,,,,,f8cf300
+top_cts_2,rmc_top,4_1_cts (stopped in setup repair),placed slice,,-5.447,,,,,,uncommitted
+top_cts_3,rmc_top,4_1_cts (stopped in setup repair),slice after its tree,,-0.153,,,,,,uncommitted
+top_cts_4,rmc_top,4_1_cts (stopped in hold repair),slice after its tree,,-0.024,-0.024,-0.187,,,,uncommitted
+top_cts_5,rmc_top,4_1_cts (stopped in setup repair),slice after its tree,,-0.326,,,,,,uncommitted
+top_cts_6,rmc_top,4_1_cts (stopped in hold repair),slice after its tree,,-0.084,-0.746,-0.446,,,,uncommitted

@@ -79,3 +79,67 @@ Results
 
 The worst path of ``top_place_15`` runs from ``core_rst_n`` to ``egress_idle`` (-194 ps), and the only other failing endpoint is the power sequencer's step register (-26 ps).
 Both are left to the repair after the clock tree.
+
+Clock tree
+----------
+
+Every tree run started from ``top_place_15`` with the same scan enable tree and the flow's repair after the tree (``post_cts.tcl``).
+None reached routing, and the run table has a row for each.
+
+The first run used the placed slice's views.
+Their clock pin carries the placed slice's unbuffered clock net (1,776 fF) and a clock-tree path of 205 ps, and the tree builder balanced the register tree against that pin with 1,661 delay buffers, about 270 of them in series on one path::
+
+   [INFO CTS-0036]  inserted 1661 delay buffers
+   2051.2 ^ delaybuf_268_clk/Y (BUFx12_ASAP7_75t_L)
+   wns max -5647.93
+
+Views written from the slice's database after its own tree (``make slice-cts-views``) have a 12.5 fF clock pin and a clock-tree path of 267 to 292 ps, and the later runs used them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slices clocked from
+     - latency balancing
+     - delay buffers
+     - setup after repair
+     - hold before repair
+   * - top_cts_2
+     - the macro tree, placed views
+     - on
+     - 1,661
+     - -5,447 ps, 36,096 endpoints (stopped)
+     - not reached
+   * - top_cts_3
+     - the macro tree
+     - on
+     - not read
+     - -153 ps, 135 endpoints (stopped)
+     - not reached
+   * - top_cts_4
+     - the macro tree
+     - on
+     - 174
+     - -24 ps, 1 endpoint
+     - -187 ps, 18,585 endpoints
+   * - top_cts_5
+     - a tap each, from the clock port's net
+     - on
+     - 81
+     - -326 ps at slice inputs (stopped)
+     - not reached
+   * - top_cts_6
+     - a tap each, from the clock port's net
+     - off
+     - 0
+     - -84 ps, 15 endpoints
+     - -446 ps, 18,910 endpoints
+
+In ``top_cts_3`` the repair worked 500 passes on the scan enable's paths into the ``hclk`` registers, which fell under the 1,176 ps bound between the clocks and could not be shortened.
+The flow's own mode now drops them, as sign-off holds the scan enable constant.
+
+The hold misses of ``top_cts_4`` and ``top_cts_6`` are on nearly every register (the worst at ``u_ingress.g_buffer[0].word_data[134]/SI``, a scan link).
+The tree builder puts the 162 clock gates on the slices' macro tree.
+With balancing on, it delays the register tree to the slices' internal insertion, and the gated branches below the clock gates, which share the macro tree, are then out of step with it. With balancing off the misses grew to -446 ps. The arrivals of gated and ungated registers were not read, because no tree database was written before the runs were stopped.
+Taps for the slices moved the setup misses to the slice inputs.
+The committed flow is that of ``top_cts_4``, the best of the five, and the next run needs a tree in which the gated and ungated registers meet, which the clock report will show from the tree's database.

@@ -94,8 +94,11 @@ set_input_delay {*}$core -min 0 $test_in
 
 # Sign-off holds scan_en and test_mode constant in every mode. The flow times them only so that they
 # get buffer trees, and gives them the whole cycle, since they change only between shift cycles.
+# Their paths into the hclk registers would fall under the crossing bound below and leave the repair
+# working on a tree that cannot be shorter (run top_cts_3), so the flow drops them.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }
 set_output_delay {*}$core -max [expr {$clk_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]

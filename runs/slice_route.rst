@@ -1,0 +1,74 @@
+Slice clock tree and routing
+============================
+
+The slice was rebuilt from synthesis at the start of this pass (50,275 cells, the same netlist as ``slice_place_3``) and placed again at 49.6% utilization with four chains of 2,006, 2,005, 2,006 and 2,005 flops.
+The clock tree, global routing and detailed routing then ran with eight threads.
+Four tree runs were needed, each for a cause found in its log.
+
+SRAM clocks behind clock gates
+------------------------------
+
+The tree builder puts macros on a tree of their own, so ``pre_cts.tcl`` takes the eight SRAM clock pins off the clock and ``post_cts.tcl`` joins each to the leaf net of the nearest flop after the tree is built.
+The first run picked the nearest flop whose clock net was driven by any tree buffer, and two data SRAMs landed behind sector clock gates::
+
+   [INFO FLW-0203] g_data\[1\].u_data_ram.u_ram/clk on clknet_4_15__leaf_u_table.g_entry\[1\].g_sector\[0\].sector_clock, 60.5 um from its flop.
+
+That SRAM would have been clocked only while one table sector was written.
+The leaf is now traced back to the root through buffers alone, and the two data SRAMs sit on ``clk_regs`` leaves 68 and 73 um from their nearest ungated flop.
+The clock report puts them about 50 ps after the latest flop.
+
+Hold margin
+-----------
+
+At 20 ps of hold margin the repair found 6,884 endpoints, most of them scan links (worst -41 ps, TNS -2,313 ps), and inserted 8,124 buffers, 4.4% of the cell area.
+Flat timing is expected to read hold a few ps worse inside a slice than the slice alone, so the margin is now 10 ps.
+
+Scan enable
+-----------
+
+Global routing reported the scan enable as one net of 8,087 terminals::
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 8087 terminals.
+
+The constraints' default mode was ``func``, which holds ``scan_en`` at 0, so neither ``buffer_ports`` nor ``repair_design`` had touched it since the scan swap.
+The default is now the flow's own mode, in which ``scan_en`` is free, and ``post_cts.tcl`` releases it on a database placed under the old default and repairs it (325 buffers).
+Timed against the 706 ps port budget, the new tree then failed 7,318 endpoints by up to 113 ps at the clock gates' test enables.
+Sign-off holds ``scan_en`` constant in every mode, so the flow's mode now gives it the whole cycle, only so that it is buffered.
+A slice rebuilt from the committed flow gets its tree at global placement instead (``test_fanout.tcl``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - value
+   * - clock tree
+     - setup endpoints repaired
+     - 2,710, to 0 failing
+   * - clock tree
+     - hold
+     - 3,035 endpoints under 10 ps, 114 hold buffers, +1.9% area, worst +10.0 ps
+   * - clock tree
+     - insertion delay, slow corner (clock report)
+     - 173 to 393 ps, mean 310 ps
+   * - clock tree
+     - skew, slow corner (clock report)
+     - 52 ps among flops, 220 ps over every sink with the clock gates
+   * - global route
+     - overflow
+     - 0 on every layer (M2 35.6%, M3 47.2%, M4 25.8%, M5 27.1%, M6 5.5%)
+   * - global route
+     - wire length
+     - 603,234 um
+   * - global route
+     - repair
+     - 1,630 setup endpoints to a worst of +2.3 ps, 643 hold buffers for 293 endpoints
+   * - detailed route
+     - violations
+     - 22,100 after the first pass, 3,303 after the first optimization pass
+
+Detailed routing took 36 minutes for its first pass and 55 for the first optimization pass, with the top's tree and other runs sharing the machine.
+The run had not ended when this record was written, so the slice has no GDS and no sign-off run yet.
