@@ -142,4 +142,18 @@ The hold misses of ``top_cts_4`` and ``top_cts_6`` are on nearly every register 
 The tree builder puts the 162 clock gates on the slices' macro tree.
 With balancing on, it delays the register tree to the slices' internal insertion, and the gated branches below the clock gates, which share the macro tree, are then out of step with it. With balancing off the misses grew to -446 ps. The arrivals of gated and ungated registers were not read, because no tree database was written before the runs were stopped.
 Taps for the slices moved the setup misses to the slice inputs.
-The committed flow is that of ``top_cts_4``, the best of the five, and the next run needs a tree in which the gated and ungated registers meet, which the clock report will show from the tree's database.
+The committed flow is that of ``top_cts_4``, the best of the five.
+
+To read the arrivals, the tree of ``top_cts_4`` was built again in a session of its own, without the repair, and written to a database for the clock report (slow corner, placement parasitics)::
+
+   clock clk, slow corner: 18888 sinks (18718 flops, 162 clock gates, 8 blocks)
+                                  min      mean       max
+     insertion, late            422.1     880.1     978.6
+     skew, flops                179.3
+           978.6     860.6  flop  u_ingress.g_buffer[0].word_data[134]$_DFF_P_/CLK
+           422.1     374.4  block g_slice[5].u_slice/clk
+           553.0     488.3  gate  u_ingress.g_buffer[1].u_gate.u_icg/CLK
+
+The latest registers are the gated FIFO words, behind clock gates that are clocked at 553 ps, so the gated branches end up to 179 ps after the ungated registers, which matches the hold misses.
+The slices' clock pins come at 422 to 471 ps, so with their own 267 to 292 ps their registers run about 100 to 200 ps ahead of the top's.
+The next tree must clock the gates earlier by about the depth of their branches, and the slices later.

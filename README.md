@@ -47,7 +47,7 @@ The clock-tree, routing and finishing stages of both levels are in the flow, wit
 
 Open:
 - Neither level has a routed GDS or a full `signoff run` yet. The slice was in detailed routing with 3,303 violations after its first optimization pass, and the top's clock tree is still being settled (the record *Top placement for routing* and the notes below). The IR maps and flat timing therefore have no sign-off data to read yet.
-- The top's clock tree: the tree builder balances the register tree against the slices' internal insertion (267 to 292 ps in the views after the slice's tree) with 81 to 174 delay buffers, while the 162 clock gates share the slices' macro tree, and 18,585 endpoints missed hold by up to 187 ps (top_cts_4). Taps of their own for the slices (top_cts_5) and a tree without latency balancing (top_cts_6, -446 ps) did worse. The arrivals of gated and ungated registers have not been read yet.
+- The top's clock tree: the tree builder balances the register tree against the slices' internal insertion (267 to 292 ps in the views after the slice's tree) with 81 to 174 delay buffers, while the 162 clock gates share the slices' macro tree, and 18,585 endpoints missed hold by up to 187 ps (top_cts_4). Taps of their own for the slices (top_cts_5) and a tree without latency balancing (top_cts_6, -446 ps) did worse. The clock report on that tree puts the gated FIFO words up to 179 ps after the ungated registers (clock gates at 553 ps, late insertion 422 to 979 ps) and the slices' registers about 100 to 200 ps ahead of the top's.
 - The RTL and the outline are not frozen, since no routed run has called for its last changes yet.
 - The top's placed timing rests on views of the placed slice with ideal clocks, whose `scan_en` and clock pins carry the unbuffered nets of the placed slice.
 - Surviving mutants that no test at the ports can see, with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters).
