@@ -156,4 +156,5 @@ To read the arrivals, the tree of ``top_cts_4`` was built again in a session of 
 
 The latest registers are the gated FIFO words, behind clock gates that are clocked at 553 ps, so the gated branches end up to 179 ps after the ungated registers, which matches the hold misses.
 The slices' clock pins come at 422 to 471 ps, so with their own 267 to 292 ps their registers run about 100 to 200 ps ahead of the top's.
+The same tree built with ``-balance_levels`` gave the same arrivals to the tenth of a ps.
 The next tree must clock the gates earlier by about the depth of their branches, and the slices later.
