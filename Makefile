@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all bench model ci signoff clean slice-clocks top-clocks clock-cases ir-maps ir-cases flat-timing
+.PHONY: all bench model ci signoff clean slice-clocks top-clocks clock-cases ir-maps ir-cases flat-timing gates gates-cases
 
 all: bench
 
@@ -60,6 +60,17 @@ ir-cases:
 
 flat-timing:
 	sh flow/flat_timing.sh $(SIGNOFF_OUT)/flat_timing.txt
+
+# GATE-LEVEL SIMULATIONS
+# Scan shift through every chain, four-state reset, and four-state power-down of VDD_SW, on the final
+# netlists unless SLICE_NETLIST and TOP_NETLIST name others; gates-cases runs the inputs that must fail.
+gates:
+	sh tests/gates/run.sh scan
+	sh tests/gates/run.sh reset
+	sh tests/gates/run.sh power
+
+gates-cases:
+	sh tests/gates/run.sh cases
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,0 +1,2 @@
+read_db $::env(GATES_ODB)
+write_verilog $::env(GATES_VERILOG)

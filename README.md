@@ -37,6 +37,9 @@ SRAM timing rests on typical-only models with a 10% derate, and the top's slack 
 | coverage, in CI from this pass | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants`, 53809a1 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
+| scan shift, placed netlists | every chain at its length | 37 of 37 | runs/gates_placed.rst, uncommitted |
+| four-state reset, placed netlists | no control output unknown after reset | fails: `scan_out` unknown in functional mode (chain tails without reset); the other 17 output groups known | runs/gates_placed.rst, uncommitted |
+| four-state power-down of VDD_SW, placed netlists | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | runs/gates_placed.rst, uncommitted |
 | static IR drop at 1.25 times peak | 3% (0.4% slice, 2.0% top at the workload) | not run yet | routing stage |
 | setup and hold at SS and FF with parasitics, DRC, LVS, equivalence | sign-off | not run yet | routing stage |
 
@@ -48,6 +51,7 @@ The clock-tree, routing and finishing stages of both levels are in the flow, wit
 Open:
 - Neither level has a routed GDS or a full `signoff run` yet. The slice was in detailed routing with 3,303 violations after its first optimization pass, and the top's clock tree is still being settled (the record *Top placement for routing* and the notes below). The IR maps and flat timing therefore have no sign-off data to read yet.
 - The top's clock tree: the tree builder balances the register tree against the slices' internal insertion (267 to 292 ps in the views after the slice's tree) with 81 to 174 delay buffers, while the 162 clock gates share the slices' macro tree, and 18,585 endpoints missed hold by up to 187 ps (top_cts_4). Taps of their own for the slices (top_cts_5) and a tree without latency balancing (top_cts_6, -446 ps) did worse. The clock report on that tree puts the gated FIFO words up to 179 ps after the ungated registers (clock gates at 553 ps, late insertion 422 to 979 ps) and the slices' registers about 100 to 200 ps ahead of the top's.
+- The four-state reset simulation fails: `scan_out` is unknown in functional mode, because chains end on flops without a reset. Gating `scan_out` with `test_mode` in the RTL, or ending each chain on a reset flop, is the fix to choose before the freeze.
 - The RTL and the outline are not frozen, since no routed run has called for its last changes yet.
 - The top's placed timing rests on views of the placed slice with ideal clocks, whose `scan_en` and clock pins carry the unbuffered nets of the placed slice.
 - Surviving mutants that no test at the ports can see, with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters).
@@ -74,5 +78,6 @@ Results go to `build/`, which is not committed.
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
 | `make ir-maps`, `make ir-cases` | IR-drop maps of each rail from sign-off's voltage files into `runs/`, and the bad inputs that must fail them |
 | `make flat-timing` | both levels' final netlists and parasitics in one sta session per mode and corner |
+| `make gates`, `make gates-cases` | scan shift through all 37 chains, the four-state reset and power-down simulations, and the cases that must fail them; `tests/gates/run.sh netlists` writes netlists from the placed databases |
 | `make slice-timing`, `make top-timing` | placed timing at SS in `func`, by RTL unit |
 | `make slice-targets`, `make top-check`, `make top-cases` | floorplan and scan targets, and the bad inputs that must fail them |
