@@ -65,12 +65,12 @@ flat-timing:
 # Scan shift through every chain, four-state reset, and four-state power-down of VDD_SW, on the final
 # netlists unless SLICE_NETLIST and TOP_NETLIST name others; gates-cases runs the inputs that must fail.
 gates:
-	sh tests/gates/run.sh scan
-	sh tests/gates/run.sh reset
-	sh tests/gates/run.sh power
+	bash tests/gates/run.sh scan
+	bash tests/gates/run.sh reset
+	bash tests/gates/run.sh power
 
 gates-cases:
-	sh tests/gates/run.sh cases
+	bash tests/gates/run.sh cases
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -26,9 +26,9 @@ step top-signoff signoff run signoff/rmc_top.toml -j "$threads" --out $out/rmc_t
 # PROJECT CHECKS
 step flat-timing make flat-timing
 step clock-trees make slice-clocks top-clocks
-step scan-shift sh tests/gates/run.sh scan
-step reset sh tests/gates/run.sh reset
-step power-down sh tests/gates/run.sh power
+step scan-shift bash tests/gates/run.sh scan
+step reset bash tests/gates/run.sh reset
+step power-down bash tests/gates/run.sh power
 step ir-maps make ir-maps
 
 if [ -n "$failed" ]; then
