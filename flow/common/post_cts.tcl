@@ -59,7 +59,19 @@ foreach pin $::sram_clock_pins {
 # constraints are read again here and the repair that the flow skipped runs against them.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 estimate_parasitics -placement
+
+# CLOCK GATES AND BLOCKS
+# A level can move clock-gate and block clock pins within the built tree before repair.
+if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
+  source $::env(CLOCK_BALANCE_TCL)
+  estimate_parasitics -placement
+}
 
 # SCAN ENABLE
 # A slice placed from constraints that held scan_en at 0 has an unbuffered scan enable. From here on

@@ -80,6 +80,11 @@ export HOLD_SLACK_MARGIN      = 10
 export FLOW_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+# Clock gates and slices moved within the tree so that the registers behind them arrive with the
+# top's ungated registers (clock_balance.tcl).
+export CLOCK_BALANCE_TCL       = $(TOP_FLOW)/clock_balance.tcl
+export CLOCK_BALANCE_SLICE_LIB = $(SLICE_LIB_SLOW)
+export CLOCK_BALANCE_REPORT    = $(REPORTS_DIR)/clock_balance.txt
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING

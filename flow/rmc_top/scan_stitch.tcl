@@ -48,8 +48,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# MIN_BUF_CELL_AND_PORTS is not passed to this stage.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# Each chain's tail reaches its port through an AND with test_mode, so that the port is 0 outside
+# test mode, as the RTL's tie and the gating of the slices' chains make it.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  utl::error FLW 123 "Scan stitch: the test_mode port has no net."
+}
 set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
 dict for {clock chains} $chains_by_clock {
@@ -94,18 +99,19 @@ dict for {clock chains} $chains_by_clock {
       incr position
     }
 
-    # The RTL ties the top's scan outputs low: the port moves to its own net behind a buffer, and
+    # The RTL ties the top's scan outputs low: the port moves to its own net behind the AND, and
     # the tie goes once nothing else reads it.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old_net [$port getNet]
     $port disconnect
     set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
     $port connect $out_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous_net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation {*}[[lindex $members end 0] getLocation]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    [$gate findITerm Y] connect $out_net
+    $gate setLocation {*}[[lindex $members end 0] getLocation]
+    $gate setPlacementStatus PLACED
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads 0
       foreach iterm [$old_net getITerms] {

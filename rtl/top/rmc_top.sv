@@ -332,6 +332,7 @@ module rmc_top
     logic [4:0]                clamped_flush_region;
     logic                      clamped_init_done;
     logic                      clamped_idle;
+    logic [SLICE_CHAINS-1:0]   clamped_scan;
 
     rmc_slice u_slice (
       .clk            (clk),
@@ -392,7 +393,11 @@ module rmc_top
             rsp_valid[s], rsp_payload[s],
             mreq_valid[s], mreq_payload[s],
             clamped_flush_done, clamped_flush_region, clamped_init_done, clamped_idle,
-            scan_out[s*SLICE_CHAINS +: SLICE_CHAINS]} = clamped;
+            clamped_scan} = clamped;
+
+    // Outside test mode the scan outputs are 0, so that chain tails without a reset never show
+    // an unknown at the ports after reset.
+    assign scan_out[s*SLICE_CHAINS +: SLICE_CHAINS] = clamped_scan & {SLICE_CHAINS{test_mode}};
 
     // Walk and state reports
     always_ff @(posedge clk) begin
@@ -413,7 +418,8 @@ module rmc_top
   assign init_done_all = &init_done_seen;
   assign idle_all      = &idle_seen;
 
-  // The top's own chains are stitched after synthesis.
+  // The top's own chains are stitched after synthesis, each tail behind an AND with test_mode
+  // like the slices' chains above.
   assign scan_out[SCAN_CHAINS-1:SLICES*SLICE_CHAINS] = '0;
 
   // RETURN PATH

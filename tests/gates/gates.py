@@ -398,6 +398,7 @@ class Tracer:
         self.outputs = outputs
         self.loads = {}
         self.slice_cache = {}
+        self.test_mode_cache = {}
 
     def loads_of(self, module):
         if module.name in self.loads:
@@ -419,9 +420,31 @@ class Tracer:
         self.loads[module.name] = loads
         return loads
 
-    # Ends of the chain reached from a net, through buffers, inverters and clamps
+    # Nets that carry test_mode: the port and the buffers behind it
+    def test_mode_nets(self, module):
+        if module.name in self.test_mode_cache:
+            return self.test_mode_cache[module.name]
+        loads = self.loads_of(module)
+        nets = set()
+        frontier = list(module.bits("test_mode")) if "test_mode" in module.direction else []
+        while frontier:
+            bit = frontier.pop()
+            if bit in nets:
+                continue
+            nets.add(bit)
+            for cell, name, pin, index, pins in loads.get(bit, []):
+                if cell == "assign":
+                    frontier.append(name)
+                elif re.match(r"(BUF|HB)", base_cell(cell)) and pin == "A":
+                    frontier += pins["Y"]
+        self.test_mode_cache[module.name] = nets
+        return nets
+
+    # Ends of the chain reached from a net, through buffers, inverters, clamps and the AND with
+    # test_mode in front of each scan output, which the shift holds open
     def next_stops(self, module, net):
         loads = self.loads_of(module)
+        test_mode = self.test_mode_nets(module)
         stops = []
         frontier = [(net, 0)]
         seen = set()
@@ -447,6 +470,9 @@ class Tracer:
                 elif base.startswith("INV") and pin == "A":
                     frontier += [(output, 1 - inverted) for output in pins["Y"]]
                 elif base.startswith("AND2") and "u_clamp" in name and pin == "A":
+                    frontier += [(output, inverted) for output in pins["Y"]]
+                elif base.startswith("AND2") and pin in ("A", "B") and \
+                        set(pins["B" if pin == "A" else "A"]) <= test_mode:
                     frontier += [(output, inverted) for output in pins["Y"]]
         return stops
 
