@@ -43,3 +43,6 @@ top_cts_3,rmc_top,4_1_cts (stopped in setup repair),slice after its tree,,-0.153
 top_cts_4,rmc_top,4_1_cts (stopped in hold repair),slice after its tree,,-0.024,-0.024,-0.187,,,,uncommitted
 top_cts_5,rmc_top,4_1_cts (stopped in setup repair),slice after its tree,,-0.326,,,,,,uncommitted
 top_cts_6,rmc_top,4_1_cts (stopped in hold repair),slice after its tree,,-0.084,-0.746,-0.446,,,,uncommitted
+top_place_16,rmc_top,3_place (scan outputs behind test_mode),slice after its tree,,,,,,,,e4a8bfe
+top_cts_7,rmc_top,4_1_cts (clock-balance stage; hold repair ended unable),slice after its tree,,-0.020,-1.231,-0.158,,,,e4a8bfe
+top_cts_8,rmc_top,4_1_cts (one tree with -no_insertion_delay; stopped in hold repair),slice after its tree,,,,,,,,e4a8bfe

@@ -15,7 +15,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
 .PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-early slice-clean
 
@@ -52,6 +52,11 @@ slice-route-again:
 
 slice-final-again:
 	$(SLICE_ORFS) do-finish
+
+# Scripted ECO on the routed database (flow/common/eco.tcl): repair, legalise, route the touched
+# nets again; then slice-final-again finishes from it.
+slice-eco:
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # CHECKS AFTER GLOBAL PLACEMENT
 SLICE_LIBS = $$($(SLICE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')

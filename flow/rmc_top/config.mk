@@ -86,6 +86,9 @@ export CLOCK_BALANCE_TCL       = $(TOP_FLOW)/clock_balance.tcl
 export CLOCK_BALANCE_SLICE_LIB = $(SLICE_LIB_SLOW)
 export CLOCK_BALANCE_REPORT    = $(REPORTS_DIR)/clock_balance.txt
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree builder keeps its default of a macro tree for the slices and clock gates. One tree for all
+# (-no_insertion_delay, run top_cts_8) spread the ungated registers over 433 to 574 ps, and after the
+# clock-balance stage 18,068 endpoints missed hold, against 16,358 with the default (top_cts_7).
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -22,8 +22,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: top-slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-floorplan-again top-place-again
-.PHONY: top-cts-again top-route-again top-final-again top-check top-cases top-upf
+.PHONY: top-eco top-slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-floorplan-again top-place-again
+.PHONY: top-eco top-cts-again top-route-again top-final-again top-check top-cases top-upf
 .PHONY: top-timing top-early top-early-synth top-picture top-bumps
 
 # FLOW
@@ -63,6 +63,11 @@ top-route-again:
 
 top-final-again:
 	$(TOP_ORFS) do-finish
+
+# Scripted ECO on the routed database (flow/common/eco.tcl): repair, legalise, route the touched
+# nets again; then top-final-again finishes from it.
+top-eco:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # CHECKS
 TOP_CHECK = PLACED_DB=$(TOP_RESULTS)/3_place.odb $(TOP_OPENROAD) flow/rmc_top/check_floorplan.tcl

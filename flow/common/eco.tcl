@@ -1,0 +1,98 @@
+# ECO ON THE ROUTED DATABASE
+#
+# Runs in the flow's environment (make run RUN_SCRIPT=...) on the routed database ECO_IN (default
+# 5_route.odb) and writes ECO_OUT (default 5_route.odb, after a copy of the input is kept as
+# 5_route_pre_eco.odb). Timing is read with global-route parasitics from the kept guides, which sit
+# within a few ps of extraction at this size. Setup and then hold are repaired with the flow's margins,
+# new and changed cells are legalised (fillers out and back), the nets on every touched cell lose their wires, and the
+# router routes them again from incremental global routes. Each step reports what it changed; a
+# router that stops leaves no output database.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_route.odb"}]
+load_design $eco_in 5_route.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+if {[info exists ::env(ECO_SET_RC_TCL)] && $::env(ECO_SET_RC_TCL) ne ""} {
+  source $::env(ECO_SET_RC_TCL)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The cells as routed: master and place of each.
+proc eco_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $cells
+}
+# Filler cells leave no room for repair buffers: they go, and come back once the cells are legal.
+remove_fillers
+set before [eco_cells $block]
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+# Cells that are new, changed master or moved, and the nets on their pins.
+set after [eco_cells $block]
+set touched {}
+dict for {name cell} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+    lappend touched $name
+  }
+}
+set nets [dict create]
+foreach name $touched {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr removed
+  }
+}
+utl::info FLW 240 "ECO: [llength $touched] cells new, resized or moved; wires taken off $removed of [dict size $nets] nets on them."
+filler_placement $::env(FILL_CELLS)
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}[expr {
+    [info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets."
+}
+if {$eco_out eq $eco_in} {
+  file copy -force $::env(RESULTS_DIR)/$eco_in $::env(RESULTS_DIR)/[file rootname $eco_in]_pre_eco.odb
+}
+orfs_write_db $::env(RESULTS_DIR)/$eco_out
