@@ -46,3 +46,5 @@ top_cts_6,rmc_top,4_1_cts (stopped in hold repair),slice after its tree,,-0.084,
 top_place_16,rmc_top,3_place (scan outputs behind test_mode),slice after its tree,,,,,,,,e4a8bfe
 top_cts_7,rmc_top,4_1_cts (clock-balance stage; hold repair ended unable),slice after its tree,,-0.020,-1.231,-0.158,,,,e4a8bfe
 top_cts_8,rmc_top,4_1_cts (one tree with -no_insertion_delay; stopped in hold repair),slice after its tree,,,,,,,,e4a8bfe
+top_route_7,rmc_top,5_1_grt (stopped in setup repair at 7449 endpoints; WNS -0.072 at pwr_sw_good),slice after its tree,,-0.072,,,0,,,5df8353
+slice_route_5,rmc_slice,5_route (detailed route to 0 violations from slice_route_4's global route),,,,,,0,0,13840,5df8353

@@ -71,4 +71,19 @@ Results
      - 22,100 after the first pass, 3,303 after the first optimization pass
 
 Detailed routing took 36 minutes for its first pass and 55 for the first optimization pass, with the top's tree and other runs sharing the machine.
-The run had not ended when this record was written, so the slice has no GDS and no sign-off run yet.
+That run was stopped with the session.
+
+Detailed route to the end (slice_route_5)
+-----------------------------------------
+
+The router was started again on the same global route (``5_1_grt.odb`` of slice_route_4) at 12 threads, with a violation report after every pass.
+It ended clean after seven passes in 2 h 44 min (27.5 CPU hours, 24.9 GB at its peak)::
+
+   pass                     0       1      2      3     4     5     6
+   violations          22,100   3,303  2,501     59     4     4     0
+
+The report after the first optimization pass (3,303) puts 1,579 of them on M2 and 1,231 on M3, mostly end-of-line keep-out (1,371) and metal spacing (856), in the standard cells between the SRAM columns (x 50 to 100 um, y 70 to 140 um), with none at the SRAM pins.
+The first three passes take most of the time; once the violations are few the passes are short.
+
+* Wire: 501,110 um, 670,063 vias, no antenna violation after routing (``drt_antennas.log``).
+* Cells: 13,840 um\ :sup:`2`, 52% of the core, the utilization the outline was drawn for.

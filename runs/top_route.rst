@@ -158,3 +158,23 @@ The latest registers are the gated FIFO words, behind clock gates that are clock
 The slices' clock pins come at 422 to 471 ps, so with their own 267 to 292 ps their registers run about 100 to 200 ps ahead of the top's.
 The same tree built with ``-balance_levels`` gave the same arrivals to the tenth of a ps.
 The next tree must clock the gates earlier by about the depth of their branches, and the slices later.
+
+Clock gates on the tree: the clock-balance stage
+------------------------------------------------
+
+Read again on the tree of ``top_cts_4`` (the session's database without repair, fast corner, placement parasitics), the hold misses are of two kinds: 5,786 scan links (``SI``) and 2,336 functional inputs (``D``), 8,125 endpoints in all below zero, with ``g_return`` (2,640), ``g_egress`` (2,585), ``u_lease`` (1,132) and ``u_ingress`` (966) the largest groups.
+Per clock gate, the tree builder clocks the gates at 553 to 868 ps and their registers 84 to 426 ps later; 16,967 of the top's 18,770 ``clk`` registers sit behind a gate, and only 1,803 are ungated (median 851 ps).
+
+A stage after the tree (``flow/rmc_top/clock_balance.tcl``, called from the common post-tree hook before repair) moves each gate's clock pin, and each slice's, onto the ungated tree net whose arrival puts the registers behind it nearest the median of the ungated registers: within 60 um for a gate and 150 um for a slice, at most six added pins a net, with the wire's share of the arrival taken in proportion to distance at the rate seen on the pin's present net, over three rounds.
+On ``top_cts_4``'s tree it brought the medians together (gated 884 to 876 ps against ungated 875) and halved the functional hold misses (2,336 to 1,084 ``D`` endpoints), while the scan-link misses rose (5,786 to 7,249), since scan order follows placement and not the tree.
+
+The top was placed again after the scan outputs were gated (``top_place_16``) and its tree built with the stage (``top_cts_7``).
+The stage reported, at the slow corner::
+
+   round 0: ungated registers 1803, median 851.1 ps (826.2 to 879.6); gated registers 16951, 782.5 to 959.5 ps, median 878.8; slices' registers about 721.6 to 774.6 ps
+   round 3: ungated registers 1803, median 892.9 ps (859.5 to 929.9); gated registers 16951, 829.2 to 1012.5 ps, median 885.1; slices' registers about 862.6 to 960.9 ps
+
+Repair after the tree left setup at -20 ps on 36 endpoints (``mem_rsp_ready`` worst) and inserted 8,803 hold buffers, then stopped with RSZ-0064 at -158.5 ps, hold TNS -105 ns.
+The worst hold path is a scan link at the slow corner whose capture register is clocked 240 ps after its launch register (``u_mem_response.mrsp_rdata[68]`` to ``u_ingress.check_wdata[80]/SI``), with 1,045 ps of setup slack, so the delay could be added; why repair stopped adding it was not found in this session.
+
+One tree for registers, gates and slices (``-no_insertion_delay``, ``top_cts_8``) spread the ungated registers over 433 to 574 ps (586 um of average sink wire), and after the stage 18,068 endpoints missed hold; it was stopped, and the flow keeps the default of ``top_cts_7``.

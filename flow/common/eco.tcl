@@ -44,6 +44,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ECO_TNS_END_PERCENT bounds the share of failing setup endpoints that repair works on.
+if {[info exists ::env(ECO_TNS_END_PERCENT)]} {
+  set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

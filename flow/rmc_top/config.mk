@@ -92,6 +92,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# The repair after global route worked on all 7,449 setup endpoints at a pass every few seconds (run
+# top_route_7: 430 passes in 17 minutes, the worst at -72 ps on the pwr_sw_good input path, which
+# cells can't shorten). The last repairs are left to the scripted ECO stage on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's extraction and drop
