@@ -54,3 +54,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to SDFH at the floorplan and stitched into four chains after global placement"
+
+# STRUCTURE
+# The entry field is five bits wide so that the memory request id keeps its width for TABLE_DEPTH up to
+# 24 (Interface of the remote-memory cache controller, "Memory request port"); at the built depth of 8 its top two bits are 0
+# on the way out and unread on the way back.
+[[allow]]
+what = "constant_output"
+names = ["mreq_entry[3]", "mreq_entry[4]"]
+reason = "entry bits above TABLE_DEPTH = 8 are 0; the id keeps five bits for depths up to 24"
+
+[[allow]]
+what = "unread_input"
+names = ["mrsp_entry[3]", "mrsp_entry[4]"]
+reason = "entry bits above TABLE_DEPTH = 8 are never set in a request, so the response's copy is unread"

@@ -2,11 +2,11 @@
 #
 # Runs in the flow's environment (make run RUN_SCRIPT=...) on the routed database ECO_IN (default
 # 5_route.odb) and writes ECO_OUT (default 5_route.odb, after a copy of the input is kept as
-# 5_route_pre_eco.odb). Timing is read with global-route parasitics from the kept guides, which sit
-# within a few ps of extraction at this size. Setup and then hold are repaired with the flow's margins,
-# new and changed cells are legalised (fillers out and back), the nets on every touched cell lose their wires, and the
-# router routes them again from incremental global routes. Each step reports what it changed; a
-# router that stops leaves no output database.
+# 5_route_pre_eco.odb). Timing is read with parasitics from a new global route. Slew and
+# capacitance are repaired with a margin, then setup and hold with the flow's margins; new and
+# changed cells are legalised (fillers out and back), the nets on every touched cell lose their
+# wires, and the router routes them again from incremental global routes. Each step reports what it
+# changed; a router that stops leaves no output database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route.odb"}]
@@ -38,16 +38,27 @@ proc eco_cells {block} {
 remove_fillers
 set before [eco_cells $block]
 
+# Global routes for this session's parasitics (the guides can't give them); the routed nets keep
+# their wires.
+global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ECO_TNS_END_PERCENT bounds the share of failing setup endpoints that repair works on.
+# Slew and capacitance first, with a margin (ECO_SLEW_MARGIN, percent, default 20), since the routed
+# wires load the nets more than the estimates that the earlier repairs saw.
+set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
+repair_design -slew_margin $margin -cap_margin $margin -verbose
+
+# ECO_TNS_END_PERCENT bounds the share of failing setup endpoints that repair works on. Global-route
+# parasitics read setup about 50 ps better than extraction on the slice (slice_route_5: -4 ps against
+# -53 ps at sign-off), so setup is repaired to a margin (ECO_SETUP_MARGIN, ps, default 60).
 if {[info exists ::env(ECO_TNS_END_PERCENT)]} {
   set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
 }
+set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60}]
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
@@ -87,6 +98,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ECO_DRY=1 stops here, before routing, and writes nothing.
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
+  exit
+}
 
 if {[dict size $nets] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}[expr {

@@ -51,7 +51,7 @@ slice-route-again:
 	$(SLICE_ORFS) do-route
 
 slice-final-again:
-	$(SLICE_ORFS) do-finish
+	$(SLICE_ORFS) do-finish do-gds
 
 # Scripted ECO on the routed database (flow/common/eco.tcl): repair, legalise, route the touched
 # nets again; then slice-final-again finishes from it.

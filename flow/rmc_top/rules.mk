@@ -62,7 +62,7 @@ top-route-again:
 	$(TOP_ORFS) do-route
 
 top-final-again:
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-finish do-gds
 
 # Scripted ECO on the routed database (flow/common/eco.tcl): repair, legalise, route the touched
 # nets again; then top-final-again finishes from it.
