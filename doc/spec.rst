@@ -452,6 +452,7 @@ Modes
      - 1
 
 ``test_mode`` is 1 in shift as well, because the slices' scan outputs pass the clamps, which ``test_mode`` forces open.
+Every ``scan_out`` bit of the top is 0 while ``test_mode`` is 0: the slices' chains pass an AND with ``test_mode`` after their clamps, and the top's own chain tails an AND cell placed when the chains are stitched, so that chain tails without a reset show no unknown at the ports after reset.
 
 Power
 -----
@@ -670,6 +671,18 @@ Layers, pins and grid
 * M8 and M9 carry both rails, with VDD_AON in the spine band, VDD_SW over the slice rows and VSS over all.
   M7 straps join them to the slices' M6 supply pins.
 * The bump map is described in the integration notes (section Bump map) and is frozen with the outline.
+
+Freeze
+~~~~~~
+
+The RTL is frozen at commit e4a8bfe, whose last change puts every ``scan_out`` bit behind ``test_mode`` for the four-state reset check (section Modes).
+The outlines and the bump map are frozen with it:
+
+* Slice: die 136.188 x 199.26 um, core 134.028 x 197.1 um from (1.08, 1.08) um. Routed, its cells and SRAMs fill 52% of the core (13,840 um\ :sup:`2`, run slice_route_5), the utilization the outline was drawn for.
+* Top: die 586.0 x 488.4 um (1.20:1), core from (1.08, 1.08) to (584.92, 487.32) um, channels of 6 um between slices and 11.6 um at the west and east edges.
+* Bump map: ``flow/rmc_top/bumps.csv``.
+
+After the freeze, a change to any of them needs a reason from a report, a review finding or a failing test, recorded in the run records.
 
 Size
 ----

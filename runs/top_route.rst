@@ -178,3 +178,12 @@ Repair after the tree left setup at -20 ps on 36 endpoints (``mem_rsp_ready`` wo
 The worst hold path is a scan link at the slow corner whose capture register is clocked 240 ps after its launch register (``u_mem_response.mrsp_rdata[68]`` to ``u_ingress.check_wdata[80]/SI``), with 1,045 ps of setup slack, so the delay could be added; why repair stopped adding it was not found in this session.
 
 One tree for registers, gates and slices (``-no_insertion_delay``, ``top_cts_8``) spread the ungated registers over 433 to 574 ps (586 um of average sink wire), and after the stage 18,068 endpoints missed hold; it was stopped, and the flow keeps the default of ``top_cts_7``.
+
+Global and detailed route
+-------------------------
+
+``top_route_7`` routed the tree of ``top_cts_7`` globally without overflow (M2 18.8%, M3 20.0%, M4 26.8%, M5 11.2%, M6 21.4%, M7 0.6%; 1,234,176 um; the router's pin access alone took 22 minutes at four threads).
+Its repair then found 7,449 setup endpoints and worked through them at a pass every few seconds (430 passes in 17 minutes), the worst stuck at -72 ps on the input path from ``pwr_sw_good`` to the power sequencer's synchronizer, which has 290 ps of its cycle after the port's external delay and 150 ps of wire from the north edge.
+It was stopped, and the flow skips that repair (``SKIP_INCREMENTAL_REPAIR``) and leaves the last repairs to the scripted ECO stage on the routed database (``flow/common/eco.tcl``).
+``top_route_8`` repeated the global route without it and started detailed routing at five threads; after 27 minutes its first pass was 40% through with 10,838 violations, too slow to reach GDS within the session, so it was stopped.
+``top_route_9`` runs the detailed route at eight threads bounded to its first pass (``DETAILED_ROUTE_END_ITERATION = 1``), so that the top reaches GDS and a first sign-off run with the violations left for the next pass.

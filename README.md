@@ -13,51 +13,58 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 ## Targets and results
 
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
-SRAM timing rests on typical-only models with a 10% derate, and the top's slack on views of the slice, so every slack below is an estimate until the routed sign-off.
+SRAM timing rests on typical-only models with a 10% derate.
+The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice (run slice_route_5: placement, tree and global route from the flow of f8cf300, detailed route and finish at 5df8353 with the same settings; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_route5.txt`, failing items in `signoff/pending`).
+The top has no routed database yet, so its figures are from placement and its clock tree.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice placed at SS in `func` (scan flops, clock gates, 5% OCV, 35 ps) | WNS at least -0.059 ns | WNS 0.000 (worst +15 ps), TNS 0 | slice_place_3, 6110af5 |
-| slice after its clock tree, slow corner, placement parasitics | no failing endpoint | setup repaired at 2,710 endpoints to none failing; hold at least +10 ps with 114 hold buffers | slice_route_4, f8cf300 |
-| slice clock tree (own clock report) | balanced | 173 to 393 ps of insertion, 52 ps of skew among flops | slice_route_4, f8cf300 |
-| slice global route | no overflow | 0 on every layer, 603,234 um | slice_route_4, f8cf300 |
-| slice detailed route | no violation | 3,303 after the first optimization pass; the run had not ended | slice_route_4, f8cf300 |
-| top placed at SS, flow's own mode, views of the placed slice | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
-| top after its clock tree, slow corner, placement parasitics | no failing endpoint | best run: setup -24 ps at one endpoint, hold -187 ps at 18,585 endpoints before hold repair | top_cts_4, uncommitted (its settings are the committed flow's) |
-| read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1 |
-| hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, power, crossings, constraints); 6 fail (setup, slew, clock slew, IR, mutants, and the unused entry bits, allowed since) | slice_route_5, 5df8353 |
+| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | -53 ps at SS (88 of 16,804 endpoints, 1.911 ns in all), +113 ps at TT, +169 ps at FF; `shift` +3.54 ns at SS | slice_route_5, 5df8353 |
+| slice hold at SS, TT, FF in every mode | at least 0 | +13.1, +6.8 and +1.5 ps | slice_route_5, 5df8353 |
+| slice DRC and LVS | clean | 0 violations of 258 rules; 0 opens and shorts of 55,595 nets (the kit has no LVS deck: the GDS was traced to the cells' pins) | slice_route_5, 5df8353 |
+| slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_5, 5df8353 |
+| slice detailed route | no violation | 0 after seven passes (22,100 after the first), 501,110 um | slice_route_5, 5df8353 |
+| slice utilization | 52% | 52% routed (13,840 um2 of cells and SRAMs) | slice_route_5 |
+| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`) | slice_route_5, 5df8353 |
+| slice power at the workload | recorded | 47.7 mW at TT | slice_route_5, 5df8353 |
+| slice clock tree (own clock report) | balanced | 173 to 393 ps of insertion, 52 ps of skew among flops; sign-off's port skew 28 ps at SS | slice_route_4, slice_route_5 |
+| top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
+| top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
+| top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
+| read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
+| hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
 | peak table occupancy on a miss stream | `TABLE_DEPTH` (8) | 8 | bench `workload`, 53809a1 |
 | slice cells in synthesis (1.5 times the locked 48,000) | 72,000 | 50,275 (43,668 without buffers and ties) | slice_route_4, e13d689 |
 | top cells in synthesis (1.5 times the locked 32,000) | 48,000 | 46,172 buffers and ties aside (49,772 in all) | top_synth_8, bb3429c |
 | SLVT share | at most 28% | slice 14.4% after synthesis and 7.7% placed, top 8.7% and 5.2% | slice_place_3; top_synth_8, top_place_8 |
-| slice utilization | 52% | 49.6% at detailed placement | slice_route_4 |
 | channels between slices | at most 12 um | 6 um between slices, 11.6 um at the east and west edges | top_place_8 |
 | top outline | near 1.2:1 | 586.0 x 488.4 um (1.20) | top_place_8 |
-| bench on RTL | every run passes | 12 of 12 | `signoff run --only lock,design,bench`, 53809a1 |
-| coverage, in CI from this pass | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants`, 53809a1 |
+| bench on RTL | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, e4a8bfe |
+| coverage, in CI | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
+| mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants`, 53809a1 |
+| mutants, slice's draw | 85% and 70% | 23 of 30 (76.7%) and 10 of 20 (50%): fails | slice_route_5, 5df8353 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
-| scan shift, placed netlists | every chain at its length | 37 of 37 | runs/gates_placed.rst, uncommitted |
-| four-state reset, placed netlists | no control output unknown after reset | fails: `scan_out` unknown in functional mode (chain tails without reset); the other 17 output groups known | runs/gates_placed.rst, uncommitted |
-| four-state power-down of VDD_SW, placed netlists | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | runs/gates_placed.rst, uncommitted |
-| static IR drop at 1.25 times peak | 3% (0.4% slice, 2.0% top at the workload) | not run yet | routing stage |
-| setup and hold at SS and FF with parasitics, DRC, LVS, equivalence | sign-off | not run yet | routing stage |
+| scan shift | every chain at its length | 37 of 37 | `runs/gates/place16_scan.txt`, placed netlists, e4a8bfe |
+| four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206 | `runs/gates/place16_reset.txt`, placed netlists, e4a8bfe |
+| four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | `runs/gates_placed.rst`, placed netlists before the scan-output change |
 
 ## What is closed and what is open
 
-Closed: the specification and the review table (first review, second review and the review of the changes made during implementation), the two protocol models, the full RTL of both levels at full size with `TABLE_DEPTH` set from the first count, the reference model and the self-checking testbench with its mutants and coverage, the constraints of all three modes, the UPF and its clamp check, and both levels placed on the designed floorplans.
-The clock-tree, routing and finishing stages of both levels are in the flow, with the slice's clock tree and global route done, and the project's own reports (clock tree, IR maps, flat timing) are written and tested on bad inputs.
+Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
+The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
-- Neither level has a routed GDS or a full `signoff run` yet. The slice was in detailed routing with 3,303 violations after its first optimization pass, and the top's clock tree is still being settled (the record *Top placement for routing* and the notes below). The IR maps and flat timing therefore have no sign-off data to read yet.
-- The top's clock tree: the tree builder balances the register tree against the slices' internal insertion (267 to 292 ps in the views after the slice's tree) with 81 to 174 delay buffers, while the 162 clock gates share the slices' macro tree, and 18,585 endpoints missed hold by up to 187 ps (top_cts_4). Taps of their own for the slices (top_cts_5) and a tree without latency balancing (top_cts_6, -446 ps) did worse. The clock report on that tree puts the gated FIFO words up to 179 ps after the ungated registers (clock gates at 553 ps, late insertion 422 to 979 ps) and the slices' registers about 100 to 200 ps ahead of the top's.
-- The four-state reset simulation fails: `scan_out` is unknown in functional mode, because chains end on flops without a reset. Gating `scan_out` with `test_mode` in the RTL, or ending each chain on a reset flop, is the fix to choose before the freeze.
-- The RTL and the outline are not frozen, since no routed run has called for its last changes yet.
-- The top's placed timing rests on views of the placed slice with ideal clocks, whose `scan_en` and clock pins carry the unbuffered nets of the placed slice.
-- Surviving mutants that no test at the ports can see, with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters).
+- The slice is not signed off (`signoff/pending`): setup misses by 53 ps at SS on 88 endpoints (table completion index to the response queue's data), 119 pins over the 0.32 ns slew limit (84 of them scan-enable pins), two clock pins at 69 ps slew against 60, static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid), and the slice's own mutant draw catches 23 of 30 and 10 of 20.
+  The ECO stage (`make slice-eco`) repairs slew and setup on the routed slice with margins for the difference between global-route and extracted parasitics (global route read -4 ps where sign-off read -53); its first run was routing when this README was written, so no figure from it is given.
+- The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
+- The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The detailed route of the top is bounded to its first pass for the first routed run, and had not finished when this README was written.
+- So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
+- The scan chains follow placement, not the clock tree, so a scan link between registers on different branches needs hold buffers; reordering the chains after the tree is not done.
+- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw has 17 survivors that need tests.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
-- CI takes about an hour on three threads (mutants 20 minutes, coverage 7, the slice through global placement and its checks about 25, early sign-off of both levels about 10), over its 20-minute aim.
+- CI takes about an hour on three threads, over its 20-minute aim.
 - The design is not signed off.
 
 ## Building
@@ -74,6 +81,7 @@ Results go to `build/`, which is not committed.
 | `make slice-place slice-abstract` | the slice from RTL through detailed placement, then views of the placed slice for the top |
 | `make slice-cts slice-cts-views` | the slice's clock tree, then views of it with propagated clocks |
 | `make slice-final slice-views` | the slice through routing and GDS, then its views from the extracted parasitics, one corner a session |
+| `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): slew, setup and hold repair, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
 | `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
 | `make ir-maps`, `make ir-cases` | IR-drop maps of each rail from sign-off's voltage files into `runs/`, and the bad inputs that must fail them |
