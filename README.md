@@ -47,7 +47,7 @@ The top has no routed database yet, so its figures are from placement and its cl
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
 | scan shift | every chain at its length | 37 of 37 | `runs/gates/place16_scan.txt`, placed netlists, e4a8bfe |
 | four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206 | `runs/gates/place16_reset.txt`, placed netlists, e4a8bfe |
-| four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | `runs/gates_placed.rst`, placed netlists before the scan-output change |
+| four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | `runs/gates/place16_power.txt`, placed netlists, e4a8bfe |
 
 ## What is closed and what is open
 
