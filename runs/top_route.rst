@@ -187,3 +187,16 @@ Its repair then found 7,449 setup endpoints and worked through them at a pass ev
 It was stopped, and the flow skips that repair (``SKIP_INCREMENTAL_REPAIR``) and leaves the last repairs to the scripted ECO stage on the routed database (``flow/common/eco.tcl``).
 ``top_route_8`` repeated the global route without it and started detailed routing at five threads; after 27 minutes its first pass was 40% through with 10,838 violations, too slow to reach GDS within the session, so it was stopped.
 ``top_route_9`` runs the detailed route at eight threads bounded to its first pass (``DETAILED_ROUTE_END_ITERATION = 1``), so that the top reaches GDS and a first sign-off run with the violations left for the next pass.
+
+The clock report on ``top_cts_7``'s database (``flow/common/clock_report.tcl``, slow corner, placement parasitics, after repair)::
+
+   clock clk, slow corner: 18888 sinks (18718 flops, 162 clock gates, 8 blocks)
+                                  min      mean       max
+     insertion, late            537.3     886.5    1012.5
+     insertion, early           478.4     780.4     890.4
+     skew, flops                183.3
+   clock hclk, slow corner: 101 sinks (101 flops)
+     insertion, late            210.6     211.6     212.5
+     skew, flops                  1.9
+
+The latest ``clk`` registers are the ingress check registers behind ``u_ingress.u_check_gate`` (1,012 ps), and the slices' clock pins come at 537 to 572 ps, so with their own 267 to 384 ps of tree their registers run about 80 to 200 ps ahead of the ingress words.
