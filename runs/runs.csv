@@ -49,3 +49,4 @@ top_cts_8,rmc_top,4_1_cts (one tree with -no_insertion_delay; stopped in hold re
 top_route_7,rmc_top,5_1_grt (stopped in setup repair at 7449 endpoints; WNS -0.072 at pwr_sw_good),slice after its tree,,-0.072,,,0,,,5df8353
 slice_route_5,rmc_slice,5_route (detailed route to 0 violations from slice_route_4's global route),,,,,,0,0,13840,5df8353
 top_route_8,rmc_top,5_2_route (stopped in the first pass: 10838 violations at 40%),slice after its tree,,,,,0,,,5df8353
+slice_eco_6,rmc_slice,ECO on 5_route (stopped in the router's first pass: 3382 violations at 90%),,,,,,,,,a685117

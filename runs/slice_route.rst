@@ -87,3 +87,12 @@ The first three passes take most of the time; once the violations are few the pa
 
 * Wire: 501,110 um, 670,063 vias, no antenna violation after routing (``drt_antennas.log``).
 * Cells: 13,840 um\ :sup:`2`, 52% of the core, the utilization the outline was drawn for.
+
+ECO on the routed slice (slice_eco_6)
+-------------------------------------
+
+The first sign-off run on slice_route_5 failed setup by 53 ps at SS on 88 endpoints and slew at 119 pins (``runs/signoff_slice_route5.txt``).
+The scripted ECO stage (``make slice-eco``, ``flow/common/eco.tcl``) read the routed slice with parasitics from a new global route, which put setup at -4 ps, 50 ps better than sign-off's extraction, so it repairs setup to a 60 ps margin and slew and capacitance with a 20% margin.
+It inserted 29 buffers on 16 nets for slew, repaired the 1,484 endpoints under the 60 ps margin to +60 ps (global-route estimate: 31 buffers, 133 resized cells, 6 clones) and added 19 hold buffers, 268 cells new, resized or moved in all, and took the wires off 169 of the 542 nets on them.
+The router's first pass over those nets was slow and created violations: 3,382 at 90% after 65 minutes, in the crowded standard-cell column between the SRAMs.
+It was stopped with the session, so the slice's layout and sign-off figures stay those of slice_route_5.
