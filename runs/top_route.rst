@@ -186,7 +186,19 @@ Global and detailed route
 Its repair then found 7,449 setup endpoints and worked through them at a pass every few seconds (430 passes in 17 minutes), the worst stuck at -72 ps on the input path from ``pwr_sw_good`` to the power sequencer's synchronizer, which has 290 ps of its cycle after the port's external delay and 150 ps of wire from the north edge.
 It was stopped, and the flow skips that repair (``SKIP_INCREMENTAL_REPAIR``) and leaves the last repairs to the scripted ECO stage on the routed database (``flow/common/eco.tcl``).
 ``top_route_8`` repeated the global route without it and started detailed routing at five threads; after 27 minutes its first pass was 40% through with 10,838 violations, too slow to reach GDS within the session, so it was stopped.
-``top_route_9`` runs the detailed route at eight threads bounded to its first pass (``DETAILED_ROUTE_END_ITERATION = 1``), so that the top reaches GDS and a first sign-off run with the violations left for the next pass.
+``top_route_9`` ran the detailed route at eight threads with ``DETAILED_ROUTE_END_ITERATION = 1``, meant to stop after the first pass so that the top reaches GDS and a first sign-off run; the value counts from 0, so the router went on into a second pass, which would have ended after the session's landing, and it was stopped there.
+The first pass took 79 minutes (9.9 CPU hours, 15.5 GB at its peak), routed 1,087,737 um with 871,149 vias and left 26,837 violations::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    466      0    466      0     37      0      6      0
+   EOL                  0      0   1011      0    301      0    224      0     19      0      6      0      0
+   Metal Spacing      647      0    701      0   1206      0    996      0    217      0     76      0      0
+   Recheck             34      0   4094      0   2582      0    796      0    190      0     28      0      2
+   Short                0      1   2924    153    922     12    692     50    180     12    124      3      0
+   eolKeepOut           0      0   5610      0    973      0    971      0     84      0     21      0      0
+
+As in the slice, M2 and M3 hold most of them (end-of-line keep-out, shorts and spacing), the kinds that the slice's later passes cleared.
+The top has no routed database, GDS or sign-off run from this pass.
 
 The clock report on ``top_cts_7``'s database (``flow/common/clock_report.tcl``, slow corner, placement parasitics, after repair)::
 

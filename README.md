@@ -32,6 +32,7 @@ The top has no routed database yet, so its figures are from placement and its cl
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
+| top detailed route | no violation | 26,837 after the first pass (stopped in the second) | top_route_9, a685117 |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
 | peak table occupancy on a miss stream | `TABLE_DEPTH` (8) | 8 | bench `workload`, 53809a1 |
@@ -58,7 +59,7 @@ Open:
 - The slice is not signed off (`signoff/pending`): setup misses by 53 ps at SS on 88 endpoints (table completion index to the response queue's data), 119 pins over the 0.32 ns slew limit (84 of them scan-enable pins), two clock pins at 69 ps slew against 60, static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid), and the slice's own mutant draw catches 23 of 30 and 10 of 20.
   The ECO stage (`make slice-eco`) repairs slew and setup on the routed slice with margins for the difference between global-route and extracted parasitics (global route read -4 ps where sign-off read -53); its first run (slice_eco_6) found 16 slew nets and 1,484 endpoints under its 60 ps setup margin, repaired them to +60 ps in its own estimate with 268 cells new, resized or moved, and took the wires off 169 nets; the router's first pass over those nets then stood at 3,382 violations at 90% after 65 minutes and was stopped, so the routed slice is still that of slice_route_5. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
-- The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The detailed route of the top is bounded to its first pass for the first routed run, and had not finished when this README was written.
+- The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The top's first detailed-route pass (top_route_9, 79 minutes at eight threads) left 26,837 violations, most on M2 and M3 like the slice's first pass; the router was stopped in its second pass, so the top has no routed database.
 - So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
 - The scan chains follow placement, not the clock tree, so a scan link between registers on different branches needs hold buffers; reordering the chains after the tree is not done.
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw has 17 survivors that need tests.
