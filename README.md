@@ -28,7 +28,7 @@ The top has no routed database yet, so its figures are from placement and its cl
 | slice utilization | 52% | 52% routed (13,840 um2 of cells and SRAMs) | slice_route_5 |
 | slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`) | slice_route_5, 5df8353 |
 | slice power at the workload | recorded | 47.7 mW at TT | slice_route_5, 5df8353 |
-| slice clock tree (own clock report) | balanced | 173 to 393 ps of insertion, 52 ps of skew among flops; sign-off's port skew 28 ps at SS | slice_route_4, slice_route_5 |
+| slice clock tree (own clock report, extracted) | balanced | 158 to 363 ps of insertion at SS, 60.9 ps of skew among flops (40.2 at FF); sign-off's port skew 28 ps at SS (`runs/slice_clocks_route5.txt`) | slice_route_5, 5df8353 |
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
@@ -46,8 +46,8 @@ The top has no routed database yet, so its figures are from placement and its cl
 | mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants`, 53809a1 |
 | mutants, slice's draw | 85% and 70% | 23 of 30 (76.7%) and 10 of 20 (50%): fails | slice_route_5, 5df8353 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
-| scan shift | every chain at its length | 37 of 37 | `runs/gates/place16_scan.txt`, placed netlists, e4a8bfe |
-| four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206 | `runs/gates/place16_reset.txt`, placed netlists, e4a8bfe |
+| scan shift | every chain at its length | 37 of 37, on the placed netlists and again with the routed slice's final netlist | `runs/gates/place16_scan.txt`, `runs/gates/final5_scan.txt`, e4a8bfe |
+| four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206; the same with the routed slice's netlist | `runs/gates/place16_reset.txt`, `runs/gates/final5_reset.txt`, e4a8bfe |
 | four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | `runs/gates/place16_power.txt`, placed netlists, e4a8bfe |
 
 ## What is closed and what is open
