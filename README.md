@@ -43,12 +43,12 @@ The top has no routed database yet, so its figures are from placement and its cl
 | top outline | near 1.2:1 | 586.0 x 488.4 um (1.20) | top_place_8 |
 | bench on RTL | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, e4a8bfe |
 | coverage, in CI | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
-| mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only mutants`, 53809a1 |
+| mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` as in CI, RTL of e4a8bfe |
 | mutants, slice's draw | 85% and 70% | 23 of 30 (76.7%) and 10 of 20 (50%): fails | slice_route_5, 5df8353 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
 | scan shift | every chain at its length | 37 of 37, on the placed netlists and again with the routed slice's final netlist | `runs/gates/place16_scan.txt`, `runs/gates/final5_scan.txt`, e4a8bfe |
 | four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206; the same with the routed slice's netlist | `runs/gates/place16_reset.txt`, `runs/gates/final5_reset.txt`, e4a8bfe |
-| four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on | `runs/gates/place16_power.txt`, placed netlists, e4a8bfe |
+| four-state power-down of VDD_SW | no unknown at a top output or an always-on flop, traffic resumes | pass, 72 requests after power-on; the same with the routed slice's netlist | `runs/gates/place16_power.txt`, `runs/gates/final5_power.txt`, e4a8bfe |
 
 ## What is closed and what is open
 
