@@ -46,7 +46,9 @@
     "inc": [],
     "data": [],
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=conflicts",
+                 "+test=lease", "+test=backpressure", "+test=resets", "+test=power", "+test=power_loss",
+                 "+test=mem_errors", "+test=model_cases", "+test=ahb"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/rmc_ref_model.sv",

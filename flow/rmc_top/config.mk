@@ -96,11 +96,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # top_route_7: 430 passes in 17 minutes, the worst at -72 ps on the pwr_sw_good input path, which
 # cells can't shorten). The last repairs are left to the scripted ECO stage on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-# First routed run only: the router stops after passes 0 and 1 (the value counts from 0), so that the
-# top reaches GDS and sign-off with the violations left as the work list for the next pass, which
-# removes this bound. Pass 0 alone took 79 minutes at eight threads and left 26,837 violations
-# (run top_route_9).
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs to its own end (no bound on its passes). The first pass alone took 79 minutes at
+# eight threads and left 26,837 violations (run top_route_9, bounded at two passes and stopped).
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the final report's extraction and drop
