@@ -1576,6 +1576,7 @@ module rmc_tb;
       bit     refused;
       line_t  line;
       longint started;
+      longint fills_before;
 
       start_run();
 
@@ -1651,8 +1652,33 @@ module rmc_tb;
       write_line(line);
       read_line(line);
       drain("writes under the new grant");
+
+      // flush of that line while fills of slot 6 hold every other entry of the slice's table
+      transport.latency_min     = 400;
+      transport.latency_max     = 420;
+      transport.ack_latency_min = 600;
+      transport.ack_latency_max = 620;
+      for (int k = 0; k < TABLE_DEPTH - 1; k++)
+        read(address('h631, 20 + k, 3, 0));
+      started = cycle;
+      while (transport.busy_transactions() < TABLE_DEPTH - 1 && cycle - started < 300)
+        @(posedge clk);
       revoke(5);
       finish_region(5, 'h620 * 8, 8, "regranted region after the slow writeback");
+      drain("fills of slot 6 beside the flush");
+      transport.latency_min     = 20;
+      transport.latency_max     = 30;
+      transport.ack_latency_min = 10;
+      transport.ack_latency_max = 40;
+
+      // lines of slot 6 stay cached through the flush of slot 5
+      fills_before = transport.fill_requests;
+      for (int k = 0; k < TABLE_DEPTH - 1; k++)
+        read(address('h631, 20 + k, 3, 0));
+      drain("reads of slot 6 after the flush of slot 5");
+      if (transport.fill_requests != fills_before)
+        fail($sformatf("the flush of slot 5 removed lines of slot 6: %0d reads of them sent fills",
+                       transport.fill_requests - fills_before));
 
       // a write miss directly followed by the revocation of its region
       transport.latency_min = 100;
@@ -2378,6 +2404,17 @@ module rmc_tb;
       end
       drain("scattered fill errors");
       reg_check(REG_FILL_ERR_COUNT, 32'hFFFF, 32'h6, "FILL_ERR_COUNT after the stream");
+
+      // a failed fill in every table entry of one slice, then a good fill in every entry
+      for (int i = 0; i < TABLE_DEPTH; i++)
+        transport.fail_fill[make_line('hB04, 40 + i, 1)] = 1'b1;
+      for (int i = 0; i < TABLE_DEPTH; i++)
+        read(address('hB04, 40 + i, 1, 0));
+      drain("failed fills in every entry");
+      for (int i = 0; i < TABLE_DEPTH; i++)
+        read(address('hB05, 40 + i, 1, 0));
+      drain("good fills in every entry");
+      reg_check(REG_FILL_ERR_COUNT, 32'hFFFF, 32'(6 + TABLE_DEPTH), "FILL_ERR_COUNT after the failed entries");
       revoke(0);
       finish_region(0, 'hB00 * 8, 128, "error region");
       print_figure("cycles", cycle);
