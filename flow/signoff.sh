@@ -15,7 +15,11 @@ step() {
 }
 
 # LAYOUT
-step slice-layout make slice-final slice-views SLICE_THREADS="$threads"
+# The slice's threshold-voltage swap is timed on sign-off's own extraction of the routed slice.
+step slice-layout make slice-final SLICE_THREADS="$threads"
+step slice-extraction signoff run signoff/rmc_slice.toml --only parasitics -j "$threads" --out $out/rmc_slice_extraction
+step slice-vt-swap make slice-vt-swap SLICE_SWAP_PARASITICS="$PWD/$out/rmc_slice_extraction/parasitics"
+step slice-final make slice-final-again slice-views SLICE_THREADS="$threads"
 step top-layout make top-final TOP_THREADS="$threads"
 
 # SIGN-OFF COMMAND

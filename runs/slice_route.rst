@@ -96,3 +96,55 @@ The scripted ECO stage (``make slice-eco``, ``flow/common/eco.tcl``) read the ro
 It inserted 29 buffers on 16 nets for slew, repaired the 1,484 endpoints under the 60 ps margin to +60 ps (global-route estimate: 31 buffers, 133 resized cells, 6 clones) and added 19 hold buffers, 268 cells new, resized or moved in all, and took the wires off 169 of the 542 nets on them.
 The router's first pass over those nets was slow and created violations: 3,382 at 90% after 65 minutes, in the crowded standard-cell column between the SRAMs.
 It was stopped with the session, so the slice's layout and sign-off figures stay those of slice_route_5.
+
+Threshold-voltage swap on the routed slice (slice_swap_7)
+---------------------------------------------------------
+
+The ECO that re-routes touched nets (slice_eco_6) was too slow in the crowded column between the SRAMs, so the 53 ps setup miss was taken with a metal-free ECO instead.
+The kit's R, L and SL flavours of a cell share one footprint and one pin layout, so a cell can change flavour on the routed database and the routing stands.
+``make slice-vt-swap`` (``flow/common/vt_swap.tcl``) reads the router's output with sign-off's extraction of slice_route_5 and swaps every cell on a path under +10 ps at SS to its SL twin, where the worst hold slack through the cell at FF is at least 10 ps; clock-tree cells, clock gates and SRAMs keep their masters.
+Each step runs with one corner loaded.
+A first version loaded SS and FF together, and after the swaps its slow corner read -1,058 ps where a fresh session on the written database read +14 ps, so the hold table, the swap and the hold check are now three sessions.
+
+The swap step's own lines::
+
+   setup: before: setup WNS -53.28 ps, TNS -1910.5 ps, hold WNS 13.07 ps, 116 pins over 0.320 ns slew
+   setup: round 1: 120 endpoints under +10 ps, 325 cells swapped
+   setup: slew: 2 drivers swapped
+   setup: after: setup WNS 14.33 ps, TNS 0.0 ps, hold WNS 13.07 ps, 104 pins over 0.320 ns slew
+   hold: round 1: 64 endpoints under +10 ps, 0 swaps taken back
+
+Then ``make slice-final-again slice-views`` wrote the final stage and the three timing views, and ``signoff run`` read it (excerpt ``runs/signoff_slice_swap7.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice_route_5
+     - slice_swap_7
+   * - setup, func and capture, SS / TT / FF
+     - -53.3 / +113 / +169 ps
+     - +14.3 / +137.7 / +183.6 ps
+   * - setup TNS at SS
+     - -1.911 ns (88 endpoints)
+     - 0
+   * - setup, shift, SS
+     - +3.54 ns
+     - +3.56 ns
+   * - hold, every mode, SS / TT / FF
+     - +13.1 / +6.8 / +1.5 ps
+     - +13.1 / +6.8 / +1.5 ps
+   * - slew over 0.32 ns (SS / TT / FF)
+     - 106 to 119 pins
+     - 104 / 106 / 121 pins, worst 0.396 ns at SS
+   * - power at TT (leakage)
+     - 47.72 mW
+     - 47.73 mW (1.13 mW)
+   * - DRC, LVS, routing, equivalence, gate simulation
+     - pass
+     - pass
+
+The swap moved 327 cells to SL and fixes setup only.
+The 104 slew pins at SS hang on three nets, each driven by a buffer that is SL already (63 loads on ``load_slew9234``, a BUFx16f, 28 on ``load_slew9290``, a BUFx16f, and 13 on ``place8090``, a BUFx10), so they need the loads split over more buffers, which is a routing change.
+The clock-slew miss (69.3 ps at TT on two flops) is on a leaf net that also runs 56 um to the clock pin of the data SRAM ``g_data[1]``; a tree with the SRAM on a leaf of its own is the fix, again a routing change.
+The slice's verdict is SIGNOFF FAIL. Setup, hold, DRC, LVS, equivalence and mutants pass; the slack check failed only because the setup rows in ``signoff/pending`` no longer matched a miss, and they are removed. Slew, clock slew and IR at the tag SRAM stay open.

@@ -1,5 +1,6 @@
 SLICE_WORK    := $(CURDIR)/build/rmc_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rmc_slice/base
+SLICE_REPORTS := $(SLICE_WORK)/reports/asap7/rmc_slice/base
 SLICE_THREADS ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line. DFFHQx4 has no scan
@@ -15,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-vt-swap slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
 .PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-early slice-clean
 
@@ -57,6 +58,24 @@ slice-final-again:
 # nets again; then slice-final-again finishes from it.
 slice-eco:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Threshold-voltage swap on the routed slice (flow/common/vt_swap.tcl), timed with sign-off's
+# extraction of the routed layout (SLICE_SWAP_PARASITICS, from a `signoff run` on the slice); the
+# routing stands, and slice-final-again then writes the final stage from it. The swap reads the
+# router's own output (5_3_fillcell.odb), which it never writes, so it can run again.
+SLICE_SWAP_PARASITICS ?= $(CURDIR)/build/signoff/rmc_slice/parasitics
+SLICE_SWAP = ECO_IN=$(SLICE_RESULTS)/5_3_fillcell.odb ECO_OUT=$(SLICE_RESULTS)/5_route.odb \
+	SDC=flow/rmc_slice/rmc_slice.sdc SWAP_TABLE=$(SLICE_REPORTS)/vt_swap_hold.txt \
+	SWAP_LIST=$(SLICE_REPORTS)/vt_swap_list.txt SWAP_REPORT=$(SLICE_REPORTS)/vt_swap.txt
+
+slice-vt-swap:
+	rm -f $(SLICE_REPORTS)/vt_swap.txt
+	$(SLICE_SWAP) SWAP_STEP=hold_table LIBS="$(SLICE_FAST_LIBS)" SPEF=$(SLICE_SWAP_PARASITICS)/FF.spef \
+		$(SLICE_OPENROAD) flow/common/vt_swap.tcl
+	$(SLICE_SWAP) SWAP_STEP=setup LIBS="$(SLICE_LIBS)" SPEF=$(SLICE_SWAP_PARASITICS)/SS.spef \
+		$(SLICE_OPENROAD) flow/common/vt_swap.tcl
+	$(SLICE_SWAP) SWAP_STEP=hold LIBS="$(SLICE_FAST_LIBS)" SPEF=$(SLICE_SWAP_PARASITICS)/FF.spef \
+		$(SLICE_OPENROAD) flow/common/vt_swap.tcl
 
 # CHECKS AFTER GLOBAL PLACEMENT
 SLICE_LIBS = $$($(SLICE_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
