@@ -51,4 +51,4 @@ slice_route_5,rmc_slice,5_route (detailed route to 0 violations from slice_route
 top_route_8,rmc_top,5_2_route (stopped in the first pass: 10838 violations at 40%),slice after its tree,,,,,0,,,5df8353
 slice_eco_6,rmc_slice,ECO on 5_route (stopped in the router's first pass: 3382 violations at 90%),,,,,,,,,a685117
 top_route_9,rmc_top,5_2_route (first pass: 26837 violations; stopped in the second pass),slice after its tree,,,,,0,26837,,a685117
-slice_swap_7,rmc_slice,Vt swap on 5_route (327 cells to SL; routing unchanged),,55283,0.014,0,0.0015,,0,7788,e7d68a1
+slice_swap_7,rmc_slice,Vt swap on 5_route (327 cells to SL; routing unchanged),,55283,0.014,0,0.0015,,0,7788,427a993
