@@ -14,20 +14,22 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
-The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice (run slice_route_5: placement, tree and global route from the flow of f8cf300, detailed route and finish at 5df8353 with the same settings; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_route5.txt`, failing items in `signoff/pending`).
+The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice after its threshold-voltage swap (run slice_swap_7 at 427a993 on the routing of slice_route_5, whose placement, tree and global route come from the flow of f8cf300 and detailed route from 5df8353; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_swap7.txt`, failing items in `signoff/pending`).
 The top has no routed database yet, so its figures are from placement and its clock tree.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass (DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, power, crossings, constraints); 6 fail (setup, slew, clock slew, IR, mutants, and the unused entry bits, allowed since) | slice_route_5, 5df8353 |
-| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | -53 ps at SS (88 of 16,804 endpoints, 1.911 ns in all), +113 ps at TT, +169 ps at FF; `shift` +3.54 ns at SS | slice_route_5, 5df8353 |
-| slice hold at SS, TT, FF in every mode | at least 0 | +13.1, +6.8 and +1.5 ps | slice_route_5, 5df8353 |
-| slice DRC and LVS | clean | 0 violations of 258 rules; 0 opens and shorts of 55,595 nets (the kit has no LVS deck: the GDS was traced to the cells' pins) | slice_route_5, 5df8353 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, mutants, power, crossings, constraints); slew, clock slew and IR open; slack failed only on two stale pending rows, since removed | slice_swap_7, 427a993 |
+| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +14.3 ps at SS (TNS 0), +137.7 ps at TT, +183.6 ps at FF; `shift` +3.56 ns at SS (before the swap: -53 ps at SS on 88 endpoints, slice_route_5) | slice_swap_7, 427a993 |
+| slice hold at SS, TT, FF in every mode | at least 0 | +13.1, +6.8 and +1.5 ps | slice_swap_7, 427a993 |
+| slice DRC and LVS | clean | 0 violations; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | slice_route_5 and slice_swap_7 |
 | slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_5, 5df8353 |
 | slice detailed route | no violation | 0 after seven passes (22,100 after the first), 501,110 um | slice_route_5, 5df8353 |
 | slice utilization | 52% | 52% routed (13,840 um2 of cells and SRAMs) | slice_route_5 |
-| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`) | slice_route_5, 5df8353 |
-| slice power at the workload | recorded | 47.7 mW at TT | slice_route_5, 5df8353 |
+| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`) | slice_route_5 and slice_swap_7 |
+| slice slew | 0.32 ns | 104 pins over at SS, 121 at FF, worst 0.396 ns at SS: the loads of three high-fanout nets, 83 of them scan-enable pins | slice_swap_7, 427a993 |
+| slice clock slew | 60 ps | 69.3 ps at TT at 2 of 8,022 clock pins (a leaf net that also reaches a data SRAM 56 um away) | slice_swap_7, 427a993 |
+| slice power at the workload | recorded | 47.7 mW at TT (leakage 1.13 mW) | slice_swap_7, 427a993 |
 | slice clock tree (own clock report, extracted) | balanced | 158 to 363 ps of insertion at SS, 60.9 ps of skew among flops (40.2 at FF); sign-off's port skew 28 ps at SS (`runs/slice_clocks_route5.txt`) | slice_route_5, 5df8353 |
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
@@ -44,7 +46,7 @@ The top has no routed database yet, so its figures are from placement and its cl
 | bench on RTL | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, e4a8bfe |
 | coverage, in CI | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
 | mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` as in CI, RTL of e4a8bfe |
-| mutants, slice's draw | 85% and 70% | 23 of 30 (76.7%) and 10 of 20 (50%): fails | slice_route_5, 5df8353 |
+| mutants, slice's draw | 85% and 70% | 93.3% and 80% with all twelve bench runs (six survivors, reasons below) | slice_swap_7, 427a993 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
 | scan shift | every chain at its length | 37 of 37, on the placed netlists and again with the routed slice's final netlist | `runs/gates/place16_scan.txt`, `runs/gates/final5_scan.txt`, e4a8bfe |
 | four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206; the same with the routed slice's netlist | `runs/gates/place16_reset.txt`, `runs/gates/final5_reset.txt`, e4a8bfe |
@@ -56,13 +58,13 @@ Closed: the specification and the review table, the two protocol models, the ful
 The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
-- The slice is not signed off (`signoff/pending`): setup misses by 53 ps at SS on 88 endpoints (table completion index to the response queue's data), 119 pins over the 0.32 ns slew limit (84 of them scan-enable pins), two clock pins at 69 ps slew against 60, static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid), and the slice's own mutant draw catches 23 of 30 and 10 of 20.
-  The ECO stage (`make slice-eco`) repairs slew and setup on the routed slice with margins for the difference between global-route and extracted parasitics (global route read -4 ps where sign-off read -53); its first run (slice_eco_6) found 16 slew nets and 1,484 endpoints under its 60 ps setup margin, repaired them to +60 ps in its own estimate with 268 cells new, resized or moved, and took the wires off 169 nets; the router's first pass over those nets then stood at 3,382 violations at 90% after 65 minutes and was stopped, so the routed slice is still that of slice_route_5. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
+- The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
+  The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
 - The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The top's first detailed-route pass (top_route_9, 79 minutes at eight threads) left 26,837 violations, most on M2 and M3 like the slice's first pass; the router was stopped in its second pass, so the top has no routed database.
 - So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
 - The scan chains follow placement, not the clock tree, so a scan link between registers on different branches needs hold buffers; reordering the chains after the tree is not done.
-- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw has 17 survivors that need tests.
+- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that holds the table's write-slot reset (u_table.slot_valid), which needs a test.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI takes about an hour on three threads, over its 20-minute aim.
