@@ -64,7 +64,7 @@ Open:
 - The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The top's first detailed-route pass (top_route_9, 79 minutes at eight threads) left 26,837 violations, most on M2 and M3 like the slice's first pass; the router was stopped in its second pass, so the top has no routed database.
 - So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
 - The scan chains follow placement, not the clock tree, so a scan link between registers on different branches needs hold buffers; reordering the chains after the tree is not done.
-- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that holds the table's write-slot reset (u_table.slot_valid), which needs a test.
+- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI takes about an hour on three threads, over its 20-minute aim.
