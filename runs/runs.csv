@@ -52,3 +52,7 @@ top_route_8,rmc_top,5_2_route (stopped in the first pass: 10838 violations at 40
 slice_eco_6,rmc_slice,ECO on 5_route (stopped in the router's first pass: 3382 violations at 90%),,,,,,,,,a685117
 top_route_9,rmc_top,5_2_route (first pass: 26837 violations; stopped in the second pass),slice after its tree,,,,,0,26837,,a685117
 slice_swap_7,rmc_slice,Vt swap on 5_route (327 cells to SL; routing unchanged),,55283,0.014,0,0.0015,,0,7788,427a993
+top_cts_9,rmc_top,4_1_cts (wide clock gates copied; chains stitched by branch; max_passes 40000),slice after its tree,,-0.0729,-0.089,0.0,,,,uncommitted
+top_cts_10,rmc_top,4_1_cts (top_cts_9 with slice clock pins off during the tree),slice after its tree,,-0.0138,-0.0138,-0.0040,,,,uncommitted
+top_cts_11,rmc_top,4_1_cts (top_cts_9 with constraints read again after the clock stages),slice after its tree,,-0.0729,-0.078,0.0,,,,uncommitted
+top_cts_12,rmc_top,4_1_cts (top_cts_10 with an H of buffers for the slices),slice after its tree,,-0.0153,-0.091,0.0,,,,uncommitted

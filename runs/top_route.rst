@@ -212,3 +212,81 @@ The clock report on ``top_cts_7``'s database (``flow/common/clock_report.tcl``, 
      skew, flops                  1.9
 
 The latest ``clk`` registers are the ingress check registers behind ``u_ingress.u_check_gate`` (1,012 ps), and the slices' clock pins come at 537 to 572 ps, so with their own 267 to 384 ps of tree their registers run about 80 to 200 ps ahead of the ingress words.
+
+Clock tree and hold repair again (top_cts_9 to top_cts_12)
+----------------------------------------------------------
+
+These runs started from the kept placement of top_place_16, each in a flow variant of its own at two threads, with copies of the hook scripts; their figures use placement parasitics, and none of them was routed.
+
+Hold repair on top_cts_7 did not stop for setup.
+``repair_timing`` counts ``-max_passes`` (default 10,000) in endpoints visited, one buffer a visit, and top_cts_7's log runs to visit 16,350 and then prints its final line against 16,358 failing endpoints, so it made one sweep.
+Its worst endpoint, ``u_ingress.check_wdata[80]/SI``, got one buffer early (-189.3 to -158.5 ps) and was never visited again.
+A second hold repair on that database with a higher bound buffered it again (-157.9 to -132.2 ps).
+The tool's count of hold buffers resets when a buffer is taken back: top_cts_7 prints 8,803, and its database holds 17,589 ``hold*`` cells.
+
+The tree itself was the larger fault:
+
+* Three ingress clock gates (``u_check_gate``, ``g_buffer[0]``, ``g_buffer[1]``) each clock about 186 registers spread over 420 um of spine, in branches six levels deep that arrive last (1,012 ps), and the tree builder delays every other register to match them.
+* 16,198 of the top's 18,714 clk scan links join registers of different branches.
+* With the slices on the macro tree, the top's registers are balanced to the slice pin plus the slice's own 384 ps, so they sit near 900 ps, and paths whose branches part near the root lose hold to the derates.
+
+The runs, each adding to the one before unless noted:
+
+* top_cts_9: gates whose registers span more than 60 um are copied, one copy a stretch (45 copies, ``flow/rmc_top/clock_gate_split.tcl``); the clk chains are stitched again branch by branch after the tree (207 links between branches left, ``flow/rmc_top/scan_order.tcl``); ``-max_passes 40000``.
+* top_cts_10: the slices' clock pins are off the clock during the tree and are placed afterwards by the clock-balance stage.
+* top_cts_11: top_cts_9 with the constraints read again after the clock stages, so that the port budgets count from the final mean arrival.
+* top_cts_12: top_cts_10 with the slices on an H of BUFx12 buffers of their own, fed from the earliest tree net within 100 um of their centre (``flow/rmc_top/slice_clock.tcl``).
+
+Repair as printed by the tool, and the failing endpoints counted afterwards with the project's SDC in ``func`` (hold buffers counted in the database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold before repair (endpoints, WNS)
+     - hold buffers
+     - setup at SS (failing, WNS, TNS)
+     - hold at SS and FF
+     - flop skew at SS
+     - insertion at SS (min / mean / max)
+   * - top_cts_7
+     - 16,358, -189.3 ps
+     - 17,589
+     - 11, -37.4 ps, -320 ps
+     - 2,786 and 4,230 failing, -157.9 ps
+     - 183.3 ps
+     - 537 / 887 / 1,013 ps
+   * - top_cts_9
+     - 1,802, -136.3 ps
+     - 5,021
+     - 5, -72.9 ps, -89 ps
+     - none
+     - 103.2 ps
+     - 578 / 915 / 966 ps
+   * - top_cts_10
+     - 2,024, -128.7 ps
+     - 3,952
+     - 1, -13.8 ps
+     - 6 at SS (-4.0 ps), none at FF
+     - 134.4 ps
+     - 164 / 630 / 703 ps
+   * - top_cts_11
+     - 1,798, -131.4 ps
+     - 4,950
+     - 3, -72.9 ps, -78 ps
+     - none
+     - 103.2 ps
+     - 578 / 915 / 966 ps
+   * - top_cts_12
+     - 1,289, -90.9 ps
+     - 2,560
+     - 10, -15.3 ps, -91 ps
+     - none
+     - 88.9 ps
+     - 348 / 587 / 633 ps
+
+The -72.9 ps path of top_cts_9 and top_cts_11 is ``pwr_sw_good`` into the power sequencer's synchronizer, as in top_route_7; top_cts_12's misses are ``mem_rsp_rdata`` inputs that took hold buffers at the port.
+In top_cts_10 the balance stage could not find taps for the slices (489 to 791 ps against a median of 651).
+
+The flow now takes the changes of top_cts_12 (``flow/rmc_top/config.mk``, ``flow/common/pre_cts.tcl``, ``flow/common/post_cts.tcl``); the routed run top_route_10 was built before them, on top_cts_7.
+Open on top_cts_12: the slices' registers arrive about 100 ps after the top's median (about 687 against 587 ps, estimated from the middle of the slice's own tree path), because the H's long wires are slow and its delay chain can only add; clock slew at the slice pins, port-register skew, equivalence with the copied gates, the scan shift on the new chain order, and routed timing are not yet checked.

@@ -73,12 +73,42 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
   estimate_parasitics -placement
 }
 
+# BLOCK CLOCK TREE
+if {[info exists ::env(SLICE_CLOCK_TCL)] && $::env(SLICE_CLOCK_TCL) ne ""} {
+  source $::env(SLICE_CLOCK_TCL)
+  estimate_parasitics -placement
+}
+
+# SCAN ORDER
+# A level can stitch its chains again once the branches of the tree are known.
+if {[info exists ::env(SCAN_ORDER_TCL)] && $::env(SCAN_ORDER_TCL) ne ""} {
+  source $::env(SCAN_ORDER_TCL)
+  estimate_parasitics -placement
+}
+
+# PORT BUDGETS ON THE FINAL TREE
+# The stages above move clock pins, and with them the mean arrival that the port delays count from.
+source $::env(FLOW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+estimate_parasitics -placement
+
 # SCAN ENABLE
 # A slice placed from constraints that held scan_en at 0 has an unbuffered scan enable. From here on
 # it is free, so that it gets a buffer tree and the shift paths get hold repair.
 unset_case_analysis [get_ports scan_en]
 repair_design
 
-repair_timing_helper
+# repair_timing counts its passes in endpoints visited, and a hold pass gives each failing endpoint one
+# buffer. At its default of 10,000 the hold repair of top_cts_7 ended after one sweep over 16,358
+# endpoints (RSZ-0064 at -158 ps, with setup slack to spare), so the bound is raised.
+if {[info exists ::env(REPAIR_MAX_PASSES)]} {
+  repair_timing_helper -max_passes $::env(REPAIR_MAX_PASSES)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -15,3 +15,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::info FLW 201 "Took [llength $::sram_clock_pins] SRAM clock pins off the clock before the tree."
+
+# BLOCK CLOCK PINS
+# A level can take its hardened blocks off the clock too, so that their insertion does not set the
+# tree's, and give them a tree of their own after it (SLICE_CLOCK_TCL at the top).
+set ::block_clock_pins {}
+if {[info exists ::env(CTS_DETACH_MASTERS)] && $::env(CTS_DETACH_MASTERS) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(CTS_DETACH_MASTERS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    lappend ::block_clock_pins $iterm
+    $iterm disconnect
+  }
+  utl::info FLW 205 "Took [llength $::block_clock_pins] block clock pins off the clock before the tree."
+}
+
+# WIDE CLOCK GATES
+if {[info exists ::env(CLOCK_GATE_SPLIT_TCL)] && $::env(CLOCK_GATE_SPLIT_TCL) ne ""} {
+  source $::env(CLOCK_GATE_SPLIT_TCL)
+}

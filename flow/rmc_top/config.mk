@@ -85,8 +85,17 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 export CLOCK_BALANCE_TCL       = $(TOP_FLOW)/clock_balance.tcl
 export CLOCK_BALANCE_SLICE_LIB = $(SLICE_LIB_SLOW)
 export CLOCK_BALANCE_REPORT    = $(REPORTS_DIR)/clock_balance.txt
+# Clock gates whose registers spread over more than 60 um are copied, one copy a stretch, before the
+# tree (clock_gate_split.tcl). The slices stay off the clock while the tree is built and get a tree of
+# their own after it (slice_clock.tcl), and the top's clk chains are stitched again by branch
+# (scan_order.tcl). Hold repair then needs 2,560 buffers, against 17,589 in top_cts_7 (run top_cts_12).
+export CLOCK_GATE_SPLIT_TCL = $(TOP_FLOW)/clock_gate_split.tcl
+export CTS_DETACH_MASTERS   = rmc_slice
+export SLICE_CLOCK_TCL      = $(TOP_FLOW)/slice_clock.tcl
+export SCAN_ORDER_TCL       = $(TOP_FLOW)/scan_order.tcl
+export REPAIR_MAX_PASSES    = 40000
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# The tree builder keeps its default of a macro tree for the slices and clock gates. One tree for all
+# The tree builder keeps its default of a macro tree for the clock gates. One tree for all
 # (-no_insertion_delay, run top_cts_8) spread the ungated registers over 433 to 574 ps, and after the
 # clock-balance stage 18,068 endpoints missed hold, against 16,358 with the default (top_cts_7).
 
