@@ -61,13 +61,13 @@ Open:
 - The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
   The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
-- The top has no routed database, GDS or sign-off run. Its clock tree is the open problem: the tree builder puts the 162 clock gates on the slices' macro tree, 16,951 of the top's registers sit behind them, and after the clock-balance stage (`flow/rmc_top/clock_balance.tcl`) and 8,803 hold buffers the tree still missed hold by 158 ps (top_cts_7, record `runs/top_route.rst`). Repair stopped adding delay to the worst scan link although it had 1,045 ps of setup slack, and why was not found. Repair after global route worked through 7,449 setup endpoints at a few seconds each and was stopped; the flow now leaves those repairs to the ECO stage. The top's first detailed-route pass (top_route_9, 79 minutes at eight threads) left 26,837 violations, most on M2 and M3 like the slice's first pass; the router was stopped in its second pass, so the top has no routed database.
+- The top has no routed database, GDS or sign-off run. Its router ran to the end of its fourth pass in this session without a stop (top_route_10, on the tree of top_cts_7, ten threads: 26,837 violations after the first pass, 3,232 after the second, 1,974 after the third) and was stopped with the session; no database is kept from a pass that does not end. The tree it was routing misses hold by 158 ps (top_cts_7, record `runs/top_route.rst`).
+- The top's clock tree is changed in the flow but not yet routed (top_cts_12, record `runs/top_route.rst`): the three ingress clock gates whose registers span 420 um are copied per 60 um stretch, the slices are kept off the tree and get an H of buffers of their own, the clk chains are stitched again by branch, and hold repair may make 40,000 passes (at its default of 10,000 it made one sweep over 16,358 endpoints in top_cts_7). At the tree stage with placement parasitics that leaves no hold miss at SS or FF after 2,560 hold buffers (17,589 in top_cts_7), 88.9 ps of skew among flops and setup at -15.3 ps on 10 `mem_rsp_rdata` input endpoints. The slices' registers arrive about 100 ps after the top's median on that H, and clock slew at the slice pins, port-register skew, equivalence with the copied gates and the scan shift on the new order are not yet checked.
 - So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
-- The scan chains follow placement, not the clock tree, so a scan link between registers on different branches needs hold buffers; reordering the chains after the tree is not done.
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
-- CI takes about an hour on three threads, over its 20-minute aim.
+- CI took 37 minutes at the last landing, over its 20-minute aim; the slice's bench now runs all twelve bench runs, which adds a few minutes.
 - The design is not signed off.
 
 ## Building
@@ -84,6 +84,7 @@ Results go to `build/`, which is not committed.
 | `make slice-place slice-abstract` | the slice from RTL through detailed placement, then views of the placed slice for the top |
 | `make slice-cts slice-cts-views` | the slice's clock tree, then views of it with propagated clocks |
 | `make slice-final slice-views` | the slice through routing and GDS, then its views from the extracted parasitics, one corner a session |
+| `make slice-vt-swap` | the threshold-voltage swap on the routed slice (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`); `make slice-final-again slice-views` then writes the final stage and views |
 | `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): slew, setup and hold repair, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
 | `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
