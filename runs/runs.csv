@@ -56,3 +56,4 @@ top_cts_9,rmc_top,4_1_cts (wide clock gates copied; chains stitched by branch; m
 top_cts_10,rmc_top,4_1_cts (top_cts_9 with slice clock pins off during the tree),slice after its tree,,-0.0138,-0.0138,-0.0040,,,,uncommitted
 top_cts_11,rmc_top,4_1_cts (top_cts_9 with constraints read again after the clock stages),slice after its tree,,-0.0729,-0.078,0.0,,,,uncommitted
 top_cts_12,rmc_top,4_1_cts (top_cts_10 with an H of buffers for the slices),slice after its tree,,-0.0153,-0.091,0.0,,,,uncommitted
+top_route_10,rmc_top,5_route (0 violations after 7 passes; 5 h 05 min at 10 threads),slice after its tree,,,,,0,0,,6a137e0

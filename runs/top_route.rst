@@ -290,3 +290,16 @@ In top_cts_10 the balance stage could not find taps for the slices (489 to 791 p
 
 The flow now takes the changes of top_cts_12 (``flow/rmc_top/config.mk``, ``flow/common/pre_cts.tcl``, ``flow/common/post_cts.tcl``); the routed run top_route_10 was built before them, on top_cts_7.
 Open on top_cts_12: the slices' registers arrive about 100 ps after the top's median (about 687 against 587 ps, estimated from the middle of the slice's own tree path), because the H's long wires are slow and its delay chain can only add; clock slew at the slice pins, port-register skew, equivalence with the copied gates, the scan shift on the new chain order, and routed timing are not yet checked.
+
+Detailed route to the end (top_route_10)
+----------------------------------------
+
+The router was started again on top_route_7's global route (the tree of top_cts_7) at ten threads without a bound on its passes.
+It ended clean after seven passes in 5 h 05 min (41.8 CPU hours, 18.2 GB at its peak)::
+
+   pass                     0       1      2      3     4     5     6
+   violations          26,837   3,232  1,974     44     3     3     0
+
+The first two passes took about three of the five hours; the last two worked on three stubborn violations, about ten minutes a pass.
+The routed top has 1,085,280 um of wire (M2 193,992, M3 302,217, M4 311,500, M5 117,139, M6 155,650 and M7 4,778 um; nothing on M8 or M9) and 848,552 vias, and the flow's antenna check after routing finds no violation.
+It carries the tree of top_cts_7 with its 158 ps hold miss; the clock-tree change of top_cts_12 came after it.

@@ -15,7 +15,7 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
 The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice after its threshold-voltage swap (run slice_swap_7 at 427a993 on the routing of slice_route_5, whose placement, tree and global route come from the flow of f8cf300 and detailed route from 5df8353; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_swap7.txt`, failing items in `signoff/pending`).
-The top has no routed database yet, so its figures are from placement and its clock tree.
+The top's routed figures come from top_route_10 (detailed route and finish of the tree of top_cts_7, flow of 6a137e0); its placement and tree figures are from the runs named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,7 +34,7 @@ The top has no routed database yet, so its figures are from placement and its cl
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
-| top detailed route | no violation | 26,837 after the first pass (stopped in the second) | top_route_9, a685117 |
+| top detailed route | no violation | 0 after seven passes (26,837 after the first), 1,085,280 um, 848,552 vias, no antenna violation | top_route_10, 6a137e0 |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
 | peak table occupancy on a miss stream | `TABLE_DEPTH` (8) | 8 | bench `workload`, 53809a1 |
@@ -61,9 +61,9 @@ Open:
 - The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
   The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
-- The top has no routed database, GDS or sign-off run. Its router ran to the end of its fourth pass in this session without a stop (top_route_10, on the tree of top_cts_7, ten threads: 26,837 violations after the first pass, 3,232 after the second, 1,974 after the third) and was stopped with the session; no database is kept from a pass that does not end. The tree it was routing misses hold by 158 ps (top_cts_7, record `runs/top_route.rst`).
+- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): the router ended clean after seven passes in 5 h 05 min at ten threads (26,837 violations after the first pass, 3,232, 1,974, 44, 3, 3, then 0), 1,085,280 um of wire, no antenna violation in the flow's check. It carries the tree of top_cts_7, which misses hold by 158 ps at the tree stage, so it is a first pass to see every class of violation, not a candidate for sign-off. Its `signoff run` was started at the end of this session in two parts (timing, electrical, clocks and IR in one, DRC, LVS, equivalence and the structural checks in the other); what finished is below, and what did not finish is open.
 - The top's clock tree is changed in the flow but not yet routed (top_cts_12, record `runs/top_route.rst`): the three ingress clock gates whose registers span 420 um are copied per 60 um stretch, the slices are kept off the tree and get an H of buffers of their own, the clk chains are stitched again by branch, and hold repair may make 40,000 passes (at its default of 10,000 it made one sweep over 16,358 endpoints in top_cts_7). At the tree stage with placement parasitics that leaves no hold miss at SS or FF after 2,560 hold buffers (17,589 in top_cts_7), 88.9 ps of skew among flops and setup at -15.3 ps on 10 `mem_rsp_rdata` input endpoints. The slices' registers arrive about 100 ps after the top's median on that H, and clock slew at the slice pins, port-register skew, equivalence with the copied gates and the scan shift on the new order are not yet checked.
-- So the top-level items of the first full pass are open: routed GDS and picture, a full `signoff run` in every mode, IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off parasitics, and the gate-level checks on final netlists (they ran on placed netlists).
+- Open at the top: a complete `signoff run` in every mode with its pending rows, the IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off's parasitics, and the gate-level checks on the top's final netlist (they ran on placed netlists and with the routed slice's netlist).
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
