@@ -6,6 +6,7 @@ They sit in two rows of four around an always-on spine (`rmc_top`, VDD_AON), whi
 The block is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and our own Tcl.
 
 <img src="runs/top_place.png" width="360" alt="placed top: eight slices around the spine, with the sensor keep-out on the spine">
+<img src="runs/top_route.png" width="360" alt="routed top (top_route_10): the spine's routing between the two rows of slices">
 
 The specification is [doc/spec.rst](doc/spec.rst).
 Ports, registers and the outcome wherever requests meet are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), the protocol models are described in [doc/protocol_models.rst](doc/protocol_models.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
@@ -34,6 +35,11 @@ The top's routed figures come from top_route_10 (detailed route and finish of th
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
+| top sign-off | SIGNOFF PASS | not complete: of the checks that ended, placement, parasitics, corners, size, equivalence, grid, macros and power pass; setup, hold, slew, IR, structure and crossings fail (`runs/signoff_top_route10.txt`); DRC, LVS, routing, clocks, constraints, bench, coverage, mutants and gate simulation had not ended at the landing | top_route_10, 6a137e0 |
+| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -188.4 ps at SS (32 endpoints, 0.989 ns, all on the `pwr_sw_good` input path), +108.3 ps at TT, +275.3 ps at FF; `shift` -188.4 ps at SS on the same path | top_route_10, 6a137e0 |
+| top hold, every mode | at least 0 | -167.4 ps at SS (3,318 endpoints), -163.8 at TT (4,188), -157.7 at FF (5,349): the tree of top_cts_7 | top_route_10, 6a137e0 |
+| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.47%, VSS 2.16% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png`) | top_route_10, 6a137e0 |
+| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final10_*.txt`) | top_route_10 and slice_swap_7 |
 | top detailed route | no violation | 0 after seven passes (26,837 after the first), 1,085,280 um, 848,552 vias, no antenna violation | top_route_10, 6a137e0 |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
@@ -61,9 +67,9 @@ Open:
 - The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
   The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
-- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): the router ended clean after seven passes in 5 h 05 min at ten threads (26,837 violations after the first pass, 3,232, 1,974, 44, 3, 3, then 0), 1,085,280 um of wire, no antenna violation in the flow's check. It carries the tree of top_cts_7, which misses hold by 158 ps at the tree stage, so it is a first pass to see every class of violation, not a candidate for sign-off. Its `signoff run` was started at the end of this session in two parts (timing, electrical, clocks and IR in one, DRC, LVS, equivalence and the structural checks in the other); what finished is below, and what did not finish is open.
+- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): the router ended clean after seven passes in 5 h 05 min at ten threads (26,837 violations after the first pass, 3,232, 1,974, 44, 3, 3, then 0), 1,085,280 um of wire, no antenna violation in the flow's check. It carries the tree of top_cts_7, which misses hold by 158 ps at the tree stage, so it is a first pass to see every class of violation, not a candidate for sign-off. Its `signoff run` was started at the end of this session in two parts; the checks that ended are in the table above and `runs/signoff_top_route10.txt`, and DRC, LVS, routing, clocks, constraints, bench, coverage, mutants and gate simulation had not ended at the landing. Its largest classes: hold on scan links across clock branches (3,318 to 5,349 endpoints), setup on the `pwr_sw_good` input path (-188 ps), 64 to 191 slew pins (worst 1.16 ns on a wire repeater), IR drop on VDD_SW and VSS just over 2%, the unread `ahb_htrans[0]`, and 128 crossings without an entry (scan inputs to the slices, and the slices' constant entry bits, which the routed slice's view gives no clock arc).
 - The top's clock tree is changed in the flow but not yet routed (top_cts_12, record `runs/top_route.rst`): the three ingress clock gates whose registers span 420 um are copied per 60 um stretch, the slices are kept off the tree and get an H of buffers of their own, the clk chains are stitched again by branch, and hold repair may make 40,000 passes (at its default of 10,000 it made one sweep over 16,358 endpoints in top_cts_7). At the tree stage with placement parasitics that leaves no hold miss at SS or FF after 2,560 hold buffers (17,589 in top_cts_7), 88.9 ps of skew among flops and setup at -15.3 ps on 10 `mem_rsp_rdata` input endpoints. The slices' registers arrive about 100 ps after the top's median on that H, and clock slew at the slice pins, port-register skew, equivalence with the copied gates and the scan shift on the new order are not yet checked.
-- Open at the top: a complete `signoff run` in every mode with its pending rows, the IR maps of VDD_AON, VDD_SW and VSS, flat timing on sign-off's parasitics, and the gate-level checks on the top's final netlist (they ran on placed netlists and with the routed slice's netlist).
+- Open at the top: a complete `signoff run` with DRC, LVS and the rest, flat timing on sign-off's parasitics (`make flat-timing`, not run), and the top routed again on the tree of top_cts_12.
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
