@@ -70,6 +70,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped to scan flops at the floorplan and stitched into chains 32 to 36 after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the AHB slave tells transfers by HTRANS[1] alone: IDLE and BUSY (HTRANS[1] = 0) carry no transfer and get the OKAY response without wait states, NONSEQ and SEQ (HTRANS[1] = 1) each carry one"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -85,3 +91,14 @@ reason = "request and acknowledge of the four-phase AHB register handshake, and 
 scheme = "qualified"
 from = ["*bridge_word*", "*bridge_write", "*bridge_wdata*", "*bridge_rdata*", "*bridge_error"]
 reason = "held while the request or acknowledge of its phase is raised, and read only after that phase is seen through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+reason = "scan data: the slices' scan_in pins reach only SI pins, which scan_en at 0 leaves unselected in func and capture; the SDC drops their setup paths there, and the chains shift only in shift mode"
+
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.mreq_entry[3]", "g_slice[*].u_slice.mreq_entry[4]"]
+reason = "constant 0: a slice numbers its table entries 0 to 7 (TABLE_DEPTH 8) in a five-bit field, so synthesis ties the upper two bits and the slice's timing view has no clock arc for them"

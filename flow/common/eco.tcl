@@ -2,7 +2,8 @@
 #
 # Runs in the flow's environment (make run RUN_SCRIPT=...) on the routed database ECO_IN (default
 # 5_route.odb) and writes ECO_OUT (default 5_route.odb, after a copy of the input is kept as
-# 5_route_pre_eco.odb). Timing is read with parasitics from a new global route. Slew and
+# 5_route_pre_eco.odb). Timing is read with parasitics from a new global route, or with a sign-off
+# run's extracted parasitics (ECO_SPEF_DIR). Slew and
 # capacitance are repaired with a margin, then setup and hold with the flow's margins; new and
 # changed cells are legalised (fillers out and back), the nets on every touched cell lose their
 # wires, and the router routes them again from incremental global routes. Each step reports what it
@@ -43,9 +44,34 @@ set before [eco_cells $block]
 global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# ECO_SPEF_DIR: a sign-off run's parasitics folder (SS.spef, FF.spef). Its extracted parasitics then
+# replace the global-route estimates on every routed net, corner by corner; nets that the repair makes
+# or changes are estimated from their global routes.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef [file join $::env(ECO_SPEF_DIR) $file]
+    if {![file exists $spef]} {
+      error "ECO: no parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+  utl::info FLW 241 "ECO: extracted parasitics from $::env(ECO_SPEF_DIR)"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ECO_DESIGN_TCL: the design's own edits ahead of the repairs. It may name nets whose wires must be
+# routed again in ::eco_nets, and nets that the repairs must leave alone in ::eco_keep_nets.
+set ::eco_nets {}
+set ::eco_keep_nets {}
+if {[info exists ::env(ECO_DESIGN_TCL)] && $::env(ECO_DESIGN_TCL) ne ""} {
+  source $::env(ECO_DESIGN_TCL)
+}
+foreach name $::eco_keep_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
 
 # Slew and capacitance first, with a margin (ECO_SLEW_MARGIN, percent, default 20), since the routed
 # wires load the nets more than the estimates that the earlier repairs saw.
@@ -59,8 +85,17 @@ if {[info exists ::env(ECO_TNS_END_PERCENT)]} {
   set ::env(TNS_END_PERCENT) $::env(ECO_TNS_END_PERCENT)
 }
 set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60}]
-repair_timing_helper -setup
-repair_timing_helper -hold
+# ECO_MAX_PASSES bounds each repair's passes (the resizer's default of 10,000 made one sweep over the
+# top's hold endpoints in top_cts_7).
+set passes {}
+if {[info exists ::env(ECO_MAX_PASSES)]} {
+  set passes [list -max_passes $::env(ECO_MAX_PASSES)]
+}
+repair_timing_helper -setup {*}$passes
+repair_timing_helper -hold {*}$passes
+foreach name $::eco_keep_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 
@@ -81,6 +116,13 @@ foreach name $touched {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach name $::eco_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: no net $name"
+  }
+  dict set nets $name $net
 }
 set removed 0
 dict for {name net} $nets {
@@ -104,8 +146,16 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   exit
 }
 
+# The router takes the flow's own arguments (seed, via-in-pin layers, process node); its layers come
+# from the database, as in the flow.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 if {[dict size $nets] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}[expr {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args {*}[expr {
     [info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

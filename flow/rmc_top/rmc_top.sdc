@@ -75,8 +75,10 @@ set_output_delay {*}$core -min 0 [get_ports pwr_sw_en]
 
 # pwr_sw_good is asynchronous and enters a two-flop synchronizer. Its input delay of 0 only gives the
 # timer a start point; the bound is one core period of wire, and the hold check that an asynchronous
-# edge cannot meet is dropped.
-set_input_delay {*}$core 0 [get_ports pwr_sw_good]
+# edge cannot meet is dropped. The start point is the clock's edge at the port, not the registers'
+# mean arrival that the other budgets count from: an edge without a clock has no latency, and with
+# the mean arrival added the bound left the wire 188 ps too little at SS (run top_route_10).
+set_input_delay -clock clk 0 [get_ports pwr_sw_good]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports pwr_sw_good]
 set_false_path -hold -from [get_ports pwr_sw_good]
 
