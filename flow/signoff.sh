@@ -21,6 +21,10 @@ step slice-extraction signoff run signoff/rmc_slice.toml --only parasitics -j "$
 step slice-vt-swap make slice-vt-swap SLICE_SWAP_PARASITICS="$PWD/$out/rmc_slice_extraction/parasitics"
 step slice-final make slice-final-again slice-views SLICE_THREADS="$threads"
 step top-layout make top-final TOP_THREADS="$threads"
+# The top's last repairs are an ECO on the routed top, timed on sign-off's extraction of it.
+step top-extraction signoff run signoff/rmc_top.toml --only parasitics -j "$threads" --out $out/rmc_top_extraction
+step top-eco make top-eco TOP_THREADS="$threads" TOP_ECO_SPEF="$PWD/$out/rmc_top_extraction/parasitics"
+step top-final make top-final-again TOP_THREADS="$threads"
 
 # SIGN-OFF COMMAND
 # The slice is run first: the top's levels check reads the slice's verdict.

@@ -39,6 +39,16 @@ proc eco_cells {block} {
 remove_fillers
 set before [eco_cells $block]
 
+# ECO_DESIGN_TCL: the design's own edits ahead of the global route and the repairs. It may name nets
+# whose wires it took off, to be routed again, in ::eco_nets, and nets that the repairs must leave
+# alone in ::eco_keep_nets. The global route below routes every net without wires, so new cells'
+# nets and those taken off here get guides there.
+set ::eco_nets {}
+set ::eco_keep_nets {}
+if {[info exists ::env(ECO_DESIGN_TCL)] && $::env(ECO_DESIGN_TCL) ne ""} {
+  source $::env(ECO_DESIGN_TCL)
+}
+
 # Global routes for this session's parasitics (the guides can't give them); the routed nets keep
 # their wires.
 global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
@@ -62,13 +72,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ECO_DESIGN_TCL: the design's own edits ahead of the repairs. It may name nets whose wires must be
-# routed again in ::eco_nets, and nets that the repairs must leave alone in ::eco_keep_nets.
-set ::eco_nets {}
-set ::eco_keep_nets {}
-if {[info exists ::env(ECO_DESIGN_TCL)] && $::env(ECO_DESIGN_TCL) ne ""} {
-  source $::env(ECO_DESIGN_TCL)
-}
 foreach name $::eco_keep_nets {
   [$block findNet $name] setDoNotTouch 1
 }
@@ -76,7 +79,11 @@ foreach name $::eco_keep_nets {
 # Slew and capacitance first, with a margin (ECO_SLEW_MARGIN, percent, default 20), since the routed
 # wires load the nets more than the estimates that the earlier repairs saw.
 set margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
-repair_design -slew_margin $margin -cap_margin $margin -verbose
+# ECO_REPAIR=0 leaves out the repairs, for a round that only routes what ECO_DESIGN_TCL changed.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair} {
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+}
 
 # ECO_TNS_END_PERCENT bounds the share of failing setup endpoints that repair works on. Global-route
 # parasitics read setup about 50 ps better than extraction on the slice (slice_route_5: -4 ps against
@@ -91,8 +98,10 @@ set passes {}
 if {[info exists ::env(ECO_MAX_PASSES)]} {
   set passes [list -max_passes $::env(ECO_MAX_PASSES)]
 }
-repair_timing_helper -setup {*}$passes
-repair_timing_helper -hold {*}$passes
+if {$repair} {
+  repair_timing_helper -setup {*}$passes
+  repair_timing_helper -hold {*}$passes
+}
 foreach name $::eco_keep_nets {
   [$block findNet $name] setDoNotTouch 0
 }

@@ -65,9 +65,22 @@ top-final-again:
 	$(TOP_ORFS) do-finish do-gds
 
 # Scripted ECO on the routed database (flow/common/eco.tcl): repair, legalise, route the touched
-# nets again; then top-final-again finishes from it.
+# nets again; then top-final-again finishes from it. The repairs time the func mode, as sign-off
+# does: the flow's own mode leaves scan_en and test_mode free, and with extracted parasitics their
+# trees into the clock gates' SE pins read 21,494 setup misses that no sign-off mode has (run
+# top_eco_11, stopped). Hold on the scan links is timed in func mode too. TOP_ECO_SPEF names a
+# sign-off run's parasitics folder; TOP_ECO_PORT_WIDE=1 widens the north and south input nets,
+# TOP_ECO_PORT_BUFFERS=1 gives every port a buffer of its own (and timing repair may then remove no
+# buffer), and TOP_ECO_REPAIR=0 leaves the repairs out.
+TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/rmc_top/parasitics
+TOP_ECO_PORT_WIDE ?= 0
+TOP_ECO_REPAIR ?= 1
+TOP_ECO_PORT_BUFFERS ?= 1
 top-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
+	ECO_PORT_WIDE=$(TOP_ECO_PORT_WIDE) ECO_PORT_BUFFERS=$(TOP_ECO_PORT_BUFFERS) ECO_REPAIR=$(TOP_ECO_REPAIR) \
+	ECO_MAX_PASSES=40000 ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=15
 
 # CHECKS
 TOP_CHECK = PLACED_DB=$(TOP_RESULTS)/3_place.odb $(TOP_OPENROAD) flow/rmc_top/check_floorplan.tcl
