@@ -57,3 +57,8 @@ top_cts_10,rmc_top,4_1_cts (top_cts_9 with slice clock pins off during the tree)
 top_cts_11,rmc_top,4_1_cts (top_cts_9 with constraints read again after the clock stages),slice after its tree,,-0.0729,-0.078,0.0,,,,uncommitted
 top_cts_12,rmc_top,4_1_cts (top_cts_10 with an H of buffers for the slices),slice after its tree,,-0.0153,-0.091,0.0,,,,uncommitted
 top_route_10,rmc_top,5_route (0 violations after 7 passes; 5 h 05 min at 10 threads),slice after its tree,,,,,0,0,,6a137e0
+top_eco_11,rmc_top,5_4_eco (flow mode; stopped in setup repair on scan_en and test_mode paths),routed slice,,,,,,,,bc80938
+top_eco_12,rmc_top,5_4_eco (func; hold repair stopped after 4420 passes at TNS -36.4 ns),routed slice,,-0.1091,-0.816,-0.1674,,,,bc80938
+top_eco_13,rmc_top,5_4_eco (port buffers and wide port nets; router stopped with DRT-1231),routed slice,,,,,,,,bc80938
+top_cts_13,rmc_top,4_1_cts (flow of 8cca2de on the routed slice views),routed slice,,0.0013,0.0,0.0,,,,78c634d
+top_grt_13,rmc_top,5_1_grt (tree of top_cts_13),routed slice,,,,,0,,,78c634d

@@ -303,3 +303,45 @@ It ended clean after seven passes in 5 h 05 min (41.8 CPU hours, 18.2 GB at its 
 The first two passes took about three of the five hours; the last two worked on three stubborn violations, about ten minutes a pass.
 The routed top has 1,085,280 um of wire (M2 193,992, M3 302,217, M4 311,500, M5 117,139, M6 155,650 and M7 4,778 um; nothing on M8 or M9) and 848,552 vias, and the flow's antenna check after routing finds no violation.
 It carries the tree of top_cts_7 with its 158 ps hold miss; the clock-tree change of top_cts_12 came after it.
+
+Sign-off of the routed top in full (rmc_top_route10c)
+-----------------------------------------------------
+
+``signoff run signoff/rmc_top.toml -j 6`` on top_route_10, with the constraints and configuration of 78c634d: ``pwr_sw_good``'s bound now counts from the clock edge at the port, ``ahb_htrans[0]`` is listed as unread, and the slices' scan inputs and constant entry bits are listed as crossings.
+Every check ended but ``drc``, which was stopped after 155 of its 579 windows (1 h 33 min at six at a time) to give the cores to the detailed route of the new tree; the run therefore printed no verdict (excerpt in ``runs/signoff_top_route10c.txt``).
+
+* Pass: lock, size, placement, design, equivalence, coverage, bench (16 of 16), grid, parasitics, macros, corners, gate simulation (24 of 24), power, LVS (7 of 7, traced), RTL match, routing, exceptions, constrained, SDC, mutants.
+* Structure and crossings failed only on the three pending rows that their new entries cleared; the rows are removed.
+* Worst setup slack (sign-off's ``worst max``): ``func`` and ``capture`` -109.1 ps at SS (31 endpoints, 0.800 ns, the request bus from ``u_ingress.spine_be`` into the slices' ``req_be`` pins), +42.7 ps at TT, +103.2 ps at FF; ``shift`` +698, +781 and +830 ps.
+  The figures +108.3 and +275.3 ps given for TT and FF from the earlier partial run were the first path of the report, not the worst slack.
+* Worst hold slack, every mode: -167.4 ps at SS, -163.8 at TT, -157.7 at FF.
+* Electrical: 66 ports without a buffer between them and logic (the 32 scan inputs of the slices' chains, the gated scan outputs, ``host_rsp_ready``, ``mem_req_ready``); 64 to 191 slew pins (at SS 57 are the first loads of north and south port nets that cross a slice on M7 for about 210 um, 34 are inputs of placement buffers); one capacitance pin.
+* Clocks: port-register skew 121.7 ps at SS against 58.8 (15 of 875 port registers), clock slew 162 ps at TT against 60 at 111 of 18,819 clock pins.
+* IR: VDD_AON passes, VDD_SW 2.47% and VSS 2.16% against 2%.
+
+Flat timing of top_route_10 (flat_route10)
+------------------------------------------
+
+``flow/flat_timing.sh`` on both final netlists with sign-off's parasitics of rmc_top_route10 and rmc_slice_swap7 (summary and boundary lists in ``runs/flat_timing_route10.txt``):
+setup -149.1 ps in ``func`` and ``capture`` at the slow corner, on the same request-bus path as the top's -109.1 ps (the slice's view reads 40 ps better than the flat netlist there), met at the fast corner and in ``shift``; hold -168.5 ps at the slow corner and -157.9 ps at the fast one, the top's scan links; across the slice boundary the worst hold is -77.6 and -58.7 ps (slice ``mreq_wdata`` into the egress FIFO words).
+
+ECO on the routed top (top_eco_11 to top_eco_13)
+------------------------------------------------
+
+The ECO stage now reads sign-off's extracted parasitics corner by corner (``ECO_SPEF_DIR``), takes a design hook ahead of the global route, and may leave out its repairs.
+
+* top_eco_11 timed the flow's own mode, which leaves ``scan_en`` and ``test_mode`` free: with extracted parasitics their trees into the clock gates' SE pins read 21,494 setup misses (-132 ps) that no sign-off mode has, and the run was stopped. ``make top-eco`` now times ``func``.
+* top_eco_12 (``func``, extraction of rmc_top_route10, hold margin 15 ps): setup -109.1 ps on 56 endpoints was repaired to +5.6 ps (101 cells resized, 2 buffers); 421 slew violations took 189 buffers and 209 resized cells.
+  Hold repair found 10,661 endpoints under the margin (TNS -119.6 ns). After 4,420 passes in about 50 minutes it stood at -36.4 ns with the worst endpoint unchanged at -134.4 ps, and had slowed to a few tenths of a nanosecond per hundred passes, so it was stopped. The misses come from skew between clock branches, which the new tree removes at its source (top_cts_13 below).
+* top_eco_13: the top's hook alone on top_route_10 (no repairs): 67 port buffers and a 0.16 um rule on M7 for the 94 north and south input nets, then routing of the 250 nets on the touched cells.
+  Its router stopped ten minutes into its first pass with DRT-1231 on a pin of a net that the ECO had not touched (``g_egress[0]...word_data[147]/SE``); the stage now takes that net's wires off too and routes again, at most four times. That retry has not run yet.
+
+New tree on the routed slice's views (top_cts_13) and its global route
+----------------------------------------------------------------------
+
+The flow of 8cca2de with the constraints of 78c634d (wide clock gates copied per stretch, the slices on an H of their own, the chains stitched again by branch, hold repair allowed 40,000 passes) from top_route_10's placement, now with the routed slice's views (slice_swap_7) in place of those after the slice's tree, at six threads:
+
+* 45 more clock-gate copies; 18,718 ``clk`` registers in 208 branches, 207 scan links between branches.
+* Arrivals with placement parasitics: ungated registers 548.3 to 609.7 ps (median 585.6), gated 541.2 to 630.1 ps; the slices' registers about 633.8 ps through the H, with no delay buffer ahead of it (about 46 ps after the top's median, against about 100 ps in top_cts_12 with the views after the slice's tree).
+* Setup: 70 endpoints repaired to +1.3 ps at the slow corner (31 cells resized, 7 buffers). Hold: 1,021 endpoints, all repaired to the 10 ps margin with 2,098 hold buffers (17,589 in top_cts_7); the worst were ``mem_rsp_rdata`` inputs.
+* The tree stage took 12 min 14 s. Global route: no overflow on any layer, 1,272,249 um, 16 min 23 s.

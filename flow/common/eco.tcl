@@ -163,9 +163,50 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-if {[dict size $nets] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args {*}[expr {
-    [info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+# The router can stop with DRT-1231 on a pin that its neighbours' kept wires leave without an access
+# point, on a net that the ECO did not touch (top_eco_13, ten minutes into its first pass). That net
+# then loses its wires too, gets a global route, and the router starts again, at most
+# ECO_ROUTE_ATTEMPTS times (default 4).
+set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args {*}[expr {
+      [info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
+  } message]
+  if {!$failed} {
+    break
+  }
+  # The error names only its code; the pin is in the log that the flow writes from this session.
+  set text $message
+  set log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ?
+    $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log]
+  if {[file exists $log]} {
+    set channel [open $log]
+    append text \n [read $channel]
+    close $channel
+  }
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= $attempts || [llength $found] == 0} {
+    error "ECO: the router stopped: $message"
+  }
+  set pin [string map {\\ {}} [lindex $found end]]
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: the router stopped on $pin, which is not in the design: $message"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  utl::warn FLW 245 "ECO: no access point on $pin; net [$net getName] is routed again (attempt $attempt)."
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  # A pin connected again marks the net for the incremental global route.
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
