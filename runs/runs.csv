@@ -62,3 +62,6 @@ top_eco_12,rmc_top,5_4_eco (func; hold repair stopped after 4420 passes at TNS -
 top_eco_13,rmc_top,5_4_eco (port buffers and wide port nets; router stopped with DRT-1231),routed slice,,,,,,,,bc80938
 top_cts_13,rmc_top,4_1_cts (flow of 8cca2de on the routed slice views),routed slice,,0.0013,0.0,0.0,,,,78c634d
 top_grt_13,rmc_top,5_1_grt (tree of top_cts_13),routed slice,,,,,0,,,78c634d
+top_route_11,rmc_top,5_2_route (tree of top_cts_13; stopped in the second pass for the landing; 29703 violations after the first),routed slice,,,,,0,,,78c634d
+top_eco_14,rmc_top,5_4_eco (port buffers and wide port nets; the retry after DRT-1231 looked the pin up without its escapes and stopped),routed slice,,,,,,,,e780a58
+top_eco_15,rmc_top,5_4_eco (as top_eco_14 with the lookup fixed; the retry routed past DRT-1231; stopped in the first pass for the landing),routed slice,,,,,,,,6013a6b

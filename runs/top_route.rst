@@ -345,3 +345,21 @@ The flow of 8cca2de with the constraints of 78c634d (wide clock gates copied per
 * Arrivals with placement parasitics: ungated registers 548.3 to 609.7 ps (median 585.6), gated 541.2 to 630.1 ps; the slices' registers about 633.8 ps through the H, with no delay buffer ahead of it (about 46 ps after the top's median, against about 100 ps in top_cts_12 with the views after the slice's tree).
 * Setup: 70 endpoints repaired to +1.3 ps at the slow corner (31 cells resized, 7 buffers). Hold: 1,021 endpoints, all repaired to the 10 ps margin with 2,098 hold buffers (17,589 in top_cts_7); the worst were ``mem_rsp_rdata`` inputs.
 * The tree stage took 12 min 14 s. Global route: no overflow on any layer, 1,272,249 um, 16 min 23 s.
+
+Detailed route of the new tree (top_route_11)
+---------------------------------------------
+
+The router took the global route of top_cts_13 at fourteen threads.
+Its first pass ended in 62 minutes with 29,703 violations (top_route_10: 26,837 after a first pass of about 85 minutes at ten threads), at 17.9 GB.
+The second pass stood at 23,764 violations at 20% after 17 minutes and was stopped there, since the passes left could not end before the landing.
+The global route (``5_1_grt.odb`` of the variant ``cts13``) is kept, so the next route starts from it.
+
+ECO of the port nets with the router's retry (top_eco_14 and top_eco_15)
+------------------------------------------------------------------------
+
+Both ran the top's hook alone on top_route_10 (67 port buffers, the 0.16 um rule on M7 for 94 input nets, 250 nets routed again, no repairs) at eight threads.
+
+* top_eco_14: the router stopped again with DRT-1231 on the same pin, and the retry could not find the pin's cell, because it looked the name up without the escapes that the database keeps. Fixed in the stage.
+* top_eco_15: the retry took the wires off ``fanout_tree_3_0_68_net`` (the scan-enable leaf of that flop) and the router then passed pin access.
+  Its first pass stood at 1,261 violations at 10%, 7,048 at 30% and 13,506 at 50% after 46 minutes, far more than 250 nets should give, and it was stopped for the landing without a report of their kind.
+  The wide rule on M7 over the slices is the first suspect: the next try routes the port buffers without it, and then the wide nets alone.

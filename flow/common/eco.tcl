@@ -189,9 +189,13 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   if {$attempt >= $attempts || [llength $found] == 0} {
     error "ECO: the router stopped: $message"
   }
-  set pin [string map {\\ {}} [lindex $found end]]
+  # The database keeps the escapes of the netlist's names, as the router prints them.
+  set pin [lindex $found end]
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+  }
   if {$inst eq "NULL"} {
     error "ECO: the router stopped on $pin, which is not in the design: $message"
   }

@@ -24,7 +24,7 @@ TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES:
 
 .PHONY: top-eco top-slice-abstract top-synth top-floorplan top-place top-cts top-route top-final top-floorplan-again top-place-again
 .PHONY: top-eco top-cts-again top-route-again top-final-again top-check top-cases top-upf
-.PHONY: top-timing top-early top-early-synth top-picture top-bumps
+.PHONY: top-timing top-early top-early-synth top-picture top-route-picture top-bumps
 
 # FLOW
 top-slice-abstract:
@@ -124,6 +124,10 @@ top-early:
 
 top-early-synth:
 	signoff run signoff/rmc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v $(TOP_SIGNOFF_VIEWS)
+
+top-route-picture:
+	PLACED_DB=$(TOP_RESULTS)/6_final.odb PICTURE=$(CURDIR)/runs/top_route.png QT_QPA_PLATFORM=offscreen \
+		$(TOP_OPENROAD) flow/common/layout_picture.tcl
 
 top-picture:
 	echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def $(TOP_WORK)/3_place.def' | $(TOP_OPENROAD)

@@ -16,7 +16,7 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
 The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice after its threshold-voltage swap (run slice_swap_7 at 427a993 on the routing of slice_route_5, whose placement, tree and global route come from the flow of f8cf300 and detailed route from 5df8353; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_swap7.txt`, failing items in `signoff/pending`).
-The top's routed figures come from top_route_10 (detailed route and finish of the tree of top_cts_7, flow of 6a137e0); its placement and tree figures are from the runs named.
+The top's routed figures come from top_route_10 (detailed route and finish of the tree of top_cts_7, flow of 6a137e0) and its full sign-off run rmc_top_route10c (constraints and configuration of 78c634d; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -34,11 +34,15 @@ The top's routed figures come from top_route_10 (detailed route and finish of th
 | slice clock tree (own clock report, extracted) | balanced | 158 to 363 ps of insertion at SS, 60.9 ps of skew among flops (40.2 at FF); sign-off's port skew 28 ps at SS (`runs/slice_clocks_route5.txt`) | slice_route_5, 5df8353 |
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
-| top global route | no overflow | 0 on every layer, 1,234,176 um | top_route_7, 5df8353 |
-| top sign-off | SIGNOFF PASS | not complete: of the checks that ended, placement, parasitics, corners, size, equivalence, grid, macros and power pass; setup, hold, slew, IR, structure and crossings fail (`runs/signoff_top_route10.txt`); DRC, LVS, routing, clocks, constraints, bench, coverage, mutants and gate simulation had not ended at the landing | top_route_10, 6a137e0 |
-| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -188.4 ps at SS (32 endpoints, 0.989 ns, all on the `pwr_sw_good` input path), +108.3 ps at TT, +275.3 ps at FF; `shift` -188.4 ps at SS on the same path | top_route_10, 6a137e0 |
-| top hold, every mode | at least 0 | -167.4 ps at SS (3,318 endpoints), -163.8 at TT (4,188), -157.7 at FF (5,349): the tree of top_cts_7 | top_route_10, 6a137e0 |
-| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.47%, VSS 2.16% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png`) | top_route_10, 6a137e0 |
+| top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
+| top global route | no overflow | 0 on every layer, 1,234,176 um (tree of top_cts_7); 0 on every layer, 1,272,249 um (tree of top_cts_13) | top_route_7, 5df8353; top_grt_13, 78c634d |
+| top sign-off | SIGNOFF PASS | no verdict: every check but DRC ended; lock, size, placement, design, equivalence, coverage, bench, grid, parasitics, macros, corners, gate simulation, power, LVS, RTL match, routing, exceptions, constraints, SDC and mutants pass; slack, electrical, clocks and IR fail; DRC was stopped after 155 of 579 windows | rmc_top_route10c on top_route_10, 78c634d |
+| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -109.1 ps at SS (31 endpoints, 0.800 ns, the request bus into the slices), +42.7 ps at TT, +103.2 ps at FF; `shift` +698 ps at SS | rmc_top_route10c, 78c634d |
+| top hold, every mode | at least 0 | -167.4 ps at SS (3,318 endpoints), -163.8 at TT (4,188), -157.7 at FF (5,349): the tree of top_cts_7 | rmc_top_route10c, 78c634d |
+| top port buffers, slew and capacitance | every port buffered; 0.32 ns; Liberty's limits | 66 ports without a buffer; 64 to 191 slew pins, worst 1.163 ns on the first load of a north port net that crosses a slice; one capacitance pin | rmc_top_route10c, 78c634d |
+| top clocks | sign-off's skew and slew limits | port-register skew 121.7 ps against 58.8 at 15 of 875 registers; clock slew 162 ps against 60 at 111 of 18,819 pins | rmc_top_route10c, 78c634d |
+| flat timing across the hierarchy | met | slow corner: setup -149.1 ps (`func`, `capture`), hold -168.5 ps; fast corner: setup met, hold -157.9 ps; worst hold across the slice boundary -77.6 ps (`runs/flat_timing_route10.txt`) | flat_route10 on top_route_10 and slice_swap_7, 78c634d |
+| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.47%, VSS 2.16% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png`) | top_route_10, 6a137e0; again in rmc_top_route10c |
 | top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final10_*.txt`) | top_route_10 and slice_swap_7 |
 | top detailed route | no violation | 0 after seven passes (26,837 after the first), 1,085,280 um, 848,552 vias, no antenna violation | top_route_10, 6a137e0 |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
@@ -60,20 +64,27 @@ The top's routed figures come from top_route_10 (detailed route and finish of th
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run and its setup met by a threshold-voltage swap, the top routed to a clean GDS (top_route_10) with the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
+Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run and its setup met by a threshold-voltage swap, the top routed to a clean GDS (top_route_10) with a sign-off run that ended every check but DRC, flat timing across both levels, the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
 The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
 - The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
   The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
 - The slice's cells crowd the column between the SRAMs and leave rows empty at the top and bottom (`runs/slice_route.png`); detailed routing took 2 h 44 min at 12 threads, most of it in the first three passes. A lower placement density is the next thing to try.
-- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): the router ended clean after seven passes in 5 h 05 min at ten threads (26,837 violations after the first pass, 3,232, 1,974, 44, 3, 3, then 0), 1,085,280 um of wire, no antenna violation in the flow's check. It carries the tree of top_cts_7, which misses hold by 158 ps at the tree stage, so it is a first pass to see every class of violation, not a candidate for sign-off. Its `signoff run` was started at the end of this session in two parts; the checks that ended are in the table above and `runs/signoff_top_route10.txt`, and DRC, LVS, routing, clocks, constraints, bench, coverage, mutants and gate simulation had not ended at the landing. Its largest classes: hold on scan links across clock branches (3,318 to 5,349 endpoints), setup on the `pwr_sw_good` input path (-188 ps), 64 to 191 slew pins (worst 1.16 ns on a wire repeater), IR drop on VDD_SW and VSS just over 2%, the unread `ahb_htrans[0]`, and 128 crossings without an entry (scan inputs to the slices, and the slices' constant entry bits, which the routed slice's view gives no clock arc).
-- The top's clock tree is changed in the flow but not yet routed (top_cts_12, record `runs/top_route.rst`): the three ingress clock gates whose registers span 420 um are copied per 60 um stretch, the slices are kept off the tree and get an H of buffers of their own, the clk chains are stitched again by branch, and hold repair may make 40,000 passes (at its default of 10,000 it made one sweep over 16,358 endpoints in top_cts_7). At the tree stage with placement parasitics that leaves no hold miss at SS or FF after 2,560 hold buffers (17,589 in top_cts_7), 88.9 ps of skew among flops and setup at -15.3 ps on 10 `mem_rsp_rdata` input endpoints. The slices' registers arrive about 100 ps after the top's median on that H, and clock slew at the slice pins, port-register skew, equivalence with the copied gates and the scan shift on the new order are not yet checked.
-- Open at the top: a complete `signoff run` with DRC, LVS and the rest, flat timing on sign-off's parasitics (`make flat-timing`, not run), and the top routed again on the tree of top_cts_12.
+- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): clean after seven passes of the router in 5 h 05 min at ten threads, 1,085,280 um of wire, no antenna violation in the flow's check. It carries the old tree of top_cts_7 and is a first pass to see every class of violation, not a candidate for sign-off. Its full `signoff run` (rmc_top_route10c, `runs/signoff_top_route10c.txt`) ended every check but DRC, which was stopped after 155 of its 579 windows to give the cores to the next route, so the top's DRC is not measured. The classes that fail, largest first:
+  - hold on scan links and a few functional paths between clock branches of the old tree, -167.4 ps at SS and -157.7 ps at FF (3,318 to 5,349 endpoints). Hold repair on the routed database (top_eco_12) took the total from -119.6 to -36.4 ns in 50 minutes with its worst endpoint unchanged at -134 ps, and was stopped; the new tree removes the skew at its source.
+  - 64 to 191 slew pins. At SS 57 of them are the first loads of the north and south port nets, which cross a slice on M7 for about 210 um from the locked BUFx4 port driver with no row for a buffer (the floorplan of the architecture); a 0.16 um rule on M7 for those nets is in the ECO stage (`TOP_ECO_PORT_WIDE=1`) but has not yet routed.
+  - 66 ports without a buffer of their own (the slices' scan inputs, the gated scan outputs, `host_rsp_ready`, `mem_req_ready`); the ECO stage now adds them (`flow/rmc_top/eco_ports.tcl`).
+  - setup -109.1 ps at SS on the request bus from the spine into the slices (31 endpoints), which flat timing reads at -149.1 ps (`runs/flat_timing_route10.txt`).
+  - clock slew of 162 ps at 111 clock pins and port-register skew of 121.7 ps at 15 of 875 registers, both on the old tree.
+  - static IR drop of 2.47% on VDD_SW and 2.16% on VSS against 2%.
+- The new tree (top_cts_13, flow of 8cca2de on the routed slice's views, `runs/top_clocks_cts13.txt`) meets hold with 2,098 hold buffers and setup after repair at the tree stage, with 88.9 ps of skew among flops; its global route has no overflow (1,272,249 um). With global-route parasitics in `func` it reads -102.3 ps of setup on one ingress path (`u_ingress.check_epoch[1]`, 86 ps of skew against it and a 53-load select) and -23.6 ps of hold. Its detailed route (top_route_11, fourteen threads) ended the first pass with 29,703 violations in 62 minutes and was stopped in the second pass for the landing, so the routed top is still the old tree's. The next session routes it from the saved global route, then runs the ECO stage and the full sign-off.
+- The ECO stage now reads sign-off's extracted parasitics per corner, times `func`, gives every port a buffer, can widen the north and south input nets, and routes again a net whose pin loses its access point (DRT-1231, which stopped top_eco_13). `make signoff` runs it on the top. Its routing has not yet ended on the top: in top_eco_15 the retry got the router past DRT-1231, but the first pass over the port buffers and the wide port nets stood at 13,506 violations at 50% after 46 minutes and was stopped for the landing (record in `runs/top_route.rst`).
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
-- CI took 37 minutes at the last landing, over its 20-minute aim; the slice's bench now runs all twelve bench runs, which adds a few minutes.
+- CI took 40 minutes at the last landing, over its 20-minute aim. The function checks now run beside the flow checks; a clean clone passed in 30 minutes at six threads while an ECO run shared the machine. The top's mutants (13 minutes) and the slice's synthesis and placement are the long parts.
+- `make signoff` has not yet run from end to end: it takes longer than a session, and the top's route alone takes three to five hours.
 - The design is not signed off.
 
 ## Building
@@ -91,7 +102,8 @@ Results go to `build/`, which is not committed.
 | `make slice-cts slice-cts-views` | the slice's clock tree, then views of it with propagated clocks |
 | `make slice-final slice-views` | the slice through routing and GDS, then its views from the extracted parasitics, one corner a session |
 | `make slice-vt-swap` | the threshold-voltage swap on the routed slice (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`); `make slice-final-again slice-views` then writes the final stage and views |
-| `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): slew, setup and hold repair, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): the design's own edits (at the top, port buffers and the wide rule for the port nets over the slices), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
+| `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
 | `make top-place`, `make top-cts`, `make top-final` | the top through placement, its clock tree, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
 | `make ir-maps`, `make ir-cases` | IR-drop maps of each rail from sign-off's voltage files into `runs/`, and the bad inputs that must fail them |
