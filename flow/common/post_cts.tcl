@@ -92,6 +92,105 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 206 "[$sram getName]/clk on its own buffer $name off [[[$leaf_buffer findITerm A] getNet] getName]; the nearest leaf buffer was $away um away."
 }
 
+# WIDE CLOCK LEAVES
+# A leaf of the tree whose sinks spread wider than CLOCK_LEAF_SPAN um (half perimeter of their box) is
+# split: its sinks are cut in halves across the longer side of their box until each group fits, the
+# leaf buffer keeps one group and moves to it, and each other group gets a buffer of the same cell on
+# the leaf buffer's input net, at the sink nearest the group's centre, so it keeps the depth of the
+# tree. The tree builder's clusters of the small trees behind the table's clock gates spread over
+# 50 x 72 um: 11 flops on one BUFx12 leaf with 36.4 fF, and 106.5 ps of clock slew at TT against the
+# specification's 60 ps (run rmc_slice_route8). On the placement of slice_route_8 a span of 30 um
+# split 112 leaves with 228 buffers, and the widest leaf, driver included, went from 124.0 to
+# 32.7 um (run slice_leaf_cts_1). 0 leaves the leaves as built.
+proc leaf_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [leaf_groups [lrange $sorted $half end] $span]
+}
+
+proc group_site {group} {
+  set n [llength $group]
+  set cx [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]] / $n}]
+  set cy [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]] / $n}]
+  set best [lindex $group 0]
+  foreach sink $group {
+    if {abs([lindex $sink 1] - $cx) + abs([lindex $sink 2] - $cy) <
+        abs([lindex $best 1] - $cx) + abs([lindex $best 2] - $cy)} {
+      set best $sink
+    }
+  }
+  lrange $best 1 2
+}
+
+set leaf_span [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 0}]
+set leaf_splits 0
+set leaf_buffers 0
+if {$leaf_span > 0} {
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {$leaf && [llength $sinks] > 1} {
+      lappend leaf_nets [list $net [$driver getInst] $sinks]
+    }
+  }
+  foreach entry $leaf_nets {
+    lassign $entry net buffer sinks
+    set groups [leaf_groups $sinks [expr {$leaf_span * $dbu}]]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr leaf_splits
+    set input [[$buffer findITerm A] getNet]
+    lassign [group_site [lindex $groups 0]] x y
+    $buffer setLocation $x $y
+    foreach group [lrange $groups 1 end] {
+      set name "clk_leaf_buf_$leaf_buffers"
+      set clone [odb::dbInst_create $block [$buffer getMaster] $name]
+      lassign [group_site $group] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block "${name}_net"]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input
+      [$clone findITerm Y] connect $clone_net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $clone_net
+      }
+      incr leaf_buffers
+    }
+    utl::info FLW 207 "[$net getName]: [llength $sinks] sinks in [llength $groups] groups of at most $leaf_span um, [expr {[llength $groups] - 1}] buffers added."
+  }
+  utl::info FLW 208 "$leaf_splits clock leaves split, $leaf_buffers buffers added (CLOCK_LEAF_SPAN $leaf_span um)."
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean clock arrival, which exists only once the tree is built, so the
 # constraints are read again here and the repair that the flow skipped runs against them.

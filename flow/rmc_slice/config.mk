@@ -82,6 +82,8 @@ export FLOW_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(COMMON)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaves wider than this many um are split after the tree (flow/common/post_cts.tcl).
+export CLOCK_LEAF_SPAN       ?= 30
 
 # ROUTING
 export SKIP_REPORT_METRICS    = 1
