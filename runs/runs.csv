@@ -73,3 +73,6 @@ top_grt_14,rmc_top,5_1_grt (1285654 um; own timing in func with placement parasi
 slice_route_8,rmc_slice,5_route and 6_final (0 violations after 8 passes; 3 h 41 min at 10 threads; 523215 um; 0 antenna violations),,54899,,,,0,0,7700,c7757d1
 rmc_slice_route8,rmc_slice,signoff --only lock parasitics electrical slack clocks ir routing (before the swap; slew clean; clock slew 106.6 ps at 104 pins),,54899,-0.0396,-0.316,0.0027,,,7700,c7757d1
 slice_swap_9,rmc_slice,Vt swap on 5_route of slice_route_8 (209 cells to SL; routing unchanged; own timing on sign-off's extraction),,54899,0.0136,0.0,0.0027,,,,c7757d1
+slice_leaf_cts_1,rmc_slice,4_1_cts on slice_route_8's placement with leaves wider than 30 um split (112 leaves; 228 buffers; widest leaf 124.0 to 32.7 um; not routed),,,,,,,,,f7b9d0e
+grid_probe_before,rmc_slice,grid probe of the grid of slice_route_8 (worst SRAM drop VDD 9.02 mV; VSS 10.47 mV; g_tag[1]),,,,,,,,,f7b9d0e
+grid_probe_tag,rmc_slice,grid probe with the tag SRAMs' own M5 straps (worst SRAM drop VDD 1.74 mV; VSS 2.01 mV; g_tag[3]),,,,,,,,,f7b9d0e
