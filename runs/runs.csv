@@ -76,3 +76,5 @@ slice_swap_9,rmc_slice,Vt swap on 5_route of slice_route_8 (209 cells to SL; rou
 slice_leaf_cts_1,rmc_slice,4_1_cts on slice_route_8's placement with leaves wider than 30 um split (112 leaves; 228 buffers; widest leaf 124.0 to 32.7 um; not routed),,,,,,,,,f7b9d0e
 grid_probe_before,rmc_slice,grid probe of the grid of slice_route_8 (worst SRAM drop VDD 9.02 mV; VSS 10.47 mV; g_tag[1]),,,,,,,,,f7b9d0e
 grid_probe_tag,rmc_slice,grid probe with the tag SRAMs' own M5 straps (worst SRAM drop VDD 1.74 mV; VSS 2.01 mV; g_tag[3]),,,,,,,,,f7b9d0e
+rmc_slice_swap9,rmc_slice,signoff run in full on slice_swap_9 (SIGNOFF FAIL: 25 pass; ir and clocks open; record failed on the wire length figure of slice_route_5),,54899,0.0135,0.0,0.0027,,0,7700,c7757d1
+slice_next_grt_1,rmc_slice,5_1_grt from a new floorplan grid (tag SRAM straps) through placement and tree (111 leaves split with 223 buffers; 637128 um; 689 hold buffers at global route),,,0.0010,0.0,0.0100,0,,,f7b9d0e

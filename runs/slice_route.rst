@@ -184,3 +184,60 @@ Results, flow's own mode at the slow corner with the flow's estimates:
 The threshold-voltage swap on sign-off's extraction of this route (slice_swap_9, ``make slice-vt-swap``) moved 209 cells to SL in two rounds and reads setup +13.55 ps at SS with hold unchanged (+11.1 ps at SS, +2.70 ps at FF) and no slew pin over; its final stage, views and sign-off run are for the next session.
 
 The picture of this route is ``runs/slice_route.png`` (``make slice-route-picture``, from its ``6_final.odb``).
+
+Full sign-off after the swap (rmc_slice_swap9)
+----------------------------------------------
+
+``make slice-final-again slice-views`` wrote the final stage and the three corner views (one corner a session) from the swapped database of slice_swap_9, and ``signoff run signoff/rmc_slice.toml -j 2`` ran every check on it (1 h 55 min, sharing the machine with the top's detailed route; excerpt in ``runs/signoff_slice_swap9.txt``).
+The verdict is SIGNOFF FAIL with 25 checks passing. IR and clocks are open on their pending rows; ``record`` failed only because ``runs/signoff.csv`` still held slice_route_5's wire length (501,110 um against 523,220 um now), which a ``--record`` run of the routing check renews.
+
+* Setup in ``func`` and ``capture``: +13.5 ps at SS, +139.9 ps at TT, +191.3 ps at FF (TNS 0); ``shift`` +3.56, +3.67 and +3.72 ns.
+* Hold in every mode: +11.1 ps at SS, +9.2 ps at TT, +2.7 ps at FF.
+* Electrical: no slew or capacitance pin over in any mode or corner (worst slew 0.297 ns at SS), every port buffered.
+* DRC 0 on 56 of the die's 280 windows, LVS traced clean, routing clean, equivalence, RTL match, gate simulation, crossings, constraints and exceptions pass.
+* Mutants 28 of 30 (93.3%) and 17 of 20 control mutants (85%); coverage 99.7% of lines and 98.9% of branches; bench 12 of 12 runs.
+* Power 47.86 mW at TT on the workload.
+* Clocks: port-register skew 36.3 ps at SS against 58.8; clock slew 106.6 ps at TT against 60 at 104 of 8,022 pins (open).
+* IR: VDD 1.29%, VSS 1.50% at ``g_tag[1]`` (open).
+
+Clock leaves behind the table's gates (slice_leaf_cts_1)
+--------------------------------------------------------
+
+Read on sign-off's extraction at TT, the 104 slow clock pins lie on 15 leaf nets, 14 of them behind the table's clock gates (``*.slot_clock`` and ``*.sector_clock``): a leaf of 11 flops of ``g_entry[3].g_sector[0]`` spreads over 52 x 72 um and carries 36.4 fF, so the pins see 106.5 ps behind a 30 ps output slew of its BUFx12 (``clknet_1_0__leaf_u_table.g_entry[3].g_sector[0].slot_clock``).
+The tree builder's clusters of these small trees follow the flops, which placement pulls toward the tag SRAMs and the lookup across the slice; of the 618 leaves of slice_route_8's tree, 113 spread wider than 30 um (half perimeter with the driver), up to 124 um.
+
+The tree stage now splits every leaf wider than ``CLOCK_LEAF_SPAN`` (30 um in the slice, ``flow/common/post_cts.tcl``): its sinks are halved across the longer side of their box until each group fits, the leaf buffer keeps one group and moves to it, and each other group gets a buffer of the same cell on the leaf buffer's input net.
+On slice_route_8's placement (slice_leaf_cts_1, two threads, a folder of its own) it split 112 leaves with 228 buffers, and the widest leaf came to 32.7 um; the placement estimate of the worst clock-pin slew at TT went from 46.0 to 28.4 ps (the estimate reads the 106.5 ps leaf at 46 ps, so it ranks leaves but does not predict sign-off's figure).
+The top's tree of top_cts_14 has the same kind of leaves (144 of 1,499 wider than 30 um, up to 136 um on ``u_ingress.g_buffer[0]``'s gated clock); the split is not yet enabled there, since the top's clock-balance stage moves gate and slice clock pins after it.
+
+The tag SRAMs' grid (grid probes)
+---------------------------------
+
+All four tag SRAMs drop alike (8.5 to 9.0 mV on VDD, 9.8 to 10.5 mV on VSS in rmc_slice_swap9), against 1.2 to 1.3 mV at the data SRAMs.
+A tag SRAM draws 3.42 mW (4.9 mA) on 14.63 x 6 um, and its current enters nine M4 rails per net at its centre; from there it reaches the M6 supply pins through two pairs of the core's 0.12 um M5 straps, one M4-M5 cut per rail crossing and one M6 pair crossing each tag.
+
+``make slice-grid-probe`` (``flow/rmc_slice/grid_probe.tcl``) builds a grid on the tapped floorplan and runs a static analysis of it with only the SRAMs drawing, at sign-off's powers, the M6 straps held at the supply; on the grid of slice_route_8 it read 9.02 and 10.47 mV at ``g_tag[1]`` (grid_probe_before), within 0.01 mV of sign-off's figures, so a grid can be judged before placement.
+Probes of the alternatives, worst tag drop VDD / VSS (the first seven with the same analysis in a scratch script, before it became the target; the grid scripts are not kept):
+
+====================================================================  ==================
+grid                                                                  drop (mV)
+====================================================================  ==================
+core's M5 straps at half their pitch (2.7 um)                         5.64 / 5.70
+core's M5 straps 0.216 um wide                                        6.06 / 6.72
+tag grid of their own, 0.12 um M5 at 1.35 um, 2 um halo               unconnected
+tag grid, halo 0, 0.12 um M5 at 1.35 um                               4.21 / 4.50
+tag grid, halo 0, 0.216 um M5 at 1.35 um                              2.32 / 2.79
+tag grid, halo 0, 0.12 um M5 at 0.675 um                              3.00 / 3.15
+tag grid, halo 0, 0.216 um M5 at 1.35 um, tags on a 10.8 um pitch      2.23 / 2.65
+tag grid, halo 0, 0.216 um M5 at 0.675 um (grid_probe_tag)            1.74 / 2.01
+====================================================================  ==================
+
+With a 2 um halo the stacked tags' halos overlap (the tags are 0.48 um apart), the tool trims each tag's straps to the part that no neighbour's halo covers, and they miss the M6 pair, as in the attempt of slice_route_8; with no halo the straps run over each tag's rails and meet its M6 pair.
+The chosen grid (f7b9d0e) gives each tag 22 pairs of 0.216 um M5 straps at 0.675 um; M6, the slice's supply pins, is unchanged, so the slice's abstract and the top's grid stay as they are.
+The probe's error path was seen to fail: on the grid with the 2 um halo it prints ``PROBE ERROR: VDD is not connected`` and the target fails.
+
+Slice rebuilt from the grid (slice_next_grt_1)
+----------------------------------------------
+
+From slice_route_8's tapped floorplan, in a folder of its own at two threads, with the flow of f7b9d0e (the tag grid and the leaf split): placement passes the floorplan and scan targets (utilization 49.8%, four chains of 2,005 to 2,006); the tree split 111 leaves with 223 buffers and hold was repaired to the 10 ps margin; global route has no overflow (637,128 um; M5 26.4%, M6 4.2%), no antenna violation, and after repair setup +1.0 ps with 689 hold buffers.
+Its detailed route (about 3 h 40 min at ten threads) is for the next session, as the top's route held the cores in this one.
