@@ -92,6 +92,31 @@ foreach pin $::sram_clock_pins {
   utl::info FLW 206 "[$sram getName]/clk on its own buffer $name off [[[$leaf_buffer findITerm A] getNet] getName]; the nearest leaf buffer was $away um away."
 }
 
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival, which exists only once the tree is built, so the
+# constraints are read again here and the repair that the flow skipped runs against them.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+estimate_parasitics -placement
+
+# CLOCK GATES AND BLOCKS
+# A level can move clock-gate and block clock pins within the built tree before repair.
+if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
+  source $::env(CLOCK_BALANCE_TCL)
+  estimate_parasitics -placement
+}
+
+# BLOCK CLOCK TREE
+if {[info exists ::env(SLICE_CLOCK_TCL)] && $::env(SLICE_CLOCK_TCL) ne ""} {
+  source $::env(SLICE_CLOCK_TCL)
+  estimate_parasitics -placement
+}
+
 # WIDE CLOCK LEAVES
 # A leaf of the tree whose sinks spread wider than CLOCK_LEAF_SPAN um (half perimeter of their box) is
 # split: its sinks are cut in halves across the longer side of their box until each group fits, the
@@ -101,7 +126,8 @@ foreach pin $::sram_clock_pins {
 # 50 x 72 um: 11 flops on one BUFx12 leaf with 36.4 fF, and 106.5 ps of clock slew at TT against the
 # specification's 60 ps (run rmc_slice_route8). On the placement of slice_route_8 a span of 30 um
 # split 112 leaves with 228 buffers, and the widest leaf, driver included, went from 124.0 to
-# 32.7 um (run slice_leaf_cts_1). 0 leaves the leaves as built.
+# 32.7 um (run slice_leaf_cts_1). 0 leaves the leaves as built. It runs after the stages that move
+# clock-gate and block clock pins onto tree nets, so that it judges the leaves as they end.
 proc leaf_groups {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -189,30 +215,6 @@ if {$leaf_span > 0} {
     utl::info FLW 207 "[$net getName]: [llength $sinks] sinks in [llength $groups] groups of at most $leaf_span um, [expr {[llength $groups] - 1}] buffers added."
   }
   utl::info FLW 208 "$leaf_splits clock leaves split, $leaf_buffers buffers added (CLOCK_LEAF_SPAN $leaf_span um)."
-}
-
-# PORT BUDGETS AFTER THE TREE
-# The port delays count from the mean clock arrival, which exists only once the tree is built, so the
-# constraints are read again here and the repair that the flow skipped runs against them.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-estimate_parasitics -placement
-
-# CLOCK GATES AND BLOCKS
-# A level can move clock-gate and block clock pins within the built tree before repair.
-if {[info exists ::env(CLOCK_BALANCE_TCL)] && $::env(CLOCK_BALANCE_TCL) ne ""} {
-  source $::env(CLOCK_BALANCE_TCL)
-  estimate_parasitics -placement
-}
-
-# BLOCK CLOCK TREE
-if {[info exists ::env(SLICE_CLOCK_TCL)] && $::env(SLICE_CLOCK_TCL) ne ""} {
-  source $::env(SLICE_CLOCK_TCL)
   estimate_parasitics -placement
 }
 
