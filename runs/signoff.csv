@@ -22,4 +22,4 @@ rmc_slice,power_mw,47.7272
 rmc_slice,setup_slack_ns,0.01433
 rmc_slice,synth_cells,50275
 rmc_slice,timed_endpoints,51354
-rmc_slice,wire_length_um,501110
+rmc_slice,wire_length_um,523218
