@@ -157,12 +157,23 @@ proc group_site {group} {
 }
 
 set leaf_span [expr {[info exists ::env(CLOCK_LEAF_SPAN)] ? $::env(CLOCK_LEAF_SPAN) : 0}]
+# CLOCK_LEAF_SKIP lists patterns of net names that a level's own clock stages have laid out, which stay.
+set leaf_skip [expr {[info exists ::env(CLOCK_LEAF_SKIP)] ? $::env(CLOCK_LEAF_SKIP) : {}}]
 set leaf_splits 0
 set leaf_buffers 0
 if {$leaf_span > 0} {
   set leaf_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set skipped 0
+    foreach pattern $leaf_skip {
+      if {[string match $pattern [$net getName]]} {
+        set skipped 1
+      }
+    }
+    if {$skipped} {
       continue
     }
     set driver [$net getFirstOutput]

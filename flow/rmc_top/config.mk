@@ -99,6 +99,11 @@ export SLICE_CLOCK_TCL      = $(TOP_FLOW)/slice_clock.tcl
 export SCAN_ORDER_TCL       = $(TOP_FLOW)/scan_order.tcl
 export REPAIR_MAX_PASSES    = 40000
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaves wider than this many um are split after the tree's own stages (flow/common/post_cts.tcl):
+# on top_cts_14's tree 144 of 1,499 leaves spread wider than 30 um, up to 136 um behind the ingress
+# buffers' gates, like the slice's leaves that gave 106.6 ps of clock slew. The slices' H stays as laid.
+export CLOCK_LEAF_SPAN       ?= 30
+export CLOCK_LEAF_SKIP        = slice_clock_*
 # The tree builder keeps its default of a macro tree for the clock gates. One tree for all
 # (-no_insertion_delay, run top_cts_8) spread the ungated registers over 433 to 574 ps, and after the
 # clock-balance stage 18,068 endpoints missed hold, against 16,358 with the default (top_cts_7).
