@@ -15,23 +15,23 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
-The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` on the routed slice after its threshold-voltage swap (run slice_swap_7 at 427a993 on the routing of slice_route_5, whose placement, tree and global route come from the flow of f8cf300 and detailed route from 5df8353; the slice's RTL is unchanged since; excerpt in `runs/signoff_slice_swap7.txt`, failing items in `signoff/pending`).
+The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap9: slice_swap_9 on the routing of slice_route_8, flow of c7757d1; excerpt in `runs/signoff_slice_swap9.txt`, failing items in `signoff/pending`); the earlier slice_swap_7 (427a993, on slice_route_5) is named where its figures differ.
 The top's routed figures come from top_route_10 (detailed route and finish of the tree of top_cts_7, flow of 6a137e0) and its full sign-off run rmc_top_route10c (constraints and configuration of 78c634d; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
-The machine was replaced before the latest session, and the build folder with it: the databases of the runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice has a sign-off run of its timing, electrical, clock, IR and routing checks only, before its threshold-voltage swap (rmc_slice_route8), and the top none, so the verdicts below are still those of slice_swap_7 and rmc_top_route10c; the rows for slew and clock slew give the new run's figures too.
+The machine was replaced before the latest session, and the build folder with it: the databases of the runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top has no sign-off run yet, so the top's verdict and sign-off rows are still those of rmc_top_route10c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, mutants, power, crossings, constraints); slew, clock slew and IR open; slack failed only on two stale pending rows, since removed | slice_swap_7, 427a993 |
-| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +14.3 ps at SS (TNS 0), +137.7 ps at TT, +183.6 ps at FF; `shift` +3.56 ns at SS (before the swap: -53 ps at SS on 88 endpoints, slice_route_5) | slice_swap_7, 427a993 |
-| slice hold at SS, TT, FF in every mode | at least 0 | +13.1, +6.8 and +1.5 ps | slice_swap_7, 427a993 |
-| slice DRC and LVS | clean | 0 violations; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | slice_route_5 and slice_swap_7 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (slack, electrical, DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, mutants, coverage, power, crossings, constraints, grid, macros); IR and clock slew open; `record` failed on slice_route_5's wire length in `runs/signoff.csv`, since renewed | rmc_slice_swap9, c7757d1 |
+| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +13.5 ps at SS (TNS 0), +139.9 ps at TT, +191.3 ps at FF; `shift` +3.56 ns at SS (before the swap: -39.6 ps at SS on 31 endpoints, rmc_slice_route8) | rmc_slice_swap9, c7757d1 |
+| slice hold at SS, TT, FF in every mode | at least 0 | +11.1, +9.2 and +2.7 ps | rmc_slice_swap9, c7757d1 |
+| slice DRC and LVS | clean | 0 violations on 56 of 280 windows; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap9 |
 | slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_5, 5df8353 |
 | slice detailed route | no violation | 0 after seven passes (22,100 after the first), 501,110 um; rebuilt: 0 after eight passes (20,609 after the first), 523,215 um | slice_route_5, 5df8353; slice_route_8, c7757d1 |
 | slice utilization | 52% | 52% routed (13,840 um2 of cells and SRAMs) | slice_route_5 |
-| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`) | slice_route_5 and slice_swap_7 |
-| slice slew | 0.32 ns | 104 pins over at SS, 121 at FF, worst 0.396 ns at SS: the loads of three high-fanout nets, 83 of them scan-enable pins; none over after the rebuild with a slew margin | slice_swap_7, 427a993; rmc_slice_route8, c7757d1 |
-| slice clock slew | 60 ps | 69.3 ps at TT at 2 of 8,022 clock pins (a leaf net that also reaches a data SRAM 56 um away); after the rebuild 106.6 ps at 104 pins on leaves behind the table's clock gates, worse | slice_swap_7, 427a993; rmc_slice_route8, c7757d1 |
-| slice power at the workload | recorded | 47.7 mW at TT (leakage 1.13 mW) | slice_swap_7, 427a993 |
+| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid (f7b9d0e) probes at 0.25% and 0.29% before placement, not yet routed | slice_route_5, slice_swap_7 and rmc_slice_swap9; grid_probe_tag |
+| slice slew | 0.32 ns | 0 pins over in any mode or corner, worst 0.297 ns at SS (slice_swap_7: 104 pins over at SS) | rmc_slice_swap9, c7757d1 |
+| slice clock slew | 60 ps | 106.6 ps at TT at 104 of 8,022 clock pins, on leaves behind the table's clock gates spread up to 124 um; the leaf split of f7b9d0e takes the widest leaf to 32.7 um, not yet routed | rmc_slice_swap9, c7757d1; slice_leaf_cts_1 |
+| slice power at the workload | recorded | 47.86 mW at TT | rmc_slice_swap9, c7757d1 |
 | slice clock tree (own clock report, extracted) | balanced | 158 to 363 ps of insertion at SS, 60.9 ps of skew among flops (40.2 at FF); sign-off's port skew 28 ps at SS (`runs/slice_clocks_route5.txt`) | slice_route_5, 5df8353 |
 | top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
@@ -57,7 +57,7 @@ The machine was replaced before the latest session, and the build folder with it
 | bench on RTL | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, e4a8bfe |
 | coverage, in CI | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
 | mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` as in CI, RTL of e4a8bfe |
-| mutants, slice's draw | 85% and 70% | 93.3% and 80% with all twelve bench runs (six survivors, reasons below) | slice_swap_7, 427a993 |
+| mutants, slice's draw | 85% and 70% | 93.3% and 85% with all twelve bench runs (five survivors, reasons below) | rmc_slice_swap9 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
 | scan shift | every chain at its length | 37 of 37, on the placed netlists and again with the routed slice's final netlist | `runs/gates/place16_scan.txt`, `runs/gates/final5_scan.txt`, e4a8bfe |
 | four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206; the same with the routed slice's netlist | `runs/gates/place16_reset.txt`, `runs/gates/final5_reset.txt`, e4a8bfe |
@@ -69,10 +69,12 @@ Closed: the specification and the review table, the two protocol models, the ful
 The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
-- The slice is not signed off (`signoff/pending`): 104 pins over the 0.32 ns slew limit at SS (the loads of three high-fanout nets driven by SL buffers, 83 of them scan-enable pins), two clock pins at 69 ps slew against 60 (a leaf net that also runs to a data SRAM's clock pin), and static IR drop of 1.29% and 1.50% at the supply pins of one tag SRAM against 0.4% (the mean is 0.02%, so the tag SRAMs' connection to the grid is the fault, not the grid). All three need a routing change. Setup now passes after a threshold-voltage swap on the routed database (`make slice-vt-swap`, run slice_swap_7: 327 cells to SL, +14.3 ps at SS, hold unchanged).
-  The ECO stage that re-routes (`make slice-eco`) repairs slew and setup with margins for the difference between global-route and extracted parasitics; its first run (slice_eco_6) touched 268 cells and 169 nets, and the router's first pass over them stood at 3,382 violations at 90% after 65 minutes and was stopped. Re-routing touched nets in the crowded column between the SRAMs is the ECO's open problem.
-- The slice's cells crowded the column between the SRAMs and left rows empty at the top and bottom; detailed routing took 2 h 44 min at 12 threads (slice_route_5). The rebuilt slice (slice_route_8) placed at a density of 0.55 instead of 0.62, with slew repaired to 80% of the limit and the data SRAMs' clock pins on buffers of their own; its route was clean after eight passes but took 3 h 41 min at ten threads, with the passes falling much as before, so the lower density did not shorten it. Its partial sign-off run (rmc_slice_route8) finds no slew pin over the limit, setup -39.6 ps at SS on 31 endpoints before the swap, which the swap on its extraction (slice_swap_9) reads at +13.55 ps with 209 cells to SL, and clock slew worse than before: 106.6 ps against 60 at 104 clock pins on leaves behind the table's clock gates, likely from the spread of the gated groups at the lower density (not yet measured). The swap's final stage, the views for the top, a full sign-off run and the clock-slew fix are the next steps.
-- The tag SRAMs' IR drop is still open. A separate grid for them with their own M5 straps was tried on the floorplan and dropped (the tool cut the core's straps over the stack and left two tag SRAMs unconnected). The next grid to try is the core's M5 and M6 straps at half their pitch over the whole slice (M6 carries 3.8% of the signal demand, M5 27%), which puts more M5-to-M6 vias near each tag SRAM; it is reasoned, not yet measured.
+- The slice is not signed off (`signoff/pending`). Its full run on the rebuilt, swapped slice (rmc_slice_swap9) passes every check but two: clock slew of 106.6 ps against 60 at 104 of 8,022 clock pins, and static IR drop of 1.29% (VDD) and 1.50% (VSS) against 0.4% at the tag SRAMs. Setup (+13.5 ps at SS after the swap of slice_swap_9), hold, slew, DRC, LVS, equivalence and mutants pass.
+  - Clock slew: the slow pins hang on leaves behind the table's clock gates whose flops spread over up to 52 x 72 um (11 flops and 36.4 fF on one BUFx12 leaf). The tree stage now splits every leaf wider than 30 um (`CLOCK_LEAF_SPAN`, f7b9d0e): on the same placement 112 leaves got 228 buffers and the widest leaf went from 124 to 32.7 um (slice_leaf_cts_1). Its effect on sign-off's clock slew is not yet measured.
+  - IR: a tag SRAM draws 4.9 mA on 14.63 x 6 um through two pairs of the core's thin M5 straps. The tag SRAMs now have a grid of their own, 22 pairs of 0.216 um M5 straps each, with no halo (f7b9d0e; with the 2 um halo the stacked tags' halos overlap and the tool trimmed the straps short of M6, the attempt that failed before). The grid probe (`make slice-grid-probe`, SRAM currents only, within 0.01 mV of sign-off on the old grid) reads 1.74 mV (0.25%) on VDD and 2.01 mV (0.29%) on VSS against 9.02 and 10.47 mV on the old grid (`runs/slice_route.rst`). Not yet routed.
+  - The slice with both changes is placed, its tree built and globally routed without overflow (slice_next_grt_1: 637,128 um, setup +1.0 ps, hold at the 10 ps margin), in a folder of its own; its detailed route (about 3 h 40 min at ten threads), final stage, views and a full sign-off run are the next session's first slice work. Its M6 supply pins and outline are unchanged, so the top's abstract and grid stay as they are.
+  - The slice's detailed route is long (3 h 41 min at ten threads for slice_route_8, 2 h 44 min at twelve for slice_route_5); the lower placement density of slice_route_8 did not shorten it.
+  - The ECO stage that re-routes (`make slice-eco`) stalled in its router's first pass in slice_eco_6 (3,382 violations at 90% after 65 minutes); the swap (`make slice-vt-swap`), which leaves the routing as it is, has closed setup instead in both slice_swap_7 and slice_swap_9.
 - The top is not routed on this machine. Its global route (top_grt_14) has no overflow and reads -56.0 ps of setup at 13 endpoints and -8.1 ps of hold in `func` with placement parasitics; detailed routing takes four to five hours and is the next session's first run, followed by the ECO stage and the full sign-off.
 - The top is routed and has a GDS (top_route_10, `runs/top_route.png`): clean after seven passes of the router in 5 h 05 min at ten threads, 1,085,280 um of wire, no antenna violation in the flow's check. It carries the old tree of top_cts_7 and is a first pass to see every class of violation, not a candidate for sign-off. Its full `signoff run` (rmc_top_route10c, `runs/signoff_top_route10c.txt`) ended every check but DRC, which was stopped after 155 of its 579 windows to give the cores to the next route, so the top's DRC is not measured. The classes that fail, largest first:
   - hold on scan links and a few functional paths between clock branches of the old tree, -167.4 ps at SS and -157.7 ps at FF (3,318 to 5,349 endpoints). Hold repair on the routed database (top_eco_12) took the total from -119.6 to -36.4 ns in 50 minutes with its worst endpoint unchanged at -134 ps, and was stopped; the new tree removes the skew at its source.
@@ -83,7 +85,7 @@ Open:
   - static IR drop of 2.47% on VDD_SW and 2.16% on VSS against 2%.
 - The new tree (top_cts_13, flow of 8cca2de on the routed slice's views, `runs/top_clocks_cts13.txt`) meets hold with 2,098 hold buffers and setup after repair at the tree stage, with 88.9 ps of skew among flops; its global route has no overflow (1,272,249 um). With global-route parasitics in `func` it reads -102.3 ps of setup on one ingress path (`u_ingress.check_epoch[1]`, 86 ps of skew against it and a 53-load select) and -23.6 ps of hold. Its detailed route (top_route_11, fourteen threads) ended the first pass with 29,703 violations in 62 minutes and was stopped in the second pass for the landing, so the routed top is still the old tree's. The next session routes it from the saved global route, then runs the ECO stage and the full sign-off.
 - The ECO stage now reads sign-off's extracted parasitics per corner, times `func`, gives every port a buffer, can widen the north and south input nets, and routes again a net whose pin loses its access point (DRT-1231, which stopped top_eco_13). `make signoff` runs it on the top. Its routing has not yet ended on the top: in top_eco_15 the retry got the router past DRT-1231, but the first pass over the port buffers and the wide port nets stood at 13,506 violations at 50% after 46 minutes and was stopped for the landing (record in `runs/top_route.rst`).
-- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine.
+- Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine. In rmc_slice_swap9 (28 of 30 and 17 of 20) the five other survivors above remained and that one was not among them.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI took 32 minutes (1,904 s) at the last landing, over its 20-minute aim. It now runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The top group alone passed in a clean clone in 7 min 47 s at two threads; the slice group, about 25 minutes, sets the length.
@@ -106,6 +108,7 @@ Results go to `build/`, which is not committed.
 | `make slice-final slice-views` | the slice through routing and GDS, then its views from the extracted parasitics, one corner a session |
 | `make slice-vt-swap` | the threshold-voltage swap on the routed slice (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`); `make slice-final-again slice-views` then writes the final stage and views |
 | `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): the design's own edits (at the top, port buffers and the wide rule for the port nets over the slices), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-grid-probe` | a slice grid's static drop at each SRAM on the tapped floorplan, with only the SRAMs drawing (`flow/rmc_slice/grid_probe.tcl`; `PROBE_PDN` names another grid script), for comparing grids before placement; sign-off's ir check is the measure |
 | `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, global route, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
