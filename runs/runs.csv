@@ -79,3 +79,5 @@ grid_probe_tag,rmc_slice,grid probe with the tag SRAMs' own M5 straps (worst SRA
 rmc_slice_swap9,rmc_slice,signoff run in full on slice_swap_9 (SIGNOFF FAIL: 25 pass; ir and clocks open; record failed on the wire length figure of slice_route_5),,54899,0.0135,0.0,0.0027,,0,7700,c7757d1
 slice_next_grt_1,rmc_slice,5_1_grt from a new floorplan grid (tag SRAM straps) through placement and tree (111 leaves split with 223 buffers; 637128 um; 689 hold buffers at global route),,,0.0010,0.0,0.0100,0,,,f7b9d0e
 top_leaf_cts_1,rmc_top,4_1_cts of top_cts_14's placement with leaves wider than 30 um split (134 leaves; 239 buffers; 4 of them on the slices' H; leaves over 30 um 144 to 11; setup +0.35 ps; 3117 hold buffers),slice after its tree,,0.0004,0.0,0.0100,,,,e8589ca
+top_grid_probe_before,rmc_top,grid probe of the top's grid of top_route_10 with 47.7 mW slices (VDD_SW worst 17.30 mV at g_slice[7]; mean 14.91 mV),,,,,,,,,8fa5224
+top_grid_probe_m7,rmc_top,grid probe with M7 slice straps every 2.7 um and 5 um halfway M8 and M9 straps (VDD_SW worst 11.83 mV at g_slice[7]; mean 9.49 mV),,,,,,,,,8fa5224

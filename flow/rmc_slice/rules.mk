@@ -188,12 +188,12 @@ slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects
 
 # Grid probe (flow/rmc_slice/grid_probe.tcl): a grid's static drop at the SRAMs on the tapped
-# floorplan, for comparing grids before placement. PROBE_PDN names another grid script.
-PROBE_PDN ?= flow/rmc_slice/pdn.tcl
-PROBE_OUT ?= $(SLICE_WORK)/grid_probe
+# floorplan, for comparing grids before placement. SLICE_PROBE_PDN names another grid script.
+SLICE_PROBE_PDN ?= flow/rmc_slice/pdn.tcl
+SLICE_PROBE_OUT ?= $(SLICE_WORK)/grid_probe
 .PHONY: slice-grid-probe
 slice-grid-probe:
-	mkdir -p $(PROBE_OUT)
-	PROBE_DB=$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(PROBE_PDN) PROBE_OUT=$(PROBE_OUT) \
-		openroad -no_init -no_splash -exit -threads 1 flow/rmc_slice/grid_probe.tcl > $(PROBE_OUT)/probe.log 2>&1; \
-		status=$$?; grep '^PROBE' $(PROBE_OUT)/probe.log; test $$status -eq 0 && ! grep -q '^PROBE ERROR' $(PROBE_OUT)/probe.log
+	mkdir -p $(SLICE_PROBE_OUT)
+	PROBE_DB=$(SLICE_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(SLICE_PROBE_PDN) PROBE_OUT=$(SLICE_PROBE_OUT) \
+		openroad -no_init -no_splash -exit -threads 1 flow/rmc_slice/grid_probe.tcl > $(SLICE_PROBE_OUT)/probe.log 2>&1; \
+		status=$$?; grep '^PROBE' $(SLICE_PROBE_OUT)/probe.log; test $$status -eq 0 && ! grep -q '^PROBE ERROR' $(SLICE_PROBE_OUT)/probe.log

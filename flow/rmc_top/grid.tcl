@@ -35,14 +35,20 @@ add_pdn_connect -grid spine -layers {M5 M6}
 add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SLICE STRAPS
-# M7 straps over every slice pick up its M6 supply pins for the M8 grid above.
+# M7 straps over every slice pick up its M6 supply pins for the M8 grid above. With a pair every
+# 10.8 um, and 2 um halfway straps on M8 and M9, VDD_SW dropped 17.31 mV (2.47%) at g_slice[7] and
+# VSS 2.16% against the specification's 2% (run rmc_top_route10c). A pair every 2.7 um (the widest
+# M7 the kit allows is 0.544 um), with 5 um halfway straps, reads 11.83 mV (1.69%) at g_slice[7] in
+# the grid probe against 17.30 mV for the grid before (runs top_grid_probe_m7 and
+# top_grid_probe_before, make top-grid-probe). The straps cover 55% of M7 over the slices, where
+# M7 carries only the port nets that cross them.
 define_pdn_grid -name slices -macro -cells rmc_slice -grid_over_boundary -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.0 -nets {VDD_SW VSS}
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.4 -pitch 2.7 -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # BUMP STRAPS
 # M8 and M9 follow the bump map. Under each row and column of pads lie a wide VSS strap and a wide
-# supply strap, so that every pad lands on its own net, and narrower pairs run halfway between.
+# supply strap, so that every pad lands on its own net, and pairs as wide run halfway between.
 # A supply strap takes VDD_AON inside the spine and VDD_SW outside it, and the wide M9 supply
 # straps are cut 1 um beyond each spine edge.
 set spine_bottom [expr {double($row_low) / $dbu - 2.0}]
@@ -84,16 +90,16 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# M8, horizontal: 5 um under the pads, 2 um between them
+# M8, horizontal: 5 um under the pads and halfway between them
 foreach y $bump_y {
-  foreach {centre width} [list $y 5.0 [expr {$y + $pitch / 2}] 2.0] {
+  foreach {centre width} [list $y 5.0 [expr {$y + $pitch / 2}] 5.0] {
     if {$centre + 5 > $die_height} continue
     strap VSS M8 0 [expr {$centre - 1.0 - $width}] $die_width [expr {$centre - 1.0}]
     strap [supply_net $centre] M8 0 [expr {$centre + 1.0}] $die_width [expr {$centre + 1.0 + $width}]
   }
 }
 
-# M9, vertical. The narrow supply straps stay on VDD_SW across the spine and join the two slice rows.
+# M9, vertical. The halfway supply straps stay on VDD_SW across the spine and join the two slice rows.
 set split_low [expr {$spine_bottom - 1.0}]
 set split_high [expr {$spine_top + 1.0}]
 foreach x $bump_x {
@@ -106,8 +112,8 @@ foreach x $bump_x {
 
   set centre [expr {$x + $pitch / 2}]
   if {$centre + 5 > $die_width} continue
-  strap VSS M9 [expr {$centre - 3.0}] 0 [expr {$centre - 1.0}] $die_height
-  strap VDD_SW M9 [expr {$centre + 1.0}] 0 [expr {$centre + 3.0}] $die_height
+  strap VSS M9 [expr {$centre - 6.0}] 0 [expr {$centre - 1.0}] $die_height
+  strap VDD_SW M9 [expr {$centre + 1.0}] 0 [expr {$centre + 6.0}] $die_height
 }
 
 # SUPPLY PINS

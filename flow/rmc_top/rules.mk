@@ -143,3 +143,15 @@ top-picture:
 
 top-bumps:
 	python3 flow/rmc_top/bumps.py flow/rmc_top/bumps.csv
+
+# Grid probe (flow/rmc_top/grid_probe.tcl): VDD_SW's static drop at the slices on the tapped
+# floorplan, for comparing grids before placement. TOP_PROBE_PDN names another grid script.
+TOP_PROBE_PDN ?= flow/rmc_top/grid.tcl
+TOP_PROBE_OUT ?= $(TOP_WORK)/grid_probe
+.PHONY: top-grid-probe
+top-grid-probe:
+	mkdir -p $(TOP_PROBE_OUT)
+	PROBE_DB=$(TOP_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(TOP_PROBE_PDN) POST_PDN_TCL=flow/rmc_top/post_grid.tcl \
+		BUMP_MAP=flow/rmc_top/bumps.csv CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' flow/rmc_top/config.mk)" PROBE_OUT=$(TOP_PROBE_OUT) \
+		openroad -no_init -no_splash -exit -threads 1 flow/rmc_top/grid_probe.tcl > $(TOP_PROBE_OUT)/probe.log 2>&1; \
+		status=$$?; grep '^PROBE' $(TOP_PROBE_OUT)/probe.log; test $$status -eq 0 && ! grep -q '^PROBE ERROR' $(TOP_PROBE_OUT)/probe.log
