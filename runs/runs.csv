@@ -80,4 +80,5 @@ rmc_slice_swap9,rmc_slice,signoff run in full on slice_swap_9 (SIGNOFF FAIL: 25 
 slice_next_grt_1,rmc_slice,5_1_grt from a new floorplan grid (tag SRAM straps) through placement and tree (111 leaves split with 223 buffers; 637128 um; 689 hold buffers at global route),,,0.0010,0.0,0.0100,0,,,f7b9d0e
 top_leaf_cts_1,rmc_top,4_1_cts of top_cts_14's placement with leaves wider than 30 um split (134 leaves; 239 buffers; 4 of them on the slices' H; leaves over 30 um 144 to 11; setup +0.35 ps; 3117 hold buffers),slice after its tree,,0.0004,0.0,0.0100,,,,e8589ca
 top_grid_probe_before,rmc_top,grid probe of the top's grid of top_route_10 with 47.7 mW slices (VDD_SW worst 17.30 mV at g_slice[7]; mean 14.91 mV),,,,,,,,,8fa5224
-top_grid_probe_m7,rmc_top,grid probe with M7 slice straps every 2.7 um and 5 um halfway M8 and M9 straps (VDD_SW worst 11.83 mV at g_slice[7]; mean 9.49 mV),,,,,,,,,8fa5224
+top_grid_probe_m7,rmc_top,grid probe with M7 slice straps every 2.7 um and 5 um halfway M8 and M9 straps (VDD_SW worst 11.83 mV at g_slice[7]; mean 9.49 mV),,,,,,,,,bd70d0c
+top_route_15,rmc_top,5_route and 6_final of top_grt_14 (0 violations after 8 passes: 30205 3937 2785 74 8 6 6 0; 4 h 41 min at 13 threads; 1146646 um; 856027 vias; 0 antenna violations; 7 clock nets renamed after routing),slice after its tree (routed slice of slice_swap_9 at finish),60169,,,,0,0,11602,1b3b14c

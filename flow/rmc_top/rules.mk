@@ -155,3 +155,9 @@ top-grid-probe:
 		BUMP_MAP=flow/rmc_top/bumps.csv CORE_AREA="$$(sed -n 's/^export CORE_AREA *= *//p' flow/rmc_top/config.mk)" PROBE_OUT=$(TOP_PROBE_OUT) \
 		openroad -no_init -no_splash -exit -threads 1 flow/rmc_top/grid_probe.tcl > $(TOP_PROBE_OUT)/probe.log 2>&1; \
 		status=$$?; grep '^PROBE' $(TOP_PROBE_OUT)/probe.log; test $$status -eq 0 && ! grep -q '^PROBE ERROR' $(TOP_PROBE_OUT)/probe.log
+
+# Net names (flow/common/net_names.tcl): a net that bears an instance's name gets NAME_net on the
+# routed database, which changes no wire; top-final-again then writes the final stage from it.
+.PHONY: top-net-names
+top-net-names:
+	NET_NAMES_DB=$(TOP_RESULTS)/5_route.odb $(TOP_OPENROAD) flow/common/net_names.tcl

@@ -16,7 +16,8 @@ proc slice_clock_buffer {name x y input} {
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  # Verilog keeps instances and nets in one name space, so the net takes a name of its own.
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $buffer
@@ -101,7 +102,7 @@ for {set round 0} {$round < 4} {incr round} {
       $delay setLocation [expr {round($centre_x)}] [expr {round($middle_y)}]
       $delay setPlacementStatus PLACED
       set input [[$root findITerm A] getNet]
-      set net [odb::dbNet_create $block "slice_clock_delay_[llength $chain]"]
+      set net [odb::dbNet_create $block "slice_clock_delay_[llength $chain]_net"]
       $net setSigType CLOCK
       [$root findITerm A] disconnect
       [$delay findITerm A] connect $input

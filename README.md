@@ -109,6 +109,8 @@ Results go to `build/`, which is not committed.
 | `make slice-vt-swap` | the threshold-voltage swap on the routed slice (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`); `make slice-final-again slice-views` then writes the final stage and views |
 | `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): the design's own edits (at the top, port buffers and the wide rule for the port nets over the slices), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
 | `make slice-grid-probe` | a slice grid's static drop at each SRAM on the tapped floorplan, with only the SRAMs drawing (`flow/rmc_slice/grid_probe.tcl`; `SLICE_PROBE_PDN` names another grid script), for comparing grids before placement; sign-off's ir check is the measure |
+| `make top-net-names` | renames, on the routed top, every net that bears an instance's name (`flow/common/net_names.tcl`), which Verilog does not allow; `make top-final-again` then writes the final stage |
+| `make top-grid-probe` | VDD_SW's static drop at each slice on the top's tapped floorplan, with only the slices drawing (`flow/rmc_top/grid_probe.tcl`; `TOP_PROBE_PDN` names another grid script); sign-off's ir check is the measure |
 | `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, global route, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
