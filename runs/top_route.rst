@@ -376,3 +376,45 @@ The one change to the top's flow is a slew margin of 30% in repair (see the slew
 * Timing of ``5_1_grt.odb`` in ``func`` at the slow corner (``make top-timing TOP_TIMING_DB=.../5_1_grt.odb TOP_TIMING_PROPAGATED=1``: the SDC on the built tree and the platform's RC, with placement parasitics, since the router's guides, read back, give none): setup -56.0 ps, TNS -0.215 ns at 13 endpoints (one from a port to the enable of ``u_egress_arbiter.u_port_gate.u_icg``, three from ports into ``u_mem_response``, nine from ``u_registers`` into ``u_lease``); hold -8.1 ps, TNS -16.5 ps. The first loads of the north and south port nets (``wire*`` buffers) read about 368 ps of slew, one 478 ps.
 
 The detailed route is the next session's first run, from this global route; it takes four to five hours, which did not fit after the rebuild of both levels in this one.
+
+Detailed route of top_grt_14 (top_route_15)
+-------------------------------------------
+
+The router took top_grt_14's global route at thirteen threads (flow of 1b3b14c) and ended clean after eight passes in 4 h 41 min (46.5 CPU hours, 21.6 GB at its peak)::
+
+   pass                     0      1      2     3    4    5    6    7
+   violations          30,205  3,937  2,785    74    8    6    6    0
+
+The routed top has 1,146,646 um of wire (M2 210,429, M3 312,813, M4 320,331, M5 132,794, M6 165,576 and M7 4,700 um; nothing on M8 or M9) and 856,027 vias, and the flow's antenna check after routing finds no violation.
+The finish stage (``make top-final-again``, with the views and GDS of the slice after slice_swap_9) wrote the GDS; its picture is ``runs/top_route.png`` (``make top-route-picture``).
+
+Sign-off's first run on it stopped in the power, IR and gate-simulation checks: Yosys refused the final netlist, since the H of buffers over the slices (``flow/rmc_top/slice_clock.tcl``, since top_cts_12) gave each net the name of the buffer driving it (``slice_clock_column_171585``), and Verilog keeps a module's instances and nets in one name space.
+``slice_clock.tcl`` now names the nets ``NAME_net``, and a scripted stage on the routed database (``make top-net-names``, ``flow/common/net_names.tcl``) renamed the seven such nets without touching a wire; ``make top-final-again`` then wrote the final stage again. The stage stops with an error when a new name is taken, which was seen on a copy of the database with one such net added.
+
+Clock leaves of the top (top_leaf_cts_1)
+----------------------------------------
+
+The tree of top_cts_14, routed here, has leaves as wide as the slice's: 144 of its 1,499 leaves spread over more than 30 um (half perimeter with the driver), up to 136 um on ``u_ingress.g_buffer[0]``'s gated clock.
+The tree stage's leaf split (``CLOCK_LEAF_SPAN``, now 30 um at both levels) runs after the top's own stages that move clock-gate and slice clock pins, and leaves the slices' H as laid (``CLOCK_LEAF_SKIP``).
+On top_cts_14's placement (top_leaf_cts_1, on the slice's views after its tree, two threads) it split 134 leaves with 239 buffers (four of them on the H, before the H was excluded), left 11 leaves over 30 um (the widest, 122 um, a leaf whose sinks include a buffer and which the split does not take), repaired setup to +0.35 ps and hold to the 10 ps margin with 3,117 hold buffers (top_cts_14: 2,660).
+It is not routed; the routed top carries top_cts_14's tree.
+
+The top's grid (grid probes)
+----------------------------
+
+``make top-grid-probe`` (``flow/rmc_top/grid_probe.tcl``) builds the top's grid on the tapped floorplan and analyses VDD_SW with only the slices drawing, fed at the supply pins under the bumps as sign-off feeds it.
+On the grid of top_route_10 with the slice's power of the time it read 17.30 mV at ``g_slice[7]`` and a mean of 14.91 mV over the slices (top_grid_probe_before), against sign-off's 17.31 and 14.92 mV in rmc_top_route10c.
+Probes of the alternatives, worst and mean VDD_SW drop at the slices (the first four with the same analysis in a scratch script, before it became the target):
+
+=======================================================================  =============
+grid                                                                     drop (mV)
+=======================================================================  =============
+M7 slice straps every 5.4 um instead of 10.8                             15.47 / 12.73
+halfway M8 and M9 straps 5 um wide instead of 2                          15.46 / 13.39
+both                                                                     13.59 / 11.43
+both, with M7 straps 1.088 um wide (wider than the kit's M7 allows)      12.53 / 10.30
+M7 every 2.7 um and 5 um halfway straps (top_grid_probe_m7)              11.83 / 9.49
+=======================================================================  =============
+
+The last is the top's grid from bd70d0c: 11.83 mV is 1.69% against the specification's 2%. VSS carries the spine's cells as well and is not probed; the same straps serve it. The grid changes the top's floorplan, so it takes effect with the next top build from the floorplan; the routed top has the grid before.
+The probe's error path was seen to fail: without the M6-M7 connection over the slices it prints ``PROBE ERROR: VDD_SW is not connected`` and the target fails.
