@@ -82,3 +82,4 @@ top_leaf_cts_1,rmc_top,4_1_cts of top_cts_14's placement with leaves wider than 
 top_grid_probe_before,rmc_top,grid probe of the top's grid of top_route_10 with 47.7 mW slices (VDD_SW worst 17.30 mV at g_slice[7]; mean 14.91 mV),,,,,,,,,8fa5224
 top_grid_probe_m7,rmc_top,grid probe with M7 slice straps every 2.7 um and 5 um halfway M8 and M9 straps (VDD_SW worst 11.83 mV at g_slice[7]; mean 9.49 mV),,,,,,,,,bd70d0c
 top_route_15,rmc_top,5_route and 6_final of top_grt_14 (0 violations after 8 passes: 30205 3937 2785 74 8 6 6 0; 4 h 41 min at 13 threads; 1146646 um; 856027 vias; 0 antenna violations; 7 clock nets renamed after routing),slice after its tree (routed slice of slice_swap_9 at finish),60169,,,,0,0,11602,1b3b14c
+rmc_top_route15,rmc_top,signoff run on top_route_15 stopped for the landing before drc routing and record ended (slack and clocks fail; electrical and ir open; 21 checks pass; clock slew 161.2 ps at 46 pins; IR VDD_SW 2.48% VSS 2.17%),slice of slice_swap_9,60169,-0.1048,-3.796,-0.0223,,,11602,bd70d0c

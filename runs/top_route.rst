@@ -391,6 +391,21 @@ The finish stage (``make top-final-again``, with the views and GDS of the slice 
 Sign-off's first run on it stopped in the power, IR and gate-simulation checks: Yosys refused the final netlist, since the H of buffers over the slices (``flow/rmc_top/slice_clock.tcl``, since top_cts_12) gave each net the name of the buffer driving it (``slice_clock_column_171585``), and Verilog keeps a module's instances and nets in one name space.
 ``slice_clock.tcl`` now names the nets ``NAME_net``, and a scripted stage on the routed database (``make top-net-names``, ``flow/common/net_names.tcl``) renamed the seven such nets without touching a wire; ``make top-final-again`` then wrote the final stage again. The stage stops with an error when a new name is taken, which was seen on a copy of the database with one such net added.
 
+Sign-off of top_route_15 in part (rmc_top_route15)
+--------------------------------------------------
+
+``signoff run signoff/rmc_top.toml -j 11`` on the renamed top, with the slice of slice_swap_9, ran for 37 minutes and was stopped for the landing while DRC (24 of 579 windows), routing and record still ran, so it printed no verdict (excerpt in ``runs/signoff_top_route15.txt``).
+
+* Pass: lock, size, placement, design, structure, bench (16 of 16), crossings, coverage, equivalence, grid, gate simulation (24 of 24), macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS (7 of 7, traced) and RTL match.
+* Setup in ``func`` and ``capture``: -104.8 ps at SS (135 of 40,450 endpoints, 3.796 ns in all) and -30.0 ps at TT (2 endpoints), met at FF; ``shift`` met. The worst path comes from the port ``mem_rsp_rdata[69]`` through four BUFx16f wire buffers and reaches ``u_mem_response.in_rdata[69]`` with 0.575 ns of slew after 191 ps of wire.
+* Hold in every mode: -12.1 ps at SS (18 endpoints), -19.3 ps at TT (25), -22.3 ps at FF (59), worst ``u_egress_arbiter.west_skid_payload[90]`` to ``west_payload[90]``: the tree of top_cts_14 took the old tree's -167.4 ps at thousands of endpoints to a few tens, with no ECO yet.
+* Electrical: 66 to 81 slew pins (worst 1.136 ns at SS on ``wire18481/A``, a first load of a port net across a slice), 8 capacitance pins in ``shift`` and ``capture`` (worst ``_63244_/Y``, 104.3 fF against 92.16).
+* Clocks: port-register skew now within the limit (the pending row is removed); clock slew 161.2 ps at TT at 46 of 18,819 pins (worst ``u_egress_arbiter.west_payload[61]``).
+* IR: VDD_AON passes, VDD_SW 2.48% at ``g_slice[7]``, VSS 2.17% at ``g_slice[4]``: the grid is that of top_route_10.
+
+The gate-level checks on both final netlists (``make gates``, ``runs/gates/final15_*.txt``): scan shift through all 37 chains, the four-state reset and the power-down of VDD_SW pass.
+Flat timing was not run on this route in this session.
+
 Clock leaves of the top (top_leaf_cts_1)
 ----------------------------------------
 

@@ -6,7 +6,7 @@ They sit in two rows of four around an always-on spine (`rmc_top`, VDD_AON), whi
 The block is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and our own Tcl.
 
 <img src="runs/top_place.png" width="360" alt="placed top: eight slices around the spine, with the sensor keep-out on the spine">
-<img src="runs/top_route.png" width="360" alt="routed top (top_route_10): the spine's routing between the two rows of slices">
+<img src="runs/top_route.png" width="360" alt="routed top (top_route_15): the spine's routing between the two rows of slices">
 
 The specification is [doc/spec.rst](doc/spec.rst).
 Ports, registers and the outcome wherever requests meet are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), the protocol models are described in [doc/protocol_models.rst](doc/protocol_models.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
@@ -16,8 +16,8 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
 The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap9: slice_swap_9 on the routing of slice_route_8, flow of c7757d1; excerpt in `runs/signoff_slice_swap9.txt`, failing items in `signoff/pending`); the earlier slice_swap_7 (427a993, on slice_route_5) is named where its figures differ.
-The top's routed figures come from top_route_10 (detailed route and finish of the tree of top_cts_7, flow of 6a137e0) and its full sign-off run rmc_top_route10c (constraints and configuration of 78c634d; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
-The machine was replaced before the latest session, and the build folder with it: the databases of the runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top has no sign-off run yet, so the top's verdict and sign-off rows are still those of rmc_top_route10c.
+The top's routed figures come from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
+The machine was replaced before the latest session, and the build folder with it: the databases of the runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top is routed (top_route_15) and has a sign-off run without DRC (rmc_top_route15).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -37,15 +37,15 @@ The machine was replaced before the latest session, and the build folder with it
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
 | top global route | no overflow | 0 on every layer, 1,234,176 um (tree of top_cts_7); 0 on every layer, 1,272,249 um (tree of top_cts_13); 0 on every layer, 1,285,654 um (tree of top_cts_14) | top_route_7, 5df8353; top_grt_13, 78c634d; top_grt_14, 1b3b14c |
-| top sign-off | SIGNOFF PASS | no verdict: every check but DRC ended; lock, size, placement, design, equivalence, coverage, bench, grid, parasitics, macros, corners, gate simulation, power, LVS, RTL match, routing, exceptions, constraints, SDC and mutants pass; slack, electrical, clocks and IR fail; DRC was stopped after 155 of 579 windows | rmc_top_route10c on top_route_10, 78c634d |
-| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -109.1 ps at SS (31 endpoints, 0.800 ns, the request bus into the slices), +42.7 ps at TT, +103.2 ps at FF; `shift` +698 ps at SS | rmc_top_route10c, 78c634d |
-| top hold, every mode | at least 0 | -167.4 ps at SS (3,318 endpoints), -163.8 at TT (4,188), -157.7 at FF (5,349): the tree of top_cts_7 | rmc_top_route10c, 78c634d |
-| top port buffers, slew and capacitance | every port buffered; 0.32 ns; Liberty's limits | 66 ports without a buffer; 64 to 191 slew pins, worst 1.163 ns on the first load of a north port net that crosses a slice; one capacitance pin | rmc_top_route10c, 78c634d |
-| top clocks | sign-off's skew and slew limits | port-register skew 121.7 ps against 58.8 at 15 of 875 registers; clock slew 162 ps against 60 at 111 of 18,819 pins | rmc_top_route10c, 78c634d |
+| top sign-off | SIGNOFF PASS | no verdict: stopped for the landing with DRC, routing and record not ended; lock, size, placement, design, structure, bench, crossings, coverage, equivalence, grid, gate simulation, macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS and RTL match pass; slack and clocks fail, electrical and IR open (rmc_top_route10c: DRC stopped after 155 of 579 windows) | rmc_top_route15 on top_route_15, constraints of bd70d0c |
+| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -104.8 ps at SS (135 endpoints, 3.796 ns; a port net across a slice into `u_mem_response`), -30.0 ps at TT (2 endpoints), met at FF; `shift` met | rmc_top_route15 |
+| top hold, every mode | at least 0 | -12.1 ps at SS (18 endpoints), -19.3 at TT (25), -22.3 at FF (59) on the tree of top_cts_14, without an ECO (rmc_top_route10c on the old tree: -167.4 ps) | rmc_top_route15 |
+| top port buffers, slew and capacitance | every port buffered; 0.32 ns; Liberty's limits | 66 to 81 slew pins, worst 1.136 ns on the first load of a port net that crosses a slice; 8 capacitance pins in `shift` and `capture`; port buffers not read in this run (66 ports without one in rmc_top_route10c) | rmc_top_route15 |
+| top clocks | sign-off's skew and slew limits | port-register skew within the limit (row removed); clock slew 161.2 ps against 60 at 46 of 18,819 pins (111 on the old tree) | rmc_top_route15 |
 | flat timing across the hierarchy | met | slow corner: setup -149.1 ps (`func`, `capture`), hold -168.5 ps; fast corner: setup met, hold -157.9 ps; worst hold across the slice boundary -77.6 ps (`runs/flat_timing_route10.txt`) | flat_route10 on top_route_10 and slice_swap_7, 78c634d |
-| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.47%, VSS 2.16% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png`) | top_route_10, 6a137e0; again in rmc_top_route10c |
-| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final10_*.txt`) | top_route_10 and slice_swap_7 |
-| top detailed route | no violation | 0 after seven passes (26,837 after the first), 1,085,280 um, 848,552 vias, no antenna violation | top_route_10, 6a137e0 |
+| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.48%, VSS 2.17% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png` from top_route_10); the grid of bd70d0c probes VDD_SW at 1.69%, not yet built | top_route_10; rmc_top_route15; top_grid_probe_m7 |
+| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`) | top_route_15 and slice_swap_9 |
+| top detailed route | no violation | 0 after eight passes (30,205 after the first), 1,146,646 um, 856,027 vias, no antenna violation; 4 h 41 min at 13 threads | top_route_15, 1b3b14c |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
 | peak table occupancy on a miss stream | `TABLE_DEPTH` (8) | 8 | bench `workload`, 53809a1 |
@@ -75,7 +75,12 @@ Open:
   - The slice with both changes is placed, its tree built and globally routed without overflow (slice_next_grt_1: 637,128 um, setup +1.0 ps, hold at the 10 ps margin), in a folder of its own; its detailed route (about 3 h 40 min at ten threads), final stage, views and a full sign-off run are the next session's first slice work. Its M6 supply pins and outline are unchanged, so the top's abstract and grid stay as they are.
   - The slice's detailed route is long (3 h 41 min at ten threads for slice_route_8, 2 h 44 min at twelve for slice_route_5); the lower placement density of slice_route_8 did not shorten it.
   - The ECO stage that re-routes (`make slice-eco`) stalled in its router's first pass in slice_eco_6 (3,382 violations at 90% after 65 minutes); the swap (`make slice-vt-swap`), which leaves the routing as it is, has closed setup instead in both slice_swap_7 and slice_swap_9.
-- The top is not routed on this machine. Its global route (top_grt_14) has no overflow and reads -56.0 ps of setup at 13 endpoints and -8.1 ps of hold in `func` with placement parasitics; detailed routing takes four to five hours and is the next session's first run, followed by the ECO stage and the full sign-off.
+- The top is routed again on its new tree (top_route_15, `runs/top_route.png`): clean after eight passes in 4 h 41 min at thirteen threads, no antenna violation, GDS written. Its first sign-off run found that the slices' clock H named nets after their buffers, which Verilog does not allow; `slice_clock.tcl` is fixed and the routed database's seven nets were renamed by a scripted stage (`make top-net-names`). The sign-off run on the renamed top (rmc_top_route15) was stopped for the landing before DRC, routing and record ended; the classes it found, largest first:
+  - setup -104.8 ps at SS (135 endpoints) and -30.0 ps at TT (2), on port nets that cross a slice from the north or south edge and reach their flops with up to 0.575 ns of slew; the same nets give most of the 66 to 81 slew pins (worst 1.136 ns). The ECO stage's port buffers and wide M7 rule for these nets (`TOP_ECO_PORT_BUFFERS`, `TOP_ECO_PORT_WIDE`) are the fix in hand; their routing has stalled before (top_eco_15).
+  - clock slew 161.2 ps at 46 clock pins on leaves of top_cts_14 that spread up to 136 um; the leaf split (8fa5224) left 11 of 1,499 leaves over 30 um on the same placement (top_leaf_cts_1) and needs the tree built again.
+  - IR: VDD_SW 2.48%, VSS 2.17% against 2%; the grid of bd70d0c (M7 slice straps every 2.7 um, 5 um halfway M8 and M9 straps) probes VDD_SW at 1.69% and needs the floorplan built again.
+  - hold -12.1 to -22.3 ps at 18 to 59 endpoints (the old tree: -167.4 ps at thousands), 8 capacitance pins in `shift` and `capture`, and port buffers, which the ECO stage adds.
+  - the top's DRC is still not measured: DRC takes about 2.5 hours at fourteen threads.
 - The top is routed and has a GDS (top_route_10, `runs/top_route.png`): clean after seven passes of the router in 5 h 05 min at ten threads, 1,085,280 um of wire, no antenna violation in the flow's check. It carries the old tree of top_cts_7 and is a first pass to see every class of violation, not a candidate for sign-off. Its full `signoff run` (rmc_top_route10c, `runs/signoff_top_route10c.txt`) ended every check but DRC, which was stopped after 155 of its 579 windows to give the cores to the next route, so the top's DRC is not measured. The classes that fail, largest first:
   - hold on scan links and a few functional paths between clock branches of the old tree, -167.4 ps at SS and -157.7 ps at FF (3,318 to 5,349 endpoints). Hold repair on the routed database (top_eco_12) took the total from -119.6 to -36.4 ns in 50 minutes with its worst endpoint unchanged at -134 ps, and was stopped; the new tree removes the skew at its source.
   - 64 to 191 slew pins. At SS 57 of them are the first loads of the north and south port nets, which cross a slice on M7 for about 210 um from the locked BUFx4 port driver with no row for a buffer (the floorplan of the architecture); a 0.16 um rule on M7 for those nets is in the ECO stage (`TOP_ECO_PORT_WIDE=1`) but has not yet routed.
