@@ -17,7 +17,7 @@ Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the c
 SRAM timing rests on typical-only models with a 10% derate.
 The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap9: slice_swap_9 on the routing of slice_route_8, flow of c7757d1; excerpt in `runs/signoff_slice_swap9.txt`, failing items in `signoff/pending`); the earlier slice_swap_7 (427a993, on slice_route_5) is named where its figures differ.
 The top's routed figures come from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
-The machine was replaced before the latest session, and the build folder with it: the databases of the runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top is routed (top_route_15) and has a sign-off run without DRC (rmc_top_route15).
+The machine was replaced two sessions ago, and the build folder with it: the databases of the older runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top is routed (top_route_15) and has a sign-off run without DRC (rmc_top_route15).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -65,7 +65,7 @@ The machine was replaced before the latest session, and the build folder with it
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run and its setup met by a threshold-voltage swap, the top routed to a clean GDS (top_route_10) with a sign-off run that ended every check but DRC, flat timing across both levels, the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
+Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run and its setup met by a threshold-voltage swap, the top routed to a clean GDS on its new tree (top_route_15) with a sign-off run in which every check but DRC, routing and record ended (rmc_top_route15), flat timing across both levels (on top_route_10), the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
 The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
@@ -81,7 +81,7 @@ Open:
   - IR: VDD_SW 2.48%, VSS 2.17% against 2%; the grid of bd70d0c (M7 slice straps every 2.7 um, 5 um halfway M8 and M9 straps) probes VDD_SW at 1.69% and needs the floorplan built again.
   - hold -12.1 to -22.3 ps at 18 to 59 endpoints (the old tree: -167.4 ps at thousands), 8 capacitance pins in `shift` and `capture`, and port buffers, which the ECO stage adds.
   - the top's DRC is still not measured: DRC takes about 2.5 hours at fourteen threads.
-- The top is routed and has a GDS (top_route_10, `runs/top_route.png`): clean after seven passes of the router in 5 h 05 min at ten threads, 1,085,280 um of wire, no antenna violation in the flow's check. It carries the old tree of top_cts_7 and is a first pass to see every class of violation, not a candidate for sign-off. Its full `signoff run` (rmc_top_route10c, `runs/signoff_top_route10c.txt`) ended every check but DRC, which was stopped after 155 of its 579 windows to give the cores to the next route, so the top's DRC is not measured. The classes that fail, largest first:
+- The earlier route of the top (top_route_10, on the old tree) had a GDS: clean after seven passes of the router in 5 h 05 min at ten threads, 1,085,280 um of wire, no antenna violation in the flow's check. It carries the old tree of top_cts_7 and is a first pass to see every class of violation, not a candidate for sign-off. Its full `signoff run` (rmc_top_route10c, `runs/signoff_top_route10c.txt`) ended every check but DRC, which was stopped after 155 of its 579 windows to give the cores to the next route, so the top's DRC is not measured. The classes that fail, largest first:
   - hold on scan links and a few functional paths between clock branches of the old tree, -167.4 ps at SS and -157.7 ps at FF (3,318 to 5,349 endpoints). Hold repair on the routed database (top_eco_12) took the total from -119.6 to -36.4 ns in 50 minutes with its worst endpoint unchanged at -134 ps, and was stopped; the new tree removes the skew at its source.
   - 64 to 191 slew pins. At SS 57 of them are the first loads of the north and south port nets, which cross a slice on M7 for about 210 um from the locked BUFx4 port driver with no row for a buffer (the floorplan of the architecture); a 0.16 um rule on M7 for those nets is in the ECO stage (`TOP_ECO_PORT_WIDE=1`) but has not yet routed.
   - 66 ports without a buffer of their own (the slices' scan inputs, the gated scan outputs, `host_rsp_ready`, `mem_req_ready`); the ECO stage now adds them (`flow/rmc_top/eco_ports.tcl`).
