@@ -5,6 +5,7 @@ export FLOW_HOME
 
 all: bench
 
+include flow/common/rules.mk
 include flow/rmc_slice/rules.mk
 include flow/rmc_top/rules.mk
 

@@ -161,3 +161,19 @@ top-grid-probe:
 .PHONY: top-net-names
 top-net-names:
 	NET_NAMES_DB=$(TOP_RESULTS)/5_route.odb $(TOP_OPENROAD) flow/common/net_names.tcl
+
+# Threshold-voltage swap on the routed top (flow/common/vt_swap.tcl), as the slice's: timed with
+# sign-off's extraction (TOP_SWAP_PARASITICS, a `signoff run` parasitics folder), the slices by their
+# views; the routing stands, and top-final-again writes the final stage from 5_route.odb. TOP_SWAP_IN
+# names the routed database that the swap reads and never writes, so that it can run again.
+TOP_SWAP_PARASITICS ?= $(CURDIR)/build/signoff/rmc_top/parasitics
+TOP_SWAP_IN ?= $(TOP_RESULTS)/5_3_fillcell.odb
+TOP_FAST_LIBS = $$($(TOP_ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+TOP_SWAP = ECO_IN=$(TOP_SWAP_IN) ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+	SDC=flow/rmc_top/rmc_top.sdc SWAP_TABLE=$(TOP_REPORTS)/vt_swap_hold.txt \
+	SWAP_LIST=$(TOP_REPORTS)/vt_swap_list.txt SWAP_REPORT=$(TOP_REPORTS)/vt_swap.txt
+
+.PHONY: top-vt-swap
+top-vt-swap:
+	rm -f $(TOP_REPORTS)/vt_swap.txt
+	$(call vt_swap,$(TOP_SWAP),$(TOP_SLOW_LIBS),$(TOP_FAST_LIBS),$(TOP_SWAP_PARASITICS),$(TOP_OPENROAD))
