@@ -253,6 +253,12 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 
+# CTS_PRE_REPAIR_DB names a database to write here, before the repair: the tree as built, for reading
+# its paths when the repair below does not converge.
+if {[info exists ::env(CTS_PRE_REPAIR_DB)] && $::env(CTS_PRE_REPAIR_DB) ne ""} {
+  write_db $::env(CTS_PRE_REPAIR_DB)
+}
+
 # repair_timing counts its passes in endpoints visited, and a hold pass gives each failing endpoint one
 # buffer. At its default of 10,000 the hold repair of top_cts_7 ended after one sweep over 16,358
 # endpoints (RSZ-0064 at -158 ps, with setup slack to spare), so the bound is raised.

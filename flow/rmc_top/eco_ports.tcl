@@ -51,67 +51,8 @@ if {[info exists ::env(ECO_PORT_WIDE)] && $::env(ECO_PORT_WIDE)} {
   utl::info FLW 243 "ECO: [llength $port_inputs] input nets of north and south ports take 0.16 um on M7."
 }
 
-# PORT BUFFERS (ECO_PORT_BUFFERS=1)
-# Every digital port has a buffer of its own: an input drives one buffer or inverter and nothing
-# else, and an output is driven by a buffer or inverter. In top_route_10 mem_req_ready and
-# host_rsp_ready reach logic directly, and so do the scan inputs of the slices' chains and the gated
-# scan outputs (sign-off's electrical check, run rmc_top_route10c). Each new
-# buffer starts at the point of the spine's rows nearest its port; legalisation then finds it a site.
+# PORT BUFFERS (ECO_PORT_BUFFERS=1): port_buffers.tcl, as in the flow after global placement.
 if {[info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS)} {
-  set dbu [$block getDbUnitsPerMicron]
-  set rows_box {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {$rows_box eq ""} {
-      set rows_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $rows_box x0 y0 x1 y1
-      set rows_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-  }
-  lassign $rows_box x0 y0 x1 y1
-  # A buffer or an inverter stands between a port and the logic.
-  proc eco_is_buffer {iterm} {
-    set master [[[$iterm getInst] getMaster] getName]
-    expr {[string match BUF* $master] || [string match INV* $master]}
-  }
-  set added 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set iterms [$net getITerms]
-    if {[$bterm getIoType] eq "INPUT"} {
-      if {[llength $iterms] == 1 && [eco_is_buffer [lindex $iterms 0]]} {
-        continue
-      }
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-      set driver {}
-      foreach iterm $iterms {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver ne "" && [eco_is_buffer $driver]} {
-        continue
-      }
-    } else {
-      continue
-    }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $x0), $x1 - 2 * $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $y0), $y1 - $dbu)}]
-    set name [string map {[ _ ] _} [$bterm getName]]
-    set sta_net [get_nets [$net getName]]
-    if {[llength $sta_net] != 1} {
-      error "ECO: net [$net getName] of port [$bterm getName] not found in the timer"
-    }
-    insert_buffer -net $sta_net -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_port_buf_$name -net_name eco_port_net_$name
-    incr added
-  }
-  utl::info FLW 244 "ECO: $added port buffers added."
+  source [file join [file dirname [info script]] port_buffers.tcl]
+  utl::info FLW 244 "ECO: [port_buffers eco_port_buf] port buffers added."
 }

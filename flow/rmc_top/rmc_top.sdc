@@ -1,4 +1,4 @@
-# The flow leaves scan_en and test_mode free, so that shift and capture paths get repair too.
+# The flow leaves scan_en free, so that shift paths get repair too, and holds test_mode at 0 (below).
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -33,6 +33,13 @@ if {$mode eq "func"} {
 } elseif {$mode eq "capture"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow holds test_mode at 0, as every sign-off mode holds it constant. Left free, the port's own
+  # paths through the clamp enable into the FIFOs' clock-gate enables (over 1.2 ns from the south pin)
+  # were 7,500 of the 8,180 setup misses in the tree stage's repair, which could not converge on them
+  # (run top_cts_16); test_mode=1 only forces the clamps open and gates scan_out, so the data paths
+  # through the clamps are the same as in func, and the scan_out ports have the shift clock's period.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # VARIATION
@@ -94,13 +101,13 @@ set test_in [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max [expr {$clk_period / 2}] $test_in
 set_input_delay {*}$core -min 0 $test_in
 
-# Sign-off holds scan_en and test_mode constant in every mode. The flow times them only so that they
-# get buffer trees, and gives them the whole cycle, since they change only between shift cycles.
-# Their paths into the hclk registers would fall under the crossing bound below and leave the repair
+# Sign-off holds scan_en and test_mode constant in every mode. The flow times scan_en only so that it
+# gets a buffer tree, and gives it the whole cycle, since it changes only between shift cycles. Its
+# paths into the hclk registers would fall under the crossing bound below and leave the repair
 # working on a tree that cannot be shorter (run top_cts_3), so the flow drops them.
 if {$mode eq "flow"} {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-  set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+  set_input_delay {*}$core -max 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_en] -to [get_clocks hclk]
 }
 set_output_delay {*}$core -max [expr {$clk_period / 2}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
