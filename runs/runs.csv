@@ -83,3 +83,14 @@ top_grid_probe_before,rmc_top,grid probe of the top's grid of top_route_10 with 
 top_grid_probe_m7,rmc_top,grid probe with M7 slice straps every 2.7 um and 5 um halfway M8 and M9 straps (VDD_SW worst 11.83 mV at g_slice[7]; mean 9.49 mV),,,,,,,,,bd70d0c
 top_route_15,rmc_top,5_route and 6_final of top_grt_14 (0 violations after 8 passes: 30205 3937 2785 74 8 6 6 0; 4 h 41 min at 13 threads; 1146646 um; 856027 vias; 0 antenna violations; 7 clock nets renamed after routing),slice after its tree (routed slice of slice_swap_9 at finish),60169,,,,0,0,11602,1b3b14c
 rmc_top_route15,rmc_top,signoff run on top_route_15 stopped for the landing before drc routing and record ended (slack and clocks fail; electrical and ir open; 21 checks pass; clock slew 161.2 ps at 46 pins; IR VDD_SW 2.48% VSS 2.17%),slice of slice_swap_9,60169,-0.1048,-3.796,-0.0223,,,11602,bd70d0c
+slice_route_9,rmc_slice,5_route and 6_final (flow of f7b9d0e: tag SRAM grid and leaf split; 111 leaves split; 0 violations after seven passes: 22529 3461 2450 61 1 1 0; 1 h 27 min at 12 threads; 528327 um; 692292 vias; 0 antenna violations),,,0.0010,0.0,0.0100,0,0,,f7b9d0e
+rmc_slice_route9,rmc_slice,signoff run in full on slice_route_9 before the swap (SIGNOFF FAIL: 24 pass; IR VDD 0.299% VSS 0.287% and clock slew 54.8 ps now pass; setup -21.7 ps at SS on 42 endpoints; record on the setup figure),,,-0.0217,-0.324,0.0033,,0,,f7b9d0e
+slice_swap_10,rmc_slice,Vt swap on 5_route of slice_route_9 (384 cells; routing unchanged; own timing on sign-off's extraction of rmc_slice_route9),,,0.0164,0.0,0.0033,,,,f7b9d0e
+top_place_16,rmc_top,3_place (boundary registers and port buffers; test_mode free in the flow's mode; timing-driven placement spread the spine's cells),slice_route_9 after its tree,,-0.1805,-18.017,,,,11634,4fddc3d
+top_place_16a,rmc_top,3_place as top_place_16 without timing-driven placement (four groups),slice_route_9 after its tree,,-0.4471,-85.942,,,,11368,4fddc3d
+top_cts_16,rmc_top,4_1_cts of top_place_16 (283 gate copies; 525 leaves split; repair stuck near -0.22 ns at 7639 endpoints in the flow's mode; stopped; own timing in func of the tree before its repair),slice_route_9 after its tree,,-0.3832,-67.741,-0.1561,,,12738,4fddc3d
+top_cts_16b,rmc_top,4_1_cts of top_place_16 with CTS_CLUSTER_DIAMETER 20 (525 leaves split; stopped before repair),slice_route_9 after its tree,,,,,,,,4fddc3d
+top_place_17,rmc_top,3_place (test_mode held at 0 in the flow's mode; 140 boundary registers; 493 port buffers),slice_route_9 after its tree,,0.0033,0.0,,,,,d16b018
+top_cts_17,rmc_top,4_1_cts (54 gate copies; 140 leaves split with 254 buffers; 3115 hold buffers; slices' registers 701.1 ps against the ungated median 619.3),slice_route_9 after its tree,61598,-0.0369,-0.882,-0.0156,,,11772,d16b018
+top_cts_17b,rmc_top,4_1_cts as top_cts_17 with the slice H fed from within 400 um (slices 698.0 ps against 641.5; change not kept),slice_route_9 after its tree,,,,,,,,d16b018
+top_grt_17,rmc_top,5_1_grt of top_cts_17 (1292022 um; 0 antenna violations; own timing with placement parasitics),slice_route_9 after its tree,61598,-0.0369,-0.882,-0.0311,0,,11772,d16b018

@@ -241,3 +241,38 @@ Slice rebuilt from the grid (slice_next_grt_1)
 
 From slice_route_8's tapped floorplan, in a folder of its own at two threads, with the flow of f7b9d0e (the tag grid and the leaf split): placement passes the floorplan and scan targets (utilization 49.8%, four chains of 2,005 to 2,006); the tree split 111 leaves with 223 buffers and hold was repaired to the 10 ps margin; global route has no overflow (637,128 um; M5 26.4%, M6 4.2%), no antenna violation, and after repair setup +1.0 ps with 689 hold buffers.
 Its detailed route (about 3 h 40 min at ten threads) is for the next session, as the top's route held the cores in this one.
+
+Slice rebuilt and routed with both fixes (slice_route_9)
+---------------------------------------------------------
+
+The machine was replaced again before this session, and the build folder with it, so slice_next_grt_1's database was gone.
+The slice was built again from this checkout with the flow of f7b9d0e (the tag SRAMs' own grid and the clock-leaf split), at twelve threads, on a machine with no other long run for the first hour:
+
+* Synthesis through the clock tree in 13 minutes; the tree split 111 leaves with 223 buffers and hold was repaired to the 10 ps margin.
+  Global route: no overflow, 637,128 um, 689 hold buffers, setup +1.0 ps in the flow's own report: the same figures as slice_next_grt_1, as the flow repeats exactly at a fixed thread count.
+* Detailed route: clean after seven passes in 1 h 27 min (15.3 CPU hours, 25.5 GB at its peak)::
+
+     pass          0      1      2    3   4   5   6
+     violations    22,529 3,461  2,450 61  1   1   0
+
+  528,327 um of wire and 692,292 vias; the flow's antenna check after routing finds no violation.
+  slice_route_8 needed 3 h 41 min at ten threads for eight passes (20,609 after the first); the passes fell faster here, and the top's tree stage ran beside it on three threads.
+
+``make slice-final-again slice-views`` wrote the final stage and the three corner views, one corner a session.
+
+Sign-off before the swap (rmc_slice_route9)
+-------------------------------------------
+
+``signoff run signoff/rmc_slice.toml -j 12`` on slice_route_9 (20 minutes): SIGNOFF FAIL, 24 checks pass.
+
+* IR passes for the first time: VDD 0.299% (2.09 mV, at a clock buffer near the tags) and VSS 0.287% (2.01 mV at ``g_tag[3]``) against 0.4%, where slice_route_8 read 1.29% and 1.50% at the tag SRAMs. The grid probe had read 1.74 and 2.01 mV at the tags (grid_probe_tag).
+* Clock slew passes for the first time: 54.8 ps at TT against 60, no pin over (slice_route_8: 106.6 ps at 104 pins), so the leaf split removed the class.
+* ir and clocks failed only on their pending rows, which nothing failed under any more; the three rows are removed.
+* Setup at SS in ``func`` and ``capture``: -21.7 ps at 42 of 16,804 endpoints (0.324 ns in all), worst ``u_table.completion_index[1]`` to ``u_rspq.rsp_rdata[54]``; met at TT and FF; hold met (+3.3 ps at FF).
+* DRC 0 on 56 of 280 windows, LVS traced clean, equivalence, mutants, gate simulation, routing, power (47.93 mW) pass.
+* ``record`` failed on the setup slack figure (-0.0217 against the recorded +0.0143 ns), which the swap below changes.
+
+Threshold-voltage swap (slice_swap_10)
+--------------------------------------
+
+``make slice-vt-swap`` on slice_route_9 with sign-off's extraction of rmc_slice_route9 swapped 384 cells to a faster flavor in two rounds (131 endpoints under +10 ps, then 1): setup at SS from -21.69 ps (TNS -323.6 ps, the same as sign-off's) to +16.4 ps in the swap's own timing, TNS 0; four swaps were taken back for hold, which stands at +3.3 ps at FF with 49 endpoints under the 10 ps margin; no slew pin over 0.32 ns. The routing is unchanged.

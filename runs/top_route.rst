@@ -433,3 +433,18 @@ M7 every 2.7 um and 5 um halfway straps (top_grid_probe_m7)              11.83 /
 
 The last is the top's grid from bd70d0c: 11.83 mV is 1.69% against the specification's 2%. VSS carries the spine's cells as well and is not probed; the same straps serve it. The grid changes the top's floorplan, so it takes effect with the next top build from the floorplan; the routed top has the grid before.
 The probe's error path was seen to fail: without the M6-M7 connection over the slices it prints ``PROBE ERROR: VDD_SW is not connected`` and the target fails.
+
+The top rebuilt on slice_route_9 (top_place_16 to top_grt_17)
+--------------------------------------------------------------
+
+The build folder was lost with the machine again. The top was synthesized again from this checkout and built from the floorplan with the grid of bd70d0c, on the views of slice_route_9 after its tree (``build/rmc_slice/views_cts``), at three threads beside the slice's route.
+Timing below is the slow corner in ``func`` with placement parasitics (``make top-timing``), unless the flow's own mode is named.
+
+* top_place_16 (flow of 4fddc3d): after global placement the boundary-register stage moved 140 registers to the row nearest their pin (mean shift 111.1 um; as many as in the stage's test on top_route_15's placement, where they were the registers of the ``mem_rsp_*`` inputs on the east edge) and the new port-buffer stage gave 493 ports a buffer. The timing-driven placer had spread the spine's cells along its whole length in a band under the north slices, leaving the south 20 um of rows nearly empty, where the placement without timing (top_place_16a, same inputs) gathered them in four groups, one for each slice column, as in ``runs/top_place.png`` of top_place_8. Placed: WNS -180.5 ps, TNS -18.0 ns at 339 endpoints; top_place_16a: WNS -447.1 ps, TNS -85.9 ns at 540, on the request bus to the far slices.
+* top_cts_16: 283 clock-gate copies (top_cts_14: 55) and 525 leaves split with 1,079 buffers (top_leaf_cts_1: 134 and 239). The repair found 7,639 setup misses in the flow's mode, WNS -458 ps, and after about 900 iterations still stood at -212 to -236 ps, so it was stopped. The tree as built (``CTS_PRE_REPAIR_DB``, a new option of the tree stage) had 8,180 misses in the flow's mode, over 7,500 of them from the ``test_mode`` port through the clamp enable into the column FIFOs' clock-gate enables, a path of over 1.2 ns from the south pin; in ``func`` it had 950 (WNS -383.2 ps). Its clock arrivals at the registers spread 616 to 693 ps (5th to 95th percentile), so the tree itself was not the cause.
+* top_cts_16b: the same with ``CTS_CLUSTER_DIAMETER`` 20 um split as many leaves (525, 1,118 buffers) and was stopped before its repair.
+* Sign-off holds ``test_mode`` constant in every mode, and its value 1 only forces the clamps open and gates ``scan_out``, so the flow's own mode now holds it at 0 too (``flow/rmc_top/rmc_top.sdc``, d16b018); ``scan_en`` stays free for the shift paths.
+* top_place_17 (flow of d16b018, synthesized again for the changed constraints): the placer kept the four groups (``runs/top_place.png``), 140 boundary registers (mean shift 130.0 um) and 493 port buffers; placed WNS +3.3 ps, TNS 0, no failing endpoint.
+* top_cts_17: 54 clock-gate copies, 140 leaves split with 254 buffers, 102 setup misses before the repair, 3,115 hold buffers; the stage took 10 minutes. After it: setup -36.9 ps at 52 endpoints (TNS -0.882 ns; the ``host_rsp_ready`` and ``mem_req_ready`` ports into clock-gate enables, which now pass a port buffer, and ``u_lease.busy`` into ``walk_done``), hold -15.6 ps (TNS -0.072 ns).
+  The slices' registers arrive at 701.1 ps against the top's ungated median of 619.3 ps: slice_route_9's own tree is longer (its clock-tree path arcs 276.8 to 400.1 ps), and the slice clock H can only add delay. Feeding the H from the earliest tree net within 400 um of its centre instead of 100 (top_cts_17b, script change not kept) moved the slices only to 698.0 ps and the top's median to 641.5 ps. The skew costs hold buffers on the paths into the slices and setup on the paths out of them; the flat timing on the routed levels will show it.
+* top_grt_17: no overflow on any layer (M2 20.3%, M3 20.9%, M4 27.4%, M5 12.5%, M6 22.8%, M7 0.72%), 1,292,022 um, no antenna violation, 16.5 minutes at three threads; setup -36.9 ps at 52 endpoints and hold -31.1 ps (TNS -0.141 ns) with placement parasitics.

@@ -36,9 +36,12 @@ if {$mode eq "func"} {
 } else {
   # The flow holds test_mode at 0, as every sign-off mode holds it constant. Left free, the port's own
   # paths through the clamp enable into the FIFOs' clock-gate enables (over 1.2 ns from the south pin)
-  # were 7,500 of the 8,180 setup misses in the tree stage's repair, which could not converge on them
-  # (run top_cts_16); test_mode=1 only forces the clamps open and gates scan_out, so the data paths
-  # through the clamps are the same as in func, and the scan_out ports have the shift clock's period.
+  # steered the timing-driven placer, which spread the spine's cells along its whole length (placed
+  # WNS -180.5 ps in func, run top_place_16), and were 7,500 of the 8,180 setup misses in the tree
+  # stage's repair, which could not converge on them (run top_cts_16). Held at 0: placed WNS +3.3 ps
+  # and 102 misses before the tree's repair (runs top_place_17, top_cts_17). test_mode=1 only forces
+  # the clamps open and gates scan_out, so the data paths through the clamps are the same as in func,
+  # and the scan_out ports have the shift clock's period.
   set_case_analysis 0 [get_ports test_mode]
 }
 
