@@ -94,3 +94,5 @@ top_place_17,rmc_top,3_place (test_mode held at 0 in the flow's mode; 140 bounda
 top_cts_17,rmc_top,4_1_cts (54 gate copies; 140 leaves split with 254 buffers; 3115 hold buffers; slices' registers 701.1 ps against the ungated median 619.3),slice_route_9 after its tree,61598,-0.0369,-0.882,-0.0156,,,11772,d16b018
 top_cts_17b,rmc_top,4_1_cts as top_cts_17 with the slice H fed from within 400 um (slices 698.0 ps against 641.5; change not kept),slice_route_9 after its tree,,,,,,,,d16b018
 top_grt_17,rmc_top,5_1_grt of top_cts_17 (1292022 um; 0 antenna violations; own timing with placement parasitics),slice_route_9 after its tree,61598,-0.0369,-0.882,-0.0311,0,,11772,d16b018
+top_cts_17c,rmc_top,4_1_cts as top_cts_17 with the slice H fed by a trunk of two buffers from the clk port (slices 733.9 ps against 619.9; change not kept),slice_route_9 after its tree,,,,,,,,d16b018
+rmc_slice_swap10,rmc_slice,signoff run in full on slice_swap_10 (SIGNOFF PASS: 28 checks pass; setup +16.4 ps at SS; hold +3.3 ps at FF; IR VDD 0.299% VSS 0.287%; clock slew 54.8 ps; DRC 0 on 56 of 280 windows; 47.94 mW),,55399,0.0164,0.0,0.0033,,0,7786,f7b9d0e

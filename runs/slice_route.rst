@@ -276,3 +276,18 @@ Threshold-voltage swap (slice_swap_10)
 --------------------------------------
 
 ``make slice-vt-swap`` on slice_route_9 with sign-off's extraction of rmc_slice_route9 swapped 384 cells to a faster flavor in two rounds (131 endpoints under +10 ps, then 1): setup at SS from -21.69 ps (TNS -323.6 ps, the same as sign-off's) to +16.4 ps in the swap's own timing, TNS 0; four swaps were taken back for hold, which stands at +3.3 ps at FF with 49 endpoints under the 10 ps margin; no slew pin over 0.32 ns. The routing is unchanged.
+
+Sign-off after the swap (rmc_slice_swap10)
+------------------------------------------
+
+``make slice-final-again slice-views`` wrote the final stage and the three corner views from the swapped database, and ``signoff run signoff/rmc_slice.toml -j 6`` ran every check on it (32 minutes, beside the top's detailed route; excerpt in ``runs/signoff_slice_swap10.txt``): **SIGNOFF PASS**, 28 checks pass, none open, and the pending list holds no slice row.
+
+* Setup in ``func`` and ``capture``: +16.4 ps at SS (``u_memif.beat_sector[1]`` into a table clock-gate enable), +135.0 ps at TT, +181.0 ps at FF; ``shift`` +3.56 ns at SS.
+* Hold in every mode: +9.5 ps at SS, +7.9 ps at TT, +3.3 ps at FF (a scan link in the table).
+* Electrical: no slew or capacitance pin over in any mode or corner (worst slew 0.2935 ns at SS against 0.32), every port buffered.
+* Clocks: clock slew 54.8 ps at TT against 60 (no pin over), port-register skew 25.1 ps at SS against 58.8.
+* IR: VDD 0.299% (2.09 mV) and VSS 0.287% (2.01 mV) against 0.4% (``runs/ir_slice_vdd.png``, ``runs/ir_slice_vss.png``, ``make ir-maps``).
+* DRC 0 on 56 of the 280 windows (19,644 markers in 13 rules that stock blocks break too, not judged), LVS traced clean, routing 0 opens and shorts, equivalence and RTL match, gate simulation 24 of 24, mutants 28 of 30 and 17 of 20, coverage 99.7% of lines and 98.9% of branches, power 47.94 mW at TT, utilization 52.4%, 528,328 um of wire.
+
+The slice's own clock report (``make slice-clocks``, ``runs/slice_clocks_route9.txt``) reads 161 to 365 ps of insertion at SS (mean 313.6) and 85.0 ps of skew among flops (slice_route_5: mean 294.1, skew 60.9): the leaf split's new buffers on the parent nets delay the table's gated leaves, which sign-off's limits still take, but which the top sees as 82 ps of later slice registers (top_cts_17).
+The routed slice's picture is ``runs/slice_route.png`` (``make slice-route-picture``).
