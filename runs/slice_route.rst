@@ -289,5 +289,5 @@ Sign-off after the swap (rmc_slice_swap10)
 * IR: VDD 0.299% (2.09 mV) and VSS 0.287% (2.01 mV) against 0.4% (``runs/ir_slice_vdd.png``, ``runs/ir_slice_vss.png``, ``make ir-maps``).
 * DRC 0 on 56 of the 280 windows (19,644 markers in 13 rules that stock blocks break too, not judged), LVS traced clean, routing 0 opens and shorts, equivalence and RTL match, gate simulation 24 of 24, mutants 28 of 30 and 17 of 20, coverage 99.7% of lines and 98.9% of branches, power 47.94 mW at TT, utilization 52.4%, 528,328 um of wire.
 
-The slice's own clock report (``make slice-clocks``, ``runs/slice_clocks_route9.txt``) reads 161 to 365 ps of insertion at SS (mean 313.6) and 85.0 ps of skew among flops (slice_route_5: mean 294.1, skew 60.9): the leaf split's new buffers on the parent nets delay the table's gated leaves, which sign-off's limits still take, but which the top sees as 82 ps of later slice registers (top_cts_17).
+The slice's own clock report (``make slice-clocks``, ``runs/slice_clocks_route9.txt``) reads 161 to 365 ps of insertion at SS (mean 313.6) and 85.0 ps of skew among flops (slice_route_5: mean 294.1, skew 60.9); the latest sinks are flops behind the table's clock gates. Sign-off's limits take it, and the top sees the slice's registers 82 ps after its own (top_cts_17).
 The routed slice's picture is ``runs/slice_route.png`` (``make slice-route-picture``).

@@ -15,28 +15,29 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
-The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap9: slice_swap_9 on the routing of slice_route_8, flow of c7757d1; excerpt in `runs/signoff_slice_swap9.txt`, failing items in `signoff/pending`); the earlier slice_swap_7 (427a993, on slice_route_5) is named where its figures differ.
-The top's routed figures come from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`); its placement and tree figures are from the runs named.
-The machine was replaced two sessions ago, and the build folder with it: the databases of the older runs named in this table are gone, while their records in `runs/` stand. That session built both levels again from the committed flow: the slice to a routed database with three changes for its open classes (slice_route_8, flow of c7757d1; record in `runs/slice_route.rst`) and the top through global route on the views of that slice after its tree (top_grt_14, flow of 1b3b14c; record in `runs/top_route.rst`). The rebuilt slice, after its threshold-voltage swap (slice_swap_9), has a full sign-off run (rmc_slice_swap9), whose figures the slice's rows give; the rebuilt top is routed (top_route_15) and has a sign-off run without DRC (rmc_top_route15).
+The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap10: slice_swap_10 on the routing of slice_route_9, flow of f7b9d0e; excerpt in `runs/signoff_slice_swap10.txt`), which is SIGNOFF PASS; the earlier rmc_slice_swap9 (slice_swap_9 on slice_route_8, c7757d1) is named where its figures differ.
+The top's routed figures come from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`). The top built again in the last session (flow of d16b018, on the views of slice_route_9 after its tree) has its placement, tree and global route (top_place_17, top_cts_17, top_grt_17; record in `runs/top_route.rst`); its detailed route did not end within the session.
+The machine has been replaced twice, each time with the build folder: the databases of the runs named in this table are gone, while their records in `runs/` stand. The last session built the slice again with the fixes of f7b9d0e and routed it (slice_route_9), swapped its threshold voltages (slice_swap_10) and signed it off, and built the top again through global route.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (slack, electrical, DRC, LVS, routing, placement, equivalence, RTL match, gate simulation, mutants, coverage, power, crossings, constraints, grid, macros); IR and clock slew open; `record` failed on slice_route_5's wire length in `runs/signoff.csv`, since renewed | rmc_slice_swap9, c7757d1 |
-| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +13.5 ps at SS (TNS 0), +139.9 ps at TT, +191.3 ps at FF; `shift` +3.56 ns at SS (before the swap: -39.6 ps at SS on 31 endpoints, rmc_slice_route8) | rmc_slice_swap9, c7757d1 |
-| slice hold at SS, TT, FF in every mode | at least 0 | +11.1, +9.2 and +2.7 ps | rmc_slice_swap9, c7757d1 |
-| slice DRC and LVS | clean | 0 violations on 56 of 280 windows; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap9 |
-| slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_5, 5df8353 |
-| slice detailed route | no violation | 0 after seven passes (22,100 after the first), 501,110 um; rebuilt: 0 after eight passes (20,609 after the first), 523,215 um | slice_route_5, 5df8353; slice_route_8, c7757d1 |
-| slice utilization | 52% | 52% routed (13,840 um2 of cells and SRAMs) | slice_route_5 |
-| slice static IR drop | 0.4% | VDD 1.29%, VSS 1.50% at one tag SRAM's pins; mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid (f7b9d0e) probes at 0.25% and 0.29% before placement, not yet routed | slice_route_5, slice_swap_7 and rmc_slice_swap9; grid_probe_tag |
-| slice slew | 0.32 ns | 0 pins over in any mode or corner, worst 0.297 ns at SS (slice_swap_7: 104 pins over at SS) | rmc_slice_swap9, c7757d1 |
-| slice clock slew | 60 ps | 106.6 ps at TT at 104 of 8,022 clock pins, on leaves behind the table's clock gates spread up to 124 um; the leaf split of f7b9d0e takes the widest leaf to 32.7 um, not yet routed | rmc_slice_swap9, c7757d1; slice_leaf_cts_1 |
-| slice power at the workload | recorded | 47.86 mW at TT | rmc_slice_swap9, c7757d1 |
-| slice clock tree (own clock report, extracted) | balanced | 158 to 363 ps of insertion at SS, 60.9 ps of skew among flops (40.2 at FF); sign-off's port skew 28 ps at SS (`runs/slice_clocks_route5.txt`) | slice_route_5, 5df8353 |
-| top placed at SS, flow's own mode | WNS at least -0.059 ns | WNS -0.194, TNS -0.222 ns | top_place_15, f8cf300 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open (rmc_slice_swap9 before the fixes: FAIL on IR and clock slew) | rmc_slice_swap10, f7b9d0e |
+| slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +16.4 ps at SS (TNS 0), +135.0 ps at TT, +181.0 ps at FF; `shift` +3.56 ns at SS (before the swap: -21.7 ps at SS on 42 endpoints, rmc_slice_route9) | rmc_slice_swap10, f7b9d0e |
+| slice hold at SS, TT, FF in every mode | at least 0 | +9.5, +7.9 and +3.3 ps | rmc_slice_swap10, f7b9d0e |
+| slice DRC and LVS | clean | 0 violations on 56 of 280 windows; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap10 |
+| slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_9, f7b9d0e |
+| slice detailed route | no violation | 0 after seven passes (22,529 after the first), 528,327 um, 692,292 vias, 1 h 27 min at 12 threads (slice_route_8: eight passes, 3 h 41 min at 10 threads) | slice_route_9, f7b9d0e |
+| slice utilization | 52% | 52.4% routed, sign-off's figure | rmc_slice_swap10 |
+| slice static IR drop | 0.4% | VDD 0.299% (2.09 mV), VSS 0.287% (2.01 mV); mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid of f7b9d0e took it from 1.29% and 1.50% (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
+| slice slew | 0.32 ns | 0 pins over in any mode or corner, worst 0.2935 ns at SS | rmc_slice_swap10, f7b9d0e |
+| slice clock slew | 60 ps | 54.8 ps at TT, no pin over; the leaf split of f7b9d0e took it from 106.6 ps at 104 pins (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
+| slice power at the workload | recorded | 47.94 mW at TT | rmc_slice_swap10, f7b9d0e |
+| slice clock tree (own clock report, extracted) | balanced | 161 to 365 ps of insertion at SS (mean 313.6), 85.0 ps of skew among flops (62.2 at FF; slice_route_5: 60.9); sign-off's port skew 25.1 ps at SS (`runs/slice_clocks_route9.txt`) | slice_route_9 after slice_swap_10, f7b9d0e |
+| top placed at SS | WNS at least -0.059 ns | WNS +3.3 ps, TNS 0 in `func` with 140 boundary registers and 493 port buffers (top_place_16, before `test_mode` was held in the flow: -180.5 ps; top_place_15, flow's own mode: -0.194 ns) | top_place_17, d16b018 |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
-| top global route | no overflow | 0 on every layer, 1,234,176 um (tree of top_cts_7); 0 on every layer, 1,272,249 um (tree of top_cts_13); 0 on every layer, 1,285,654 um (tree of top_cts_14) | top_route_7, 5df8353; top_grt_13, 78c634d; top_grt_14, 1b3b14c |
+| top after the tree of top_cts_17, slice of slice_route_9 after its tree, placement parasitics | no failing endpoint | setup -36.9 ps at 52 endpoints (TNS -0.882 ns; `host_rsp_ready` and `mem_req_ready` into clock-gate enables, `u_lease`), hold -15.6 ps; 54 clock-gate copies, 140 leaves split, 3,115 hold buffers; slices' registers 82 ps after the top's median | top_cts_17, d16b018 |
+| top global route | no overflow | 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); setup -36.9 ps and hold -31.1 ps with placement parasitics | top_grt_14, 1b3b14c; top_grt_17, d16b018 |
 | top sign-off | SIGNOFF PASS | no verdict: stopped for the landing with DRC, routing and record not ended; lock, size, placement, design, structure, bench, crossings, coverage, equivalence, grid, gate simulation, macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS and RTL match pass; slack and clocks fail, electrical and IR open (rmc_top_route10c: DRC stopped after 155 of 579 windows) | rmc_top_route15 on top_route_15, constraints of bd70d0c |
 | top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -104.8 ps at SS (135 endpoints, 3.796 ns; a port net across a slice into `u_mem_response`), -30.0 ps at TT (2 endpoints), met at FF; `shift` met | rmc_top_route15 |
 | top hold, every mode | at least 0 | -12.1 ps at SS (18 endpoints), -19.3 at TT (25), -22.3 at FF (59) on the tree of top_cts_14, without an ECO (rmc_top_route10c on the old tree: -167.4 ps) | rmc_top_route15 |
@@ -57,7 +58,7 @@ The machine was replaced two sessions ago, and the build folder with it: the dat
 | bench on RTL | every run passes | 16 of 16 items | `signoff run --only lock,design,bench`, e4a8bfe |
 | coverage, in CI | 90% of lines and branches | top 98.6% of lines and 97.7% of branches, slice 94.7% and 91.9% | `signoff run --only coverage`, e13d689 |
 | mutants, top's draw | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants` as in CI, RTL of e4a8bfe |
-| mutants, slice's draw | 85% and 70% | 93.3% and 85% with all twelve bench runs (five survivors, reasons below) | rmc_slice_swap9 |
+| mutants, slice's draw | 85% and 70% | 93.3% and 85% with all twelve bench runs (28 of 30 and 17 of 20; survivors below) | rmc_slice_swap9, rmc_slice_swap10 |
 | protocol models | each model within five minutes, no error | pass (three configurations), six reduced ones fail as expected | `make model`, 0db37e3 |
 | scan shift | every chain at its length | 37 of 37, on the placed netlists and again with the routed slice's final netlist | `runs/gates/place16_scan.txt`, `runs/gates/final5_scan.txt`, e4a8bfe |
 | four-state reset | no control output unknown after reset | pass, all 18 output groups known, host port open at cycle 206; the same with the routed slice's netlist | `runs/gates/place16_reset.txt`, `runs/gates/final5_reset.txt`, e4a8bfe |
@@ -65,16 +66,19 @@ The machine was replaced two sessions ago, and the build folder with it: the dat
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS with a full sign-off run and its setup met by a threshold-voltage swap, the top routed to a clean GDS on its new tree (top_route_15) with a sign-off run in which every check but DRC, routing and record ended (rmc_top_route15), flat timing across both levels (on top_route_10), the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
+Closed: the specification and the review table, the two protocol models, the full RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI, the constraints of all three modes, the UPF and its clamp check, both levels placed on the designed floorplans, the slice routed to a clean GDS and signed off (SIGNOFF PASS on slice_swap_10, rmc_slice_swap10, after a threshold-voltage swap), the top routed to a clean GDS on its new tree (top_route_15) with a sign-off run in which every check but DRC, routing and record ended (rmc_top_route15), flat timing across both levels (on top_route_10), the gate-level checks on both final netlists and IR maps of its three rails, the scripted ECO stage, and the RTL and outline freeze (specification, section Freeze: RTL at e4a8bfe, slice die 136.188 x 199.26 um, top die 586.0 x 488.4 um, bump map `flow/rmc_top/bumps.csv`).
 The four-state reset miss on `scan_out` is fixed: every `scan_out` bit is 0 outside test mode (RTL for the slices' chains, an AND cell at stitching for the top's).
 
 Open:
-- The slice is not signed off (`signoff/pending`). Its full run on the rebuilt, swapped slice (rmc_slice_swap9) passes every check but two: clock slew of 106.6 ps against 60 at 104 of 8,022 clock pins, and static IR drop of 1.29% (VDD) and 1.50% (VSS) against 0.4% at the tag SRAMs. Setup (+13.5 ps at SS after the swap of slice_swap_9), hold, slew, DRC, LVS, equivalence and mutants pass.
-  - Clock slew: the slow pins hang on leaves behind the table's clock gates whose flops spread over up to 52 x 72 um (11 flops and 36.4 fF on one BUFx12 leaf). The tree stage now splits every leaf wider than 30 um (`CLOCK_LEAF_SPAN`, f7b9d0e): on the same placement 112 leaves got 228 buffers and the widest leaf went from 124 to 32.7 um (slice_leaf_cts_1). Its effect on sign-off's clock slew is not yet measured.
-  - IR: a tag SRAM draws 4.9 mA on 14.63 x 6 um through two pairs of the core's thin M5 straps. The tag SRAMs now have a grid of their own, 22 pairs of 0.216 um M5 straps each, with no halo (f7b9d0e; with the 2 um halo the stacked tags' halos overlap and the tool trimmed the straps short of M6, the attempt that failed before). The grid probe (`make slice-grid-probe`, SRAM currents only, within 0.01 mV of sign-off on the old grid) reads 1.74 mV (0.25%) on VDD and 2.01 mV (0.29%) on VSS against 9.02 and 10.47 mV on the old grid (`runs/slice_route.rst`). Not yet routed.
-  - The slice with both changes is placed, its tree built and globally routed without overflow (slice_next_grt_1: 637,128 um, setup +1.0 ps, hold at the 10 ps margin), in a folder of its own; its detailed route (about 3 h 40 min at ten threads), final stage, views and a full sign-off run are the next session's first slice work. Its M6 supply pins and outline are unchanged, so the top's abstract and grid stay as they are.
-  - The slice's detailed route is long (3 h 41 min at ten threads for slice_route_8, 2 h 44 min at twelve for slice_route_5); the lower placement density of slice_route_8 did not shorten it.
-  - The ECO stage that re-routes (`make slice-eco`) stalled in its router's first pass in slice_eco_6 (3,382 violations at 90% after 65 minutes); the swap (`make slice-vt-swap`), which leaves the routing as it is, has closed setup instead in both slice_swap_7 and slice_swap_9.
+- The slice is signed off: SIGNOFF PASS on slice_swap_10 (rmc_slice_swap10, flow of f7b9d0e), with no pending row. The two classes that remained in rmc_slice_swap9 are closed by the changes of f7b9d0e, now routed: the clock-leaf split took clock slew from 106.6 ps at 104 pins to 54.8 ps with none over, and the tag SRAMs' own grid of M5 straps took the drop from 1.29% and 1.50% to 0.299% and 0.287% (records in `runs/slice_route.rst`). Setup at SS came out -21.7 ps after routing (rmc_slice_route9) and the threshold-voltage swap (`make slice-vt-swap`, 384 cells) brought it to +16.4 ps with the routing unchanged.
+  - The split leaves' buffers made the slice's own tree longer (mean insertion 313.6 ps at SS against 294.1 on slice_route_5, 85.0 ps of skew among flops against 60.9), so the slices' registers now arrive 82 ps after the top's at the top (top_cts_17). The slice clock H can only add delay, and neither a wider reach for its feed nor a trunk of its own from the port made them earlier (top_cts_17b, top_cts_17c). The top repairs hold against it with buffers; setup out of the slices loses the same time.
+  - The ECO stage that re-routes (`make slice-eco`) stalled in its router's first pass in slice_eco_6 (3,382 violations at 90% after 65 minutes); the swap (`make slice-vt-swap`), which leaves the routing as it is, has closed setup instead in slice_swap_7, slice_swap_9 and slice_swap_10.
+  - The slice's detailed route took 1 h 27 min at twelve threads for slice_route_9, against 2 h 44 min to 3 h 41 min for the earlier routes.
+- The top is built again in the last session on the slice of slice_route_9 (views after its tree) with the grid of bd70d0c, the leaf split of 8fa5224, the boundary registers (`flow/rmc_top/boundary_registers.tcl`) and a buffer at every port (`flow/rmc_top/port_buffers.tcl`), through global route (record in `runs/top_route.rst`):
+  - The flow's own mode left `test_mode` free, and its port paths through the clamp enable steered the timing-driven placer, which spread the spine's cells along its whole length (top_place_16, placed WNS -180.5 ps), and the tree's repair, which could not converge on them (top_cts_16, 7,639 endpoints). The flow now holds `test_mode` at 0, as every sign-off mode holds it constant (d16b018): placed WNS +3.3 ps, 54 clock-gate copies against 283, 140 leaves split against 525.
+  - After the tree (top_cts_17): setup -36.9 ps at 52 endpoints, hold -15.6 ps, with placement parasitics; global route without overflow (top_grt_17: 1,292,022 um).
+  - Its detailed route (top_route_17, ten threads) left 31,998 violations after its first pass of 46 minutes (top_route_15: 30,205) and was stopped for the landing; the route, finish, sign-off with DRC and flat timing on it are the next session's work. The whole top run from a clean build folder, about 5 hours to GDS and 2.5 hours of sign-off, does not fit one session; the build folder has twice not survived to the next.
+  - The gate-level checks on the new slice's final netlist with the top's global-route netlist (top_grt_17): see `runs/gates/grt17_*.txt`.
 - The top is routed again on its new tree (top_route_15, `runs/top_route.png`): clean after eight passes in 4 h 41 min at thirteen threads, no antenna violation, GDS written. Its first sign-off run found that the slices' clock H named nets after their buffers, which Verilog does not allow; `slice_clock.tcl` is fixed and the routed database's seven nets were renamed by a scripted stage (`make top-net-names`). The sign-off run on the renamed top (rmc_top_route15) was stopped for the landing before DRC, routing and record ended; the classes it found, largest first:
   - setup -104.8 ps at SS (135 endpoints) and -30.0 ps at TT (2), on port nets that cross a slice from the north or south edge and reach their flops with up to 0.575 ns of slew; the same nets give most of the 66 to 81 slew pins (worst 1.136 ns). The ECO stage's port buffers and wide M7 rule for these nets (`TOP_ECO_PORT_BUFFERS`, `TOP_ECO_PORT_WIDE`) are the fix in hand; their routing has stalled before (top_eco_15).
   - clock slew 161.2 ps at 46 clock pins on leaves of top_cts_14 that spread up to 136 um; the leaf split (8fa5224) left 11 of 1,499 leaves over 30 um on the same placement (top_leaf_cts_1) and needs the tree built again.
@@ -93,9 +97,9 @@ Open:
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine. In rmc_slice_swap9 (28 of 30 and 17 of 20) the five other survivors above remained and that one was not among them.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
-- CI took 32 minutes (1,904 s) at the last landing, over its 20-minute aim. It now runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The top group alone passed in a clean clone in 7 min 47 s at two threads; the slice group, about 25 minutes, sets the length.
+- CI took 20.5 minutes (1,228 s) at the last landing, just over its 20-minute aim; it runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The slice group sets the length. A clean clone of 4fddc3d passed `.ci/run` here at three threads beside the slice's route.
 - `make signoff` has not yet run from end to end: it takes longer than a session, and the top's route alone takes three to five hours.
-- The design is not signed off.
+- The design is not signed off: the slice is (rmc_slice_swap10), the top is not.
 
 ## Building
 
@@ -118,6 +122,9 @@ Results go to `build/`, which is not committed.
 | `make top-grid-probe` | VDD_SW's static drop at each slice on the top's tapped floorplan, with only the slices drawing (`flow/rmc_top/grid_probe.tcl`; `TOP_PROBE_PDN` names another grid script); sign-off's ir check is the measure |
 | `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, global route, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
+| `make top-drt-again` | the top's detailed route alone, from the kept global route of `make top-grt` |
+| `make top-vt-swap` | the threshold-voltage swap on the routed top (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`TOP_SWAP_PARASITICS`); `make top-final-again` then writes the final stage; not yet run on a routed top |
+| `CTS_PRE_REPAIR_DB=FILE` on a tree stage (`make slice-cts-again`, `make top-cts-again`) | writes the tree as built, before its timing repair, for reading its paths |
 | `make slice-clocks`, `make top-clocks`, `make clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
 | `make ir-maps`, `make ir-cases` | IR-drop maps of each rail from sign-off's voltage files into `runs/`, and the bad inputs that must fail them |
 | `make flat-timing` | both levels' final netlists and parasitics in one sta session per mode and corner |
