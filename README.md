@@ -45,7 +45,7 @@ The machine has been replaced twice, each time with the build folder: the databa
 | top clocks | sign-off's skew and slew limits | port-register skew within the limit (row removed); clock slew 161.2 ps against 60 at 46 of 18,819 pins (111 on the old tree) | rmc_top_route15 |
 | flat timing across the hierarchy | met | slow corner: setup -149.1 ps (`func`, `capture`), hold -168.5 ps; fast corner: setup met, hold -157.9 ps; worst hold across the slice boundary -77.6 ps (`runs/flat_timing_route10.txt`) | flat_route10 on top_route_10 and slice_swap_7, 78c634d |
 | top static IR drop | 2% | VDD_AON passes, VDD_SW 2.48%, VSS 2.17% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png` from top_route_10); the grid of bd70d0c probes VDD_SW at 1.69%, not yet built | top_route_10; rmc_top_route15; top_grid_probe_m7 |
-| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`) | top_route_15 and slice_swap_9 |
+| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`); again on the global-route netlist of top_grt_17 with the slice of slice_swap_10 (`runs/gates/grt17_*.txt`) | top_route_15 and slice_swap_9; top_grt_17 and slice_swap_10, d16b018 |
 | top detailed route | no violation | 0 after eight passes (30,205 after the first), 1,146,646 um, 856,027 vias, no antenna violation; 4 h 41 min at 13 threads | top_route_15, 1b3b14c |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
