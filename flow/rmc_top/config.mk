@@ -73,6 +73,7 @@ export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(TOP_FLOW)/pre_resize.tcl
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -10,4 +10,6 @@ source $::env(TOP_FLOW)/boundary_registers.tcl
 source $::env(TOP_FLOW)/port_buffers.tcl
 utl::info FLW 262 "Port buffers: [port_buffers port_buf] added after global placement."
 
+# TEST MODE NET: pre_resize.tcl frees test_mode for the repair after this stage.
+
 source $::env(COMMON_FLOW)/post_global_place.tcl
