@@ -99,3 +99,4 @@ rmc_slice_swap10,rmc_slice,signoff run in full on slice_swap_10 (SIGNOFF PASS: 2
 top_route_17,rmc_top,5_2_route of top_grt_17 (first pass 31998 violations in 46 min at 10 threads; stopped for the landing),slice_route_9 after its tree,61598,,,,0,,11772,d16b018
 top_place_17a,rmc_top,3_place with a repair of test_mode's net in the placement hook (net left unbuffered; 2.78 ns; not kept),slice_route_9 after its tree,,,,,,,,d16b018
 top_place_17b,rmc_top,3_4 and 3_5 again on top_place_17a's global placement with test_mode free for the repair (PRE_RESIZE_TCL; worst slew 0.36 ns on a port net across a slice),slice_route_9 after its tree,,,,,,,,176f34a
+top_place_18,rmc_top,3_place (flow of 176f34a: test_mode free for the repair after global placement; 93 slew pins over 0.32 ns with placement parasitics; worst 0.36 ns on port nets across the slices),slice_route_9 after its tree,,0.0016,0.0,,,,,176f34a
