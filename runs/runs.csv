@@ -96,7 +96,7 @@ top_cts_17b,rmc_top,4_1_cts as top_cts_17 with the slice H fed from within 400 u
 top_grt_17,rmc_top,5_1_grt of top_cts_17 (1292022 um; 0 antenna violations; own timing with placement parasitics),slice_route_9 after its tree,61598,-0.0369,-0.882,-0.0311,0,,11772,d16b018
 top_cts_17c,rmc_top,4_1_cts as top_cts_17 with the slice H fed by a trunk of two buffers from the clk port (slices 733.9 ps against 619.9; change not kept),slice_route_9 after its tree,,,,,,,,d16b018
 rmc_slice_swap10,rmc_slice,signoff run in full on slice_swap_10 (SIGNOFF PASS: 28 checks pass; setup +16.4 ps at SS; hold +3.3 ps at FF; IR VDD 0.299% VSS 0.287%; clock slew 54.8 ps; DRC 0 on 56 of 280 windows; 47.94 mW),,55399,0.0164,0.0,0.0033,,0,7786,f7b9d0e
-top_route_17,rmc_top,5_2_route of top_grt_17 (first pass 31998 violations in 46 min at 10 threads; stopped for the landing),slice_route_9 after its tree,61598,,,,0,,11772,d16b018
+top_route_17,rmc_top,5_2_route of top_grt_17 (31998 violations after the first pass in 46 min and 4126 after the second in 59 min at 10 threads; stopped in the third),slice_route_9 after its tree,61598,,,,0,,11772,d16b018
 top_place_17a,rmc_top,3_place with a repair of test_mode's net in the placement hook (net left unbuffered; 2.78 ns; not kept),slice_route_9 after its tree,,,,,,,,d16b018
 top_place_17b,rmc_top,3_4 and 3_5 again on top_place_17a's global placement with test_mode free for the repair (PRE_RESIZE_TCL; worst slew 0.36 ns on a port net across a slice),slice_route_9 after its tree,,,,,,,,176f34a
 top_place_18,rmc_top,3_place (flow of 176f34a: test_mode free for the repair after global placement; 93 slew pins over 0.32 ns with placement parasitics; worst 0.36 ns on port nets across the slices),slice_route_9 after its tree,,0.0016,0.0,,,,,176f34a

@@ -448,6 +448,6 @@ Timing below is the slow corner in ``func`` with placement parasitics (``make to
 * top_cts_17: 54 clock-gate copies, 140 leaves split with 254 buffers, 102 setup misses before the repair, 3,115 hold buffers; the stage took 10 minutes. After it: setup -36.9 ps at 52 endpoints (TNS -0.882 ns; the ``host_rsp_ready`` and ``mem_req_ready`` ports into clock-gate enables, which now pass a port buffer, and ``u_lease.busy`` into ``walk_done``), hold -15.6 ps (TNS -0.072 ns).
   The slices' registers arrive at 701.1 ps against the top's ungated median of 619.3 ps: slice_route_9's own tree is longer (its clock-tree path arcs 276.8 to 400.1 ps), and the slice clock H can only add delay. Feeding the H from the earliest tree net within 400 um of its centre instead of 100 (top_cts_17b, script change not kept) moved the slices only to 698.0 ps and the top's median to 641.5 ps, and a trunk of two buffers of its own from the ``clk`` port to the H (top_cts_17c, script change not kept) made them later, 733.9 ps against 619.9: the H and the slice's own tree, not the feed, set the delay. The skew costs hold buffers on the paths into the slices and setup on the paths out of them; the flat timing on the routed levels will show it.
 * top_grt_17: no overflow on any layer (M2 20.3%, M3 20.9%, M4 27.4%, M5 12.5%, M6 22.8%, M7 0.72%), 1,292,022 um, no antenna violation, 16.5 minutes at three threads; setup -36.9 ps at 52 endpoints and hold -31.1 ps (TNS -0.141 ns) with placement parasitics.
-* top_route_17: the router took top_grt_17's global route at ten threads (``make top-drt-again``, the new target that starts from the kept global route), beside the slice's sign-off. Its first pass ended after 46 minutes with 31,998 violations (6.5 CPU hours, 16.5 GB at its peak; top_route_15: 30,205 at thirteen threads); the later passes could not end before the landing, and it was stopped.
+* top_route_17: the router took top_grt_17's global route at ten threads (``make top-drt-again``, the new target that starts from the kept global route), beside the slice's sign-off. Its first pass ended after 46 minutes with 31,998 violations (6.5 CPU hours, 16.5 GB at its peak; top_route_15: 30,205 at thirteen threads) and its second after 59 more with 4,126 (top_route_15: 3,937); it was stopped early in the third pass, since the passes left could not end before the landing and the database carries the unbuffered ``test_mode`` net below.
 * Slew on top_grt_17 (own check in ``func`` with placement parasitics): the net of ``test_mode``'s port buffer, 38 loads along the spine, read 2.8 ns at its loads. Holding ``test_mode`` at 0 in the flow's mode made it a constant net, which repair leaves as it is, and sign-off's slew check reads it in every mode. A repair in the placement hook with the port freed left the net as it was (top_place_17a, not kept; the cause was not found); freeing the port for the repair stage after global placement (``PRE_RESIZE_TCL``, ``flow/rmc_top/pre_resize.tcl``, 176f34a) buffered it (top_place_17b: stages 3_4 and 3_5 again on top_place_17a's global placement, whose hook repair had already chained the reset net behind ``mem_rsp_ready`` ahead of its fanout tree, -232 ps on that port; top_place_18: the whole placement with the flow of 176f34a, placed WNS +1.6 ps, TNS 0, no failing endpoint, the ``test_mode`` net behind wire buffers). The worst slew pins left are then wire-buffer inputs on the north and south port nets over the slices, 0.36 ns against 0.32, the open class of top_route_15. top_route_17 carries the unbuffered net, so it is no candidate for sign-off.
 * The same check on top_grt_17 also read up to 1.05 ns at slice input pins of the request bus (``g_slice[7]/req_wdata[58]``), which it does not read on the tree stage's database (4_cts: worst 0.37 ns off the ``test_mode`` net); this difference is not explained yet.
