@@ -100,3 +100,5 @@ top_route_17,rmc_top,5_2_route of top_grt_17 (31998 violations after the first p
 top_place_17a,rmc_top,3_place with a repair of test_mode's net in the placement hook (net left unbuffered; 2.78 ns; not kept),slice_route_9 after its tree,,,,,,,,d16b018
 top_place_17b,rmc_top,3_4 and 3_5 again on top_place_17a's global placement with test_mode free for the repair (PRE_RESIZE_TCL; worst slew 0.36 ns on a port net across a slice),slice_route_9 after its tree,,,,,,,,176f34a
 top_place_18,rmc_top,3_place (flow of 176f34a: test_mode free for the repair after global placement; 93 slew pins over 0.32 ns with placement parasitics; worst 0.36 ns on port nets across the slices),slice_route_9 after its tree,,0.0016,0.0,,,,,176f34a
+top_cts_18,rmc_top,4_1_cts of top_place_18 (54 gate copies; 159 leaves split with 282 buffers; 83 setup misses before repair; 2809 hold buffers; slices' registers 700.5 ps against the ungated median 599.3; 5 min at 10 threads),slice_route_9 after its tree,61315,,,,,,11754,176f34a
+top_grt_18,rmc_top,5_1_grt of top_cts_18 (1294214 um; 0 antenna violations; own timing with placement parasitics: u_lease and u_registers into u_lease),slice_route_9 after its tree,61315,-0.0952,-1.142,-0.0009,0,,11754,176f34a

@@ -33,11 +33,11 @@ The machine has been replaced twice, each time with the build folder: the databa
 | slice clock slew | 60 ps | 54.8 ps at TT, no pin over; the leaf split of f7b9d0e took it from 106.6 ps at 104 pins (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
 | slice power at the workload | recorded | 47.94 mW at TT | rmc_slice_swap10, f7b9d0e |
 | slice clock tree (own clock report, extracted) | balanced | 161 to 365 ps of insertion at SS (mean 313.6), 85.0 ps of skew among flops (62.2 at FF; slice_route_5: 60.9); sign-off's port skew 25.1 ps at SS (`runs/slice_clocks_route9.txt`) | slice_route_9 after slice_swap_10, f7b9d0e |
-| top placed at SS | WNS at least -0.059 ns | WNS +3.3 ps, TNS 0 in `func` with 140 boundary registers and 493 port buffers (top_place_16, before `test_mode` was held in the flow: -180.5 ps; top_place_15, flow's own mode: -0.194 ns) | top_place_17, d16b018 |
+| top placed at SS | WNS at least -0.059 ns | WNS +1.6 ps, TNS 0 in `func` with 140 boundary registers and 493 port buffers (top_place_17: +3.3 ps with `test_mode`'s net unbuffered; top_place_16, before `test_mode` was held in the flow: -180.5 ps; top_place_15, flow's own mode: -0.194 ns) | top_place_18, 176f34a |
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
 | top after the tree of top_cts_17, slice of slice_route_9 after its tree, placement parasitics | no failing endpoint | setup -36.9 ps at 52 endpoints (TNS -0.882 ns; `host_rsp_ready` and `mem_req_ready` into clock-gate enables, `u_lease`), hold -15.6 ps; 54 clock-gate copies, 140 leaves split, 3,115 hold buffers; slices' registers 82 ps after the top's median | top_cts_17, d16b018 |
-| top global route | no overflow | 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); setup -36.9 ps and hold -31.1 ps with placement parasitics | top_grt_14, 1b3b14c; top_grt_17, d16b018 |
+| top global route | no overflow | 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); 0 on every layer, 1,294,214 um, setup -95.2 ps at 46 endpoints and hold -0.9 ps with placement parasitics (tree of top_cts_18) | top_grt_14, 1b3b14c; top_grt_17, d16b018; top_grt_18, 176f34a |
 | top sign-off | SIGNOFF PASS | no verdict: stopped for the landing with DRC, routing and record not ended; lock, size, placement, design, structure, bench, crossings, coverage, equivalence, grid, gate simulation, macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS and RTL match pass; slack and clocks fail, electrical and IR open (rmc_top_route10c: DRC stopped after 155 of 579 windows) | rmc_top_route15 on top_route_15, constraints of bd70d0c |
 | top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -104.8 ps at SS (135 endpoints, 3.796 ns; a port net across a slice into `u_mem_response`), -30.0 ps at TT (2 endpoints), met at FF; `shift` met | rmc_top_route15 |
 | top hold, every mode | at least 0 | -12.1 ps at SS (18 endpoints), -19.3 at TT (25), -22.3 at FF (59) on the tree of top_cts_14, without an ECO (rmc_top_route10c on the old tree: -167.4 ps) | rmc_top_route15 |
@@ -77,7 +77,7 @@ Open:
 - The top is built again in the last session on the slice of slice_route_9 (views after its tree) with the grid of bd70d0c, the leaf split of 8fa5224, the boundary registers (`flow/rmc_top/boundary_registers.tcl`) and a buffer at every port (`flow/rmc_top/port_buffers.tcl`), through global route (record in `runs/top_route.rst`):
   - The flow's own mode left `test_mode` free, and its port paths through the clamp enable steered the timing-driven placer, which spread the spine's cells along its whole length (top_place_16, placed WNS -180.5 ps), and the tree's repair, which could not converge on them (top_cts_16, 7,639 endpoints). The flow now holds `test_mode` at 0, as every sign-off mode holds it constant (d16b018): placed WNS +3.3 ps, 54 clock-gate copies against 283, 140 leaves split against 525.
   - After the tree (top_cts_17): setup -36.9 ps at 52 endpoints, hold -15.6 ps, with placement parasitics; global route without overflow (top_grt_17: 1,292,022 um).
-  - Held at 0, `test_mode` became a constant net, which repair leaves as it is: its port buffer's 38 loads along the spine read 2.8 ns of slew on top_grt_17, which sign-off's slew check reads in every mode. The repair after global placement now runs with the port free (`flow/rmc_top/pre_resize.tcl`, 176f34a); placed again with it (top_place_18) the top has WNS +1.6 ps and TNS 0, and its worst slew pins are the wire buffers of the north and south port nets over the slices, 0.36 ns against 0.32. top_grt_17 and its route carry the unbuffered net, so the next route starts from top_place_18's flow.
+  - Held at 0, `test_mode` became a constant net, which repair leaves as it is: its port buffer's 38 loads along the spine read 2.8 ns of slew on top_grt_17, which sign-off's slew check reads in every mode. The repair after global placement now runs with the port free (`flow/rmc_top/pre_resize.tcl`, 176f34a); placed again with it (top_place_18) the top has WNS +1.6 ps and TNS 0, and its worst slew pins are the wire buffers of the north and south port nets over the slices, 0.36 ns against 0.32. top_grt_17 and its route carry the unbuffered net. The tree and global route with this flow (top_cts_18, top_grt_18): no overflow, 1,294,214 um, setup -95.2 ps at 46 endpoints in `u_lease` and at the `host_rsp_ready` port (TNS -1.142 ns), hold -0.9 ps with placement parasitics; this is the global route to route next.
   - Its detailed route (top_route_17, ten threads) left 31,998 violations after its first pass of 46 minutes and 4,126 after the second of 59 (top_route_15: 30,205 and 3,937) and was stopped in the third; the route, finish, sign-off with DRC and flat timing on it are the next session's work. The whole top run from a clean build folder, about 5 hours to GDS and 2.5 hours of sign-off, does not fit one session; the build folder has twice not survived to the next.
   - The gate-level checks on the new slice's final netlist (slice_swap_10) with the top's global-route netlist (top_grt_17), which carries the new port buffers on the scan ports: scan shift through all 37 chains, the four-state reset and the power-down of VDD_SW pass (`runs/gates/grt17_*.txt`). The first scan attempt stopped in Verilator's hierarchical build on a generated header of the slice that was read while incomplete; the same command passed on the second attempt, so the build can fail on its own once in a while.
 - The top is routed again on its new tree (top_route_15, `runs/top_route.png`): clean after eight passes in 4 h 41 min at thirteen threads, no antenna violation, GDS written. Its first sign-off run found that the slices' clock H named nets after their buffers, which Verilog does not allow; `slice_clock.tcl` is fixed and the routed database's seven nets were renamed by a scripted stage (`make top-net-names`). The sign-off run on the renamed top (rmc_top_route15) was stopped for the landing before DRC, routing and record ended; the classes it found, largest first:
