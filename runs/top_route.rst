@@ -452,3 +452,4 @@ Timing below is the slow corner in ``func`` with placement parasitics (``make to
 * Slew on top_grt_17 (own check in ``func`` with placement parasitics): the net of ``test_mode``'s port buffer, 38 loads along the spine, read 2.8 ns at its loads. Holding ``test_mode`` at 0 in the flow's mode made it a constant net, which repair leaves as it is, and sign-off's slew check reads it in every mode. A repair in the placement hook with the port freed left the net as it was (top_place_17a, not kept; the cause was not found); freeing the port for the repair stage after global placement (``PRE_RESIZE_TCL``, ``flow/rmc_top/pre_resize.tcl``, 176f34a) buffered it (top_place_17b: stages 3_4 and 3_5 again on top_place_17a's global placement, whose hook repair had already chained the reset net behind ``mem_rsp_ready`` ahead of its fanout tree, -232 ps on that port; top_place_18: the whole placement with the flow of 176f34a, placed WNS +1.6 ps, TNS 0, no failing endpoint, the ``test_mode`` net behind wire buffers). The worst slew pins left are then wire-buffer inputs on the north and south port nets over the slices, 0.36 ns against 0.32, the open class of top_route_15. top_route_17 carries the unbuffered net, so it is no candidate for sign-off.
 * The same check on top_grt_17 also read up to 1.05 ns at slice input pins of the request bus (``g_slice[7]/req_wdata[58]``), which it does not read on the tree stage's database (4_cts: worst 0.37 ns off the ``test_mode`` net); this difference is not explained yet.
 * top_cts_18 and top_grt_18 (flow of 176f34a on top_place_18, ten threads): 54 clock-gate copies, 159 leaves split with 282 buffers, 83 setup misses before the repair and 2,809 hold buffers, the stage in 5 minutes; the slices' registers at 700.5 ps against the top's ungated median of 599.3 ps. Global route: no overflow on any layer (M2 20.3%, M3 20.8%, M4 27.6%, M5 12.7%, M6 22.9%, M7 0.68%), 1,294,214 um, no antenna violation, 8 minutes. With placement parasitics in ``func`` at SS: setup -95.2 ps at 46 endpoints (TNS -1.142 ns; ``u_lease.expiry_scan[1]`` to ``expiry_due``, then ``u_registers.word[3]`` into ``u_lease.walk_done``, 39 endpoints near -43 ps, and the ``host_rsp_ready`` port into a clock-gate enable at -39.0 ps), hold -0.9 ps. This global route is the one to route next; its setup misses are in ``u_lease``, whose paths from ``u_registers`` failed on top_route_15 too; the threshold-voltage swap on the routed top (``make top-vt-swap``) is the repair in hand for them.
+* ``signoff run signoff/rmc_top.toml --early`` on top_grt_18's database with the slice's views after its tree (rmc_top_early18, 9 minutes): lock, placement (taps, all 61,315 cells on a row), exceptions, constrained and sdc pass in every mode (SIGNOFF PARTIAL, no failure).
