@@ -103,3 +103,4 @@ top_place_18,rmc_top,3_place (flow of 176f34a: test_mode free for the repair aft
 top_cts_18,rmc_top,4_1_cts of top_place_18 (54 gate copies; 159 leaves split with 282 buffers; 83 setup misses before repair; 2809 hold buffers; slices' registers 700.5 ps against the ungated median 599.3; 5 min at 10 threads),slice_route_9 after its tree,61315,,,,,,11754,176f34a
 top_grt_18,rmc_top,5_1_grt of top_cts_18 (1294214 um; 0 antenna violations; own timing with placement parasitics: u_lease and u_registers into u_lease),slice_route_9 after its tree,61315,-0.0952,-1.142,-0.0009,0,,11754,176f34a
 rmc_top_early18,rmc_top,signoff --early on 5_1_grt of top_grt_18 (lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL),slice_route_9 after its tree,61315,,,,,,,176f34a
+top_route_18,rmc_top,5_2_route of top_grt_18 (32675 violations after the first pass in 48 min at 10 threads; stopped for the landing),slice_route_9 after its tree,61315,,,,0,,11754,176f34a

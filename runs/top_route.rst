@@ -453,3 +453,4 @@ Timing below is the slow corner in ``func`` with placement parasitics (``make to
 * The same check on top_grt_17 also read up to 1.05 ns at slice input pins of the request bus (``g_slice[7]/req_wdata[58]``), which it does not read on the tree stage's database (4_cts: worst 0.37 ns off the ``test_mode`` net); this difference is not explained yet.
 * top_cts_18 and top_grt_18 (flow of 176f34a on top_place_18, ten threads): 54 clock-gate copies, 159 leaves split with 282 buffers, 83 setup misses before the repair and 2,809 hold buffers, the stage in 5 minutes; the slices' registers at 700.5 ps against the top's ungated median of 599.3 ps. Global route: no overflow on any layer (M2 20.3%, M3 20.8%, M4 27.6%, M5 12.7%, M6 22.9%, M7 0.68%), 1,294,214 um, no antenna violation, 8 minutes. With placement parasitics in ``func`` at SS: setup -95.2 ps at 46 endpoints (TNS -1.142 ns; ``u_lease.expiry_scan[1]`` to ``expiry_due``, then ``u_registers.word[3]`` into ``u_lease.walk_done``, 39 endpoints near -43 ps, and the ``host_rsp_ready`` port into a clock-gate enable at -39.0 ps), hold -0.9 ps. This global route is the one to route next; its setup misses are in ``u_lease``, whose paths from ``u_registers`` failed on top_route_15 too; the threshold-voltage swap on the routed top (``make top-vt-swap``) is the repair in hand for them.
 * ``signoff run signoff/rmc_top.toml --early`` on top_grt_18's database with the slice's views after its tree (rmc_top_early18, 9 minutes): lock, placement (taps, all 61,315 cells on a row), exceptions, constrained and sdc pass in every mode (SIGNOFF PARTIAL, no failure).
+* top_route_18: the router on top_grt_18 at ten threads (``make top-drt-again``), with the local CI run sharing the machine for its first twenty minutes: the first pass ended after 48 minutes with 32,675 violations (top_route_17: 31,998; top_route_15: 30,205), and the run was stopped there for the landing.

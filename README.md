@@ -77,7 +77,7 @@ Open:
 - The top is built again in the last session on the slice of slice_route_9 (views after its tree) with the grid of bd70d0c, the leaf split of 8fa5224, the boundary registers (`flow/rmc_top/boundary_registers.tcl`) and a buffer at every port (`flow/rmc_top/port_buffers.tcl`), through global route (record in `runs/top_route.rst`):
   - The flow's own mode left `test_mode` free, and its port paths through the clamp enable steered the timing-driven placer, which spread the spine's cells along its whole length (top_place_16, placed WNS -180.5 ps), and the tree's repair, which could not converge on them (top_cts_16, 7,639 endpoints). The flow now holds `test_mode` at 0, as every sign-off mode holds it constant (d16b018): placed WNS +3.3 ps, 54 clock-gate copies against 283, 140 leaves split against 525.
   - After the tree (top_cts_17): setup -36.9 ps at 52 endpoints, hold -15.6 ps, with placement parasitics; global route without overflow (top_grt_17: 1,292,022 um).
-  - Held at 0, `test_mode` became a constant net, which repair leaves as it is: its port buffer's 38 loads along the spine read 2.8 ns of slew on top_grt_17, which sign-off's slew check reads in every mode. The repair after global placement now runs with the port free (`flow/rmc_top/pre_resize.tcl`, 176f34a); placed again with it (top_place_18) the top has WNS +1.6 ps and TNS 0, and its worst slew pins are the wire buffers of the north and south port nets over the slices, 0.36 ns against 0.32. top_grt_17 and its route carry the unbuffered net. The tree and global route with this flow (top_cts_18, top_grt_18): no overflow, 1,294,214 um, setup -95.2 ps at 46 endpoints in `u_lease` and at the `host_rsp_ready` port (TNS -1.142 ns), hold -0.9 ps with placement parasitics; this is the global route to route next.
+  - Held at 0, `test_mode` became a constant net, which repair leaves as it is: its port buffer's 38 loads along the spine read 2.8 ns of slew on top_grt_17, which sign-off's slew check reads in every mode. The repair after global placement now runs with the port free (`flow/rmc_top/pre_resize.tcl`, 176f34a); placed again with it (top_place_18) the top has WNS +1.6 ps and TNS 0, and its worst slew pins are the wire buffers of the north and south port nets over the slices, 0.36 ns against 0.32. top_grt_17 and its route carry the unbuffered net. The tree and global route with this flow (top_cts_18, top_grt_18): no overflow, 1,294,214 um, setup -95.2 ps at 46 endpoints in `u_lease` and at the `host_rsp_ready` port (TNS -1.142 ns), hold -0.9 ps with placement parasitics; this is the global route to route next; its router's first pass left 32,675 violations in 48 minutes at ten threads (top_route_18), and the run was stopped there for the landing. `signoff run --early` on it passes taps and constraints in every mode (rmc_top_early18).
   - Its detailed route (top_route_17, ten threads) left 31,998 violations after its first pass of 46 minutes and 4,126 after the second of 59 (top_route_15: 30,205 and 3,937) and was stopped in the third; the route, finish, sign-off with DRC and flat timing on it are the next session's work. The whole top run from a clean build folder, about 5 hours to GDS and 2.5 hours of sign-off, does not fit one session; the build folder has twice not survived to the next.
   - The gate-level checks on the new slice's final netlist (slice_swap_10) with the top's global-route netlist (top_grt_17), which carries the new port buffers on the scan ports: scan shift through all 37 chains, the four-state reset and the power-down of VDD_SW pass (`runs/gates/grt17_*.txt`). The first scan attempt stopped in Verilator's hierarchical build on a generated header of the slice that was read while incomplete; the same command passed on the second attempt, so the build can fail on its own once in a while.
 - The top is routed again on its new tree (top_route_15, `runs/top_route.png`): clean after eight passes in 4 h 41 min at thirteen threads, no antenna violation, GDS written. Its first sign-off run found that the slices' clock H named nets after their buffers, which Verilog does not allow; `slice_clock.tcl` is fixed and the routed database's seven nets were renamed by a scripted stage (`make top-net-names`). The sign-off run on the renamed top (rmc_top_route15) was stopped for the landing before DRC, routing and record ended; the classes it found, largest first:
@@ -98,7 +98,7 @@ Open:
 - Surviving mutants that no test at the ports can see (top's draw), with the reason for each: a request's epoch bit of one region (every walk removes a region's lines before it can be granted again), the fill-read branch of the slice's write data (the top drops the data of fill reads), and the lock term of the column-0 south FIFO (nothing is pushed or picked while it matters). The slice's own draw, with all twelve bench runs and the new checks in `lease` and `mem_errors`, leaves six survivors: two that change only which ready table entry is sent first (the specification leaves that order free), one that changes the beat field of a fill read (the top drives the beat of every read to 0), two on the evict branch for a dirty line of another epoch (no legal stimulus was found that reaches it, since every flush invalidates its range before a region is granted again), and one that drops the clearing of one entry's pending slots when a writeback is allocated to it. That clear always writes 0 over 0, because a writeback only takes a free entry and a free entry has no pending slot; across the twelve runs 64 writebacks went into that entry and each found its slots empty. `signoff` sets that mutant aside when its own proof of it finishes (in slice_mut and in a later run of the same draw, which then caught 17 of 20 control mutants) and lists it as a survivor when the proof times out, as it did in slice_swap_7 on the loaded machine. In rmc_slice_swap9 (28 of 30 and 17 of 20) the five other survivors above remained and that one was not among them.
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (derived in the specification, "Size").
 - `make model` takes about 12 minutes in all, although each model finishes within five.
-- CI took 20.5 minutes (1,228 s) at the last landing, just over its 20-minute aim; it runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The slice group sets the length. A clean clone of 4fddc3d passed `.ci/run` here at three threads beside the slice's route.
+- CI took 20.5 minutes (1,228 s) at the last landing, just over its 20-minute aim; it runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The slice group sets the length. Clean clones of 4fddc3d, 1676e99 and b95ad36 passed `.ci/run` here, the last in about 21 minutes beside the top's route.
 - `make signoff` has not yet run from end to end: it takes longer than a session, and the top's route alone takes three to five hours.
 - The design is not signed off: the slice is (rmc_slice_swap10), the top is not.
 
