@@ -78,7 +78,7 @@ Open:
   - The flow's own mode left `test_mode` free, and its port paths through the clamp enable steered the timing-driven placer, which spread the spine's cells along its whole length (top_place_16, placed WNS -180.5 ps), and the tree's repair, which could not converge on them (top_cts_16, 7,639 endpoints). The flow now holds `test_mode` at 0, as every sign-off mode holds it constant (d16b018): placed WNS +3.3 ps, 54 clock-gate copies against 283, 140 leaves split against 525.
   - After the tree (top_cts_17): setup -36.9 ps at 52 endpoints, hold -15.6 ps, with placement parasitics; global route without overflow (top_grt_17: 1,292,022 um).
   - Held at 0, `test_mode` became a constant net, which repair leaves as it is: its port buffer's 38 loads along the spine read 2.8 ns of slew on top_grt_17, which sign-off's slew check reads in every mode. The repair after global placement now runs with the port free (`flow/rmc_top/pre_resize.tcl`, 176f34a); placed again with it (top_place_18) the top has WNS +1.6 ps and TNS 0, and its worst slew pins are the wire buffers of the north and south port nets over the slices, 0.36 ns against 0.32. top_grt_17 and its route carry the unbuffered net. The tree and global route with this flow (top_cts_18, top_grt_18): no overflow, 1,294,214 um, setup -95.2 ps at 46 endpoints in `u_lease` and at the `host_rsp_ready` port (TNS -1.142 ns), hold -0.9 ps with placement parasitics; this is the global route to route next; its router's first pass left 32,675 violations in 48 minutes at ten threads (top_route_18), and the run was stopped there for the landing. `signoff run --early` on it passes taps and constraints in every mode (rmc_top_early18).
-  - Its detailed route (top_route_17, ten threads) left 31,998 violations after its first pass of 46 minutes and 4,126 after the second of 59 (top_route_15: 30,205 and 3,937) and was stopped in the third; the route, finish, sign-off with DRC and flat timing on it are the next session's work. The whole top run from a clean build folder, about 5 hours to GDS and 2.5 hours of sign-off, does not fit one session; the build folder has twice not survived to the next.
+  - The detailed route of top_grt_17 (top_route_17, ten threads) left 31,998 violations after its first pass of 46 minutes and 4,126 after the second of 59 (top_route_15: 30,205 and 3,937) and was stopped in the third; the route of top_grt_18, the finish, the top's sign-off with DRC and flat timing are the next session's work. The whole top run from a clean build folder, about 5 hours to GDS and 2.5 hours of sign-off, does not fit one session; the build folder has twice not survived to the next.
   - The gate-level checks on the new slice's final netlist (slice_swap_10) with the top's global-route netlist (top_grt_17), which carries the new port buffers on the scan ports: scan shift through all 37 chains, the four-state reset and the power-down of VDD_SW pass (`runs/gates/grt17_*.txt`). The first scan attempt stopped in Verilator's hierarchical build on a generated header of the slice that was read while incomplete; the same command passed on the second attempt, so the build can fail on its own once in a while.
 - The top is routed again on its new tree (top_route_15, `runs/top_route.png`): clean after eight passes in 4 h 41 min at thirteen threads, no antenna violation, GDS written. Its first sign-off run found that the slices' clock H named nets after their buffers, which Verilog does not allow; `slice_clock.tcl` is fixed and the routed database's seven nets were renamed by a scripted stage (`make top-net-names`). The sign-off run on the renamed top (rmc_top_route15) was stopped for the landing before DRC, routing and record ended; the classes it found, largest first:
   - setup -104.8 ps at SS (135 endpoints) and -30.0 ps at TT (2), on port nets that cross a slice from the north or south edge and reach their flops with up to 0.575 ns of slew; the same nets give most of the 66 to 81 slew pins (worst 1.136 ns). The ECO stage's port buffers and wide M7 rule for these nets (`TOP_ECO_PORT_BUFFERS`, `TOP_ECO_PORT_WIDE`) are the fix in hand; their routing has stalled before (top_eco_15).
