@@ -8,6 +8,11 @@
 # ports that feed those registers. Each new buffer starts at the point of the spine's rows nearest
 # its port; legalisation then finds it a site.
 #
+# A port whose own buffer or inverter stands farther than PORT_BUFFER_REACH um (default 50) from that
+# point gets one more there: the timing-driven placer left the inverters of 125 west outputs
+# (host_rsp_rdata) over 150 um from their pins, mid-spine, and the port nets then read up to 0.75 ns of
+# slew at the pin, which repair leaves alone since the pin is a port (run top_grt_18).
+#
 # port_buffers PREFIX inserts BUFx4_ASAP7_75t_R cells named PREFIX_<port> on nets PREFIX_net_<port>
 # and returns how many it added. Clocks and supplies are left alone.
 
@@ -16,9 +21,16 @@ proc port_buffer_is_buffer {iterm} {
   expr {[string match BUF* $master] || [string match INV* $master]}
 }
 
+# Distance in um from the centre of ITERM's cell to the point X Y in database units.
+proc port_buffer_distance {iterm x y dbu} {
+  set box [[$iterm getInst] getBBox]
+  expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}
+}
+
 proc port_buffers {prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {[info exists ::env(PORT_BUFFER_REACH)] ? $::env(PORT_BUFFER_REACH) : 50}]
   set rows_box {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -40,9 +52,13 @@ proc port_buffers {prefix} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk hclk}} {
       continue
     }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $x0), $x1 - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $y0), $y1 - $dbu)}]
     set iterms [$net getITerms]
     if {[$bterm getIoType] eq "INPUT"} {
-      if {[llength $iterms] == 1 && [port_buffer_is_buffer [lindex $iterms 0]]} {
+      if {[llength $iterms] == 1 && [port_buffer_is_buffer [lindex $iterms 0]]
+          && [port_buffer_distance [lindex $iterms 0] $x $y $dbu] <= $reach} {
         continue
       }
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
@@ -52,15 +68,12 @@ proc port_buffers {prefix} {
           set driver $iterm
         }
       }
-      if {$driver ne "" && [port_buffer_is_buffer $driver]} {
+      if {$driver ne "" && [port_buffer_is_buffer $driver] && [port_buffer_distance $driver $x $y $dbu] <= $reach} {
         continue
       }
     } else {
       continue
     }
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, $x0), $x1 - 2 * $dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $y0), $y1 - $dbu)}]
     set name [string map {[ _ ] _} [$bterm getName]]
     set sta_net [get_nets [$net getName]]
     if {[llength $sta_net] != 1} {

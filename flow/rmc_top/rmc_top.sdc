@@ -55,6 +55,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# SLEW AT THE BOUNDARIES
+# The kit's cells limit slew to 320 ps, but the slice's timing view and the ports carry no limit, so
+# repair left 622 of the 2,664 slice input pins over 320 ps (up to 1.05 ns on req_wdata[58] of
+# g_slice[7]) and 198 output ports up to 0.75 ns (run top_grt_18, own check with placement
+# parasitics). The slice was signed off with a BUFx4 driving each input, and a chip's next block
+# expects the kit's limit at its inputs too, so the whole design gets it.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # HOST PORTS (clk, west)
