@@ -104,3 +104,6 @@ top_cts_18,rmc_top,4_1_cts of top_place_18 (54 gate copies; 159 leaves split wit
 top_grt_18,rmc_top,5_1_grt of top_cts_18 (1294214 um; 0 antenna violations; own timing with placement parasitics: u_lease and u_registers into u_lease),slice_route_9 after its tree,61315,-0.0952,-1.142,-0.0009,0,,11754,176f34a
 rmc_top_early18,rmc_top,signoff --early on 5_1_grt of top_grt_18 (lock placement exceptions constrained sdc pass; SIGNOFF PARTIAL),slice_route_9 after its tree,61315,,,,,,,176f34a
 top_route_18,rmc_top,5_2_route of top_grt_18 (32675 violations after the first pass in 48 min at 10 threads; stopped for the landing),slice_route_9 after its tree,61315,,,,0,,11754,176f34a
+top_place_19b,rmc_top,3_place again from top_grt_18's floorplan with the 320 ps design slew limit (1229 repair buffers; slice input pins over 320 ps: 8 clock pins before the tree against 622; 199 output ports over),slice_route_9 after its tree,,,,,,,,d856fde
+top_cts_19b,rmc_top,4_1_cts of top_place_19b (52 gate copies; 135 leaves split with 240 buffers; 38 setup endpoints before repair; 2923 hold buffers; 8 min at 3 threads; its global route stopped: built on the tree's slice views),slice_route_9 after its tree,,,,,,,,d856fde
+top_place_20,rmc_top,3_place of the flow of d856fde (738 port buffers; 1574 repair buffers; over 320 ps: 73 north and south output ports about 0.51 ns and 93 port-net wire buffers about 0.36 ns),slice_swap_10 final,,,,,,,,d856fde

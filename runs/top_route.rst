@@ -454,3 +454,32 @@ Timing below is the slow corner in ``func`` with placement parasitics (``make to
 * top_cts_18 and top_grt_18 (flow of 176f34a on top_place_18, ten threads): 54 clock-gate copies, 159 leaves split with 282 buffers, 83 setup misses before the repair and 2,809 hold buffers, the stage in 5 minutes; the slices' registers at 700.5 ps against the top's ungated median of 599.3 ps. Global route: no overflow on any layer (M2 20.3%, M3 20.8%, M4 27.6%, M5 12.7%, M6 22.9%, M7 0.68%), 1,294,214 um, no antenna violation, 8 minutes. With placement parasitics in ``func`` at SS: setup -95.2 ps at 46 endpoints (TNS -1.142 ns; ``u_lease.expiry_scan[1]`` to ``expiry_due``, then ``u_registers.word[3]`` into ``u_lease.walk_done``, 39 endpoints near -43 ps, and the ``host_rsp_ready`` port into a clock-gate enable at -39.0 ps), hold -0.9 ps. This global route is the one to route next; its setup misses are in ``u_lease``, whose paths from ``u_registers`` failed on top_route_15 too; the threshold-voltage swap on the routed top (``make top-vt-swap``) is the repair in hand for them.
 * ``signoff run signoff/rmc_top.toml --early`` on top_grt_18's database with the slice's views after its tree (rmc_top_early18, 9 minutes): lock, placement (taps, all 61,315 cells on a row), exceptions, constrained and sdc pass in every mode (SIGNOFF PARTIAL, no failure).
 * top_route_18: the router on top_grt_18 at ten threads (``make top-drt-again``), with the local CI run sharing the machine for its first twenty minutes: the first pass ended after 48 minutes with 32,675 violations (top_route_17: 31,998; top_route_15: 30,205), and the run was stopped there for the landing.
+
+Slew at the slice inputs and the output ports (top_grt_18, top_place_19b, top_place_20)
+---------------------------------------------------------------------------------------
+
+A query of the slew at every input pin of the eight slices on top_grt_18's database (``func`` at SS, placement parasitics, propagated clocks) found 622 of the 2,664 over 320 ps, up to 1,049.9 ps at ``g_slice[7].u_slice/req_wdata[58]``: a BUFx6f in the spine drives that bit to three slices over about 256 um of wire.
+The slice's timing view carries no slew limit on its pins, and the top's constraints set none, so neither the flow's repair nor sign-off's electrical check sees these pins; the slice itself was signed off with a BUFx4 driving each input.
+The same query reads 1,026.6 ps of transition at that pin on top_cts_18's database as on top_grt_18's, so the difference between the tree stage and the global route noted for top_grt_17 above is not seen here.
+With the kit's 320 ps as a limit on the whole design (``set_max_transition 320 [current_design]``), the same query counts 933 pins over: the 622 slice pins, 198 output ports (up to 0.75 ns at ``host_rsp_rdata``, whose inverters the timing-driven placer left about 270 um from their west pins, mid-spine) and 113 cell pins (clock-leaf buffer inputs and the wire buffers of the north and south port nets).
+The limit is now in ``flow/rmc_top/rmc_top.sdc`` (d856fde), and ``flow/rmc_top/port_buffers.tcl`` adds a buffer at a port whose own buffer or inverter stands farther than 50 um from the row point nearest the port (``PORT_BUFFER_REACH``).
+
+* top_place_19b: placement again (three threads, beside top_route_19) from top_grt_18's floorplan with the limit added to the floorplan's constraints and the port-buffer stage as before: the repair after global placement inserted 1,229 buffers in 614 nets (top_place_18: 1,188 in 559), and the query leaves 8 slice pins over (their clock pins, before the tree) and 199 output ports: the repair does not act on a port's own slew.
+  Its tree (top_cts_19b, views after the slice's tree) took 8 minutes at three threads: 52 clock-gate copies, 135 leaves split with 240 buffers, 38 setup endpoints before the repair, 2,923 hold buffers, slices' registers at 701.1 ps against the ungated median of 611.5 ps. Its global route was stopped, since the views it was built on are the wrong ones (below).
+* top_place_20: the same with the port-buffer reach (flow of d856fde) and the routed slice's views (slice_swap_10): 738 port buffers (493 before; the 245 more are at ports whose own driver was over 50 um away; called by hand on top_place_19b's placement, the stage added 245 and a second call none), and the query leaves, besides the clock pins before the tree, 73 ports and 93 cell pins over 320 ps: the outputs on the north and south edges (32 ``ahb_hrdata`` bits, ``ahb_hreadyout``, ``ahb_hresp``, ``pwr_sw_en`` and the 37 ``scan_out`` bits, about 0.51 ns) and the wire buffers on the north and south input nets (about 0.36 ns). Those nets cross a slice for about 200 um with no row for a buffer, the open class of the floorplan.
+
+The slice's views after its tree against its final views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+top_cts_18 and top_grt_18 were built on the views of slice_route_9 after its tree (``build/rmc_slice/views_cts``, placement parasitics), while sign-off reads the final views of slice_swap_10 (extracted parasitics). Medians over the view's arcs:
+
+==========================  ===============  ===============  ===============  ===============
+arc                         tree view, SS    final view, SS   tree view, FF    final view, FF
+==========================  ===============  ===============  ===============  ===============
+clock to output             513.8 ps         443.4 ps         310.7 ps         255.7 ps
+hold at the inputs          208.2 ps         172.7 ps         149.7 ps         115.8 ps
+setup at the inputs         -133.6 ps        -100.0 ps        -104.9 ps        -68.8 ps
+clock tree path, max        400.1 ps         330.5 ps         277.0 ps         215.0 ps
+==========================  ===============  ===============  ===============  ===============
+
+The slices' outputs come about 55 to 70 ps earlier in the final views, so hold on the paths out of the slices, repaired against the tree's views, is short by up to that much at sign-off, and setup into the slices needs about 34 ps more. A top built from here on takes the final views (the default of ``TOP_SLICE_VIEWS`` once they exist); the routed top of top_grt_18 gets its hold repair on them in the ECO stage.
