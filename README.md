@@ -100,6 +100,7 @@ Open:
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI took 20.5 minutes (1,228 s) at the last landing, just over its 20-minute aim; it runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The slice group sets the length. Clean clones of 4fddc3d, 1676e99 and b95ad36 passed `.ci/run` here, the last in about 21 minutes beside the top's route.
 - `make signoff` has not yet run from end to end: it takes longer than a session, and the top's route alone takes three to five hours.
+- This session (figures from commit d856fde and the runs named; record in `runs/top_route.rst`): top_grt_18 was routed clean (top_route_19: seven passes, 2 h 14 min at twelve threads) and finished to a GDS, but its sign-off was not run before the landing. A query found 622 slice input pins over 320 ps (up to 1.05 ns) and 198 output ports up to 0.75 ns, which no limit covered; the constraints now hold the whole design to 320 ps and the port-buffer stage buffers ports whose own driver is over 50 um away (d856fde). The slice's views after its tree give clock-to-output 55 to 70 ps later than its final views, so the top is now built on the final views. Rebuilt so (top_place_20 to top_grt_20): no overflow, setup -47.5 ps and hold -49.9 ps with placement parasitics; its route, the ECO stage and the top's full sign-off are open.
 - The design is not signed off: the slice is (rmc_slice_swap10), the top is not.
 
 ## Building
