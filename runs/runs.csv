@@ -107,6 +107,6 @@ top_route_18,rmc_top,5_2_route of top_grt_18 (32675 violations after the first p
 top_place_19b,rmc_top,3_place again from top_grt_18's floorplan with the 320 ps design slew limit (1229 repair buffers; slice input pins over 320 ps: 8 clock pins before the tree against 622; 199 output ports over),slice_route_9 after its tree,,,,,,,,d856fde
 top_cts_19b,rmc_top,4_1_cts of top_place_19b (52 gate copies; 135 leaves split with 240 buffers; 38 setup endpoints before repair; 2923 hold buffers; 8 min at 3 threads; its global route stopped: built on the tree's slice views),slice_route_9 after its tree,,,,,,,,d856fde
 top_place_20,rmc_top,3_place of the flow of d856fde (738 port buffers; 1574 repair buffers; over 320 ps: 73 north and south output ports about 0.51 ns and 93 port-net wire buffers about 0.36 ns),slice_swap_10 final,,,,,,,,d856fde
-top_route_19,rmc_top,5_route and 6_final of top_grt_18 (0 violations after seven passes: 32675 4543 ... 66 7 7 0; 2 h 14 min at 12 threads; GDS written; sign-off not run),slice_route_9 after its tree (slice_swap_10 at finish),61315,,,,0,0,11754,176f34a
+top_route_19,rmc_top,5_route and 6_final of top_grt_18 (0 violations after seven passes: 32675 4543 2928 66 7 7 0; 2 h 14 min at 12 threads; GDS written; sign-off not run),slice_route_9 after its tree (slice_swap_10 at finish),61315,,,,0,0,11754,176f34a
 top_cts_20,rmc_top,4_1_cts of top_place_20 (55 gate copies; 141 leaves split; 507 setup endpoints before repair; 2810 hold buffers; slices' registers 643.2 ps against 589.8),slice_swap_10 final,,,,,,,,d856fde
 top_grt_20,rmc_top,5_1_grt of top_cts_20 (1290347 um; 0 antenna; own timing with placement parasitics),slice_swap_10 final,,-0.0475,-0.488,-0.0499,0,,,d856fde

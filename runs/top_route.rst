@@ -487,6 +487,6 @@ The slices' outputs come about 55 to 70 ps earlier in the final views, so hold o
 Detailed route of top_grt_18 (top_route_19) and global route of top_place_20 (top_grt_20)
 -----------------------------------------------------------------------------------------
 
-* top_route_19: the router on top_grt_18 at twelve threads (``make top-drt-again``, flow of 176f34a) ended clean after seven passes (32,675 / 4,543 / ... / 66 / 7 / 7 / 0) in 2 h 14 min of detailed routing (23.0 CPU hours, 21.0 GB at its peak); the finish stage (``make top-final-again``) wrote the GDS with the slice of slice_swap_10. Its sign-off run was started and stopped at once for the landing, so it has no verdict; it carries the slew classes above and the hold repair against the tree's slice views.
+* top_route_19: the router on top_grt_18 at twelve threads (``make top-drt-again``, flow of 176f34a) ended clean after seven passes (32,675 / 4,543 / 2928 / 66 / 7 / 7 / 0) in 2 h 14 min of detailed routing (23.0 CPU hours, 21.0 GB at its peak); the finish stage (``make top-final-again``) wrote the GDS with the slice of slice_swap_10. Its sign-off run was started and stopped at once for the landing, so it has no verdict; it carries the slew classes above and the hold repair against the tree's slice views.
 * top_cts_20 (flow of d856fde, routed slice views, three threads): 55 clock-gate copies, 141 leaves split with 259 buffers, 507 setup endpoints before the repair (WNS -413 ps into ``u_egress_arbiter.mem_req_wdata``), met after it (+2.3 ps in the flow's mode), 2,810 hold buffers; slices' registers at 643.2 ps against the ungated median of 589.8 ps.
 * top_grt_20: no overflow on any layer (M2 20.35%, M3 20.87%, M4 27.51%, M5 12.32%, M6 22.48%, M7 0.78%), 1,290,347 um, 0 antenna violations, 14 minutes at three threads. With placement parasitics in ``func`` at SS (``make top-timing``, propagated clocks): setup -47.5 ps (TNS -0.488 ns, 31 endpoints), hold -49.9 ps (TNS -0.698 ns). This is the global route to route next, then the ECO stage and the full sign-off.
