@@ -220,6 +220,10 @@ proc next_flops {net} {
           lappend found $inst
         } elseif {[regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
           lappend further [[$inst findITerm Y] getNet]
+        } elseif {[string match "AND2*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"
+                  && [driving_port [[$inst findITerm B] getNet]] eq "test_mode"} {
+          # The chain's tail gate (scan_stitch.tcl): the port is 0 outside test mode.
+          lappend further [[$inst findITerm Y] getNet]
         }
       }
     }

@@ -23,7 +23,7 @@ TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
 .PHONY: top-eco top-slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-floorplan-again top-place-again
-.PHONY: top-eco top-cts-again top-route-again top-drt-again top-final-again top-check top-cases top-upf
+.PHONY: top-eco top-cts-again top-grt-again top-route-again top-drt-again top-final-again top-check top-cases top-upf
 .PHONY: top-timing top-early top-early-synth top-picture top-route-picture top-bumps
 
 # FLOW
@@ -64,6 +64,10 @@ top-cts-again:
 
 top-route-again:
 	$(TOP_ORFS) do-route
+
+# Global route alone from the kept tree (4_cts.odb)
+top-grt-again:
+	$(TOP_ORFS) do-5_1_grt
 
 # Detailed route alone from the kept global route (5_1_grt.odb), once top-grt has been judged
 top-drt-again:
