@@ -1,7 +1,8 @@
 # PORT BUFFERS
 #
 # Every digital port gets a buffer of its own: an input drives one buffer or inverter and nothing
-# else, and an output is driven by a buffer or inverter (sign-off's electrical check). The ports
+# else, and an output is driven by a buffer or inverter that drives nothing else (sign-off's
+# electrical check). The ports
 # that lack one are those whose nets repair never buffers: the slices' scan inputs, which reach a
 # slice pin directly, the gated scan outputs, driven by their AND cells, mem_req_ready and
 # host_rsp_ready (run rmc_top_route10c), and, once the boundary registers stand at their pins, the
@@ -75,13 +76,28 @@ proc port_buffers {prefix} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
-    set sta_net [get_nets [$net getName]]
-    if {[llength $sta_net] != 1} {
-      error "port_buffers: net [$net getName] of port [$bterm getName] not found in the timer"
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set sta_net [get_nets [$net getName]]
+      if {[llength $sta_net] != 1} {
+        error "port_buffers: net [$net getName] of port [$bterm getName] not found in the timer"
+      }
+      insert_buffer -net $sta_net -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name ${prefix}_$name -net_name ${prefix}_net_$name
+    } else {
+      # An output's buffer drives the port alone: inserted on the whole net, it would carry the net's
+      # cells inside the spine too, and mem_rsp_ready, which is also the spine's reset to 490 flops,
+      # then reached them from the east edge and back, 0.6 ns later (top_grt_21, -204 ps).
+      set sta_port [get_ports [$bterm getName]]
+      if {[llength $sta_port] != 1} {
+        error "port_buffers: port [$bterm getName] not found in the timer"
+      }
+      insert_buffer -load_pins $sta_port -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+        -buffer_name ${prefix}_$name -net_name ${prefix}_net_$name
+      if {[llength [[$bterm getNet] getITerms]] != 1} {
+        error "port_buffers: the buffer of [$bterm getName] does not drive the port alone"
+      }
     }
-    insert_buffer -net $sta_net -buffer_cell BUFx4_ASAP7_75t_R \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name ${prefix}_$name -net_name ${prefix}_net_$name
     incr added
   }
   return $added
