@@ -110,3 +110,9 @@ top_place_20,rmc_top,3_place of the flow of d856fde (738 port buffers; 1574 repa
 top_route_19,rmc_top,5_route and 6_final of top_grt_18 (0 violations after seven passes: 32675 4543 2928 66 7 7 0; 2 h 14 min at 12 threads; GDS written; sign-off not run),slice_route_9 after its tree (slice_swap_10 at finish),61315,,,,0,0,11754,176f34a
 top_cts_20,rmc_top,4_1_cts of top_place_20 (55 gate copies; 141 leaves split; 507 setup endpoints before repair; 2810 hold buffers; slices' registers 643.2 ps against 589.8),slice_swap_10 final,,,,,,,,d856fde
 top_grt_20,rmc_top,5_1_grt of top_cts_20 (1290347 um; 0 antenna; own timing with placement parasitics),slice_swap_10 final,,-0.0475,-0.488,-0.0499,0,,,d856fde
+top_place_21,rmc_top,3_place from a new synthesis and floorplan (build folder lost again; 759 port buffers; 140 boundary registers; the floorplan check failed all five top chains: its own defect since e4a8bfe; fixed in 5c73a56),slice_route_10 after its tree,,,,,,,,d856fde
+top_cts_21,rmc_top,4_1_cts of top_place_21 (32 gate copies; 3220 hold buffers),slice_route_10 after its tree,,,,,,,,d856fde
+top_grt_21,rmc_top,5_1_grt of top_cts_21 (1285625 um; no overflow; own timing with placement parasitics: 732 endpoints behind the spine reset that the mem_rsp_ready port buffer carried from the east edge and back; detailed route stopped after 18 min),slice_route_10 after its tree,,-0.2041,-84.656,-0.0024,0,,,d856fde
+top_place_22,rmc_top,3_place with the output port buffer on the port alone (759 port buffers; 1764 repair buffers in 813 nets; floorplan check and its 8 bad cases pass),slice_route_10 after its tree,,,,,,,,6094571
+top_cts_22,rmc_top,4_1_cts of top_place_22 (31 gate copies; 161 leaves split with 295 buffers; setup met after repair in the flow's mode; 3695 hold buffers; slices' registers 694.4 ps against the ungated median 596.3 on the tree's views; 7.6 min at 6 threads),slice_route_10 after its tree,,,,,,,,6094571
+top_grt_22,rmc_top,5_1_grt of top_cts_22 (1283038 um; no overflow; 0 antenna; 9.9 min at 6 threads; own timing with placement parasitics on the tree's views),slice_route_10 after its tree,,-0.0628,-0.080,-0.0245,0,,,6094571
