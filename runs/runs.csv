@@ -116,3 +116,6 @@ top_grt_21,rmc_top,5_1_grt of top_cts_21 (1285625 um; no overflow; own timing wi
 top_place_22,rmc_top,3_place with the output port buffer on the port alone (759 port buffers; 1764 repair buffers in 813 nets; floorplan check and its 8 bad cases pass),slice_route_10 after its tree,,,,,,,,6094571
 top_cts_22,rmc_top,4_1_cts of top_place_22 (31 gate copies; 161 leaves split with 295 buffers; setup met after repair in the flow's mode; 3695 hold buffers; slices' registers 694.4 ps against the ungated median 596.3 on the tree's views; 7.6 min at 6 threads),slice_route_10 after its tree,,,,,,,,6094571
 top_grt_22,rmc_top,5_1_grt of top_cts_22 (1283038 um; no overflow; 0 antenna; 9.9 min at 6 threads; own timing with placement parasitics on the tree's views),slice_route_10 after its tree,,-0.0628,-0.080,-0.0245,0,,,6094571
+slice_route_10,rmc_slice,synthesis to 6_final again from a new build folder (flow of f7b9d0e; 0 violations after seven passes: 22529 3461 2450 61 1 1 0 as slice_route_9; 528325 um; 692292 vias; 2 h 09 min at 8 threads beside the top's placement; 10 min from synthesis to the tree at 10 threads),,,,,,0,0,,e98cb97
+slice_swap_11,rmc_slice,Vt swap on 5_route of slice_route_10 with sign-off's extraction of it (the same swaps and figures as slice_swap_10: setup -21.69 ps to +16.4 ps; hold +3.34 ps at FF),,,0.0164,0.0,0.0033,,,,e98cb97
+rmc_slice_swap11,rmc_slice,signoff run in full on slice_swap_11 (SIGNOFF PASS: 28 checks pass; every figure as in rmc_slice_swap10; 47.94 mW; 43 min at -j 6 beside the top's detailed route),,,0.0164,0.0,0.0033,,0,7786,e98cb97

@@ -291,3 +291,12 @@ Sign-off after the swap (rmc_slice_swap10)
 
 The slice's own clock report (``make slice-clocks``, ``runs/slice_clocks_route9.txt``) reads 161 to 365 ps of insertion at SS (mean 313.6) and 85.0 ps of skew among flops (slice_route_5: mean 294.1, skew 60.9); the latest sinks are flops behind the table's clock gates. Sign-off's limits take it, and the top sees the slice's registers 82 ps after its own (top_cts_17).
 The routed slice's picture is ``runs/slice_route.png`` (``make slice-route-picture``).
+
+The slice built again (slice_route_10, slice_swap_11, rmc_slice_swap11)
+-----------------------------------------------------------------------
+
+The build folder was lost with the machine again, so the slice was built again from the checkout of e98cb97 (flow of f7b9d0e, unchanged), by the steps that ``make signoff`` takes: the flow to its tree in 10 minutes at ten threads, the detailed route at eight threads beside the top's placement, the finish stage, sign-off's extraction (``--only parasitics``), the threshold-voltage swap, the final stage and the three views, one corner a session.
+
+* slice_route_10: the router's passes left the same counts as slice_route_9 (22,529 / 3,461 / 2,450 / 61 / 1 / 1 / 0), with 528,325 um of wire and 692,292 vias, in 2 h 09 min at eight threads (23.6 GB at its peak).
+* slice_swap_11: the swap read the same figures as slice_swap_10 (setup at SS from -21.69 ps, TNS -323.6 ps, to +16.4 ps in two rounds; hold +3.34 ps at FF).
+* rmc_slice_swap11: ``signoff run signoff/rmc_slice.toml -j 6`` in full (43 minutes beside the top's detailed route; excerpt in ``runs/signoff_slice_swap11.txt``): **SIGNOFF PASS**, the same 28 checks passing with the same figures and notes as rmc_slice_swap10 (setup +16.4 ps at SS, hold +3.3 ps at FF, 47.94 mW, 528,330 um). So the slice's flow repeats exactly at a fixed thread count, and the figures of rmc_slice_swap10 stand for this build.
