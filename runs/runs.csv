@@ -119,3 +119,4 @@ top_grt_22,rmc_top,5_1_grt of top_cts_22 (1283038 um; no overflow; 0 antenna; 9.
 slice_route_10,rmc_slice,synthesis to 6_final again from a new build folder (flow of f7b9d0e; 0 violations after seven passes: 22529 3461 2450 61 1 1 0 as slice_route_9; 528325 um; 692292 vias; 2 h 09 min at 8 threads beside the top's placement; 10 min from synthesis to the tree at 10 threads),,,,,,0,0,,e98cb97
 slice_swap_11,rmc_slice,Vt swap on 5_route of slice_route_10 with sign-off's extraction of it (the same swaps and figures as slice_swap_10: setup -21.69 ps to +16.4 ps; hold +3.34 ps at FF),,,0.0164,0.0,0.0033,,,,e98cb97
 rmc_slice_swap11,rmc_slice,signoff run in full on slice_swap_11 (SIGNOFF PASS: 28 checks pass; every figure as in rmc_slice_swap10; 47.94 mW; 43 min at -j 6 beside the top's detailed route),,,0.0164,0.0,0.0033,,0,7786,e98cb97
+top_route_22,rmc_top,5_route and 6_final of top_grt_22 (0 violations after seven passes: 29992 3853 2565 62 9 3 0; 1140178 um; 843480 vias; 2 h 14 min at 12 threads; 21.1 GB; GDS written with the slice of slice_swap_11),slice_route_10 after its tree (slice_swap_11 at finish),,,,,0,0,,6094571

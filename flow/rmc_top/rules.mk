@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
-.PHONY: top-eco top-slice-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-floorplan-again top-place-again
+.PHONY: top-eco top-slice-abstract top-slice-same top-synth top-floorplan top-place top-cts top-grt top-route top-final top-floorplan-again top-place-again
 .PHONY: top-eco top-cts-again top-grt-again top-route-again top-drt-again top-final-again top-check top-cases top-upf
 .PHONY: top-timing top-early top-early-synth top-picture top-route-picture top-bumps
 
@@ -30,10 +30,22 @@ TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES:
 top-slice-abstract:
 	$(if $(filter $(TOP_WORK)/slice_abstract,$(TOP_SLICE_VIEWS)),python3 flow/rmc_top/slice_abstract.py --out $(TOP_SLICE_VIEWS))
 
+# Synthesis writes the slice's LEF into its database (1_synth.odb), and every later stage keeps that
+# master, whatever views it is given: top_route_22 was placed and routed on the stand-in's pins, since
+# its synthesis ran before the slice had any view. Synthesis records the LEF it read, and the
+# floorplan stops while TOP_SLICE_VIEWS names another (top-slice-same).
+TOP_SLICE_STAMP = $(TOP_WORK)/slice_lef_at_synthesis.md5
+
 top-synth: top-slice-abstract
 	TMPDIR=/tmp $(TOP_ORFS) synth
+	md5sum < $(TOP_SLICE_VIEWS)/rmc_slice.lef > $(TOP_SLICE_STAMP)
 
-top-floorplan: top-synth
+top-slice-same:
+	@test -s $(TOP_SLICE_STAMP) || { echo "top-slice-same: $(TOP_SLICE_STAMP) is missing: synthesize the top again"; exit 1; }
+	@test "$$(md5sum < $(TOP_SLICE_VIEWS)/rmc_slice.lef)" = "$$(cat $(TOP_SLICE_STAMP))" || \
+		{ echo "top-slice-same: $(TOP_SLICE_VIEWS)/rmc_slice.lef is not the LEF that synthesis read: synthesize the top again"; exit 1; }
+
+top-floorplan: top-synth top-slice-same
 	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan
@@ -53,7 +65,7 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 # Stages again from a kept database, without the dependency checks of the targets above
-top-floorplan-again:
+top-floorplan-again: top-slice-same
 	$(TOP_ORFS) do-floorplan
 
 top-place-again:
