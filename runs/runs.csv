@@ -120,3 +120,5 @@ slice_route_10,rmc_slice,synthesis to 6_final again from a new build folder (flo
 slice_swap_11,rmc_slice,Vt swap on 5_route of slice_route_10 with sign-off's extraction of it (the same swaps and figures as slice_swap_10: setup -21.69 ps to +16.4 ps; hold +3.34 ps at FF),,,0.0164,0.0,0.0033,,,,e98cb97
 rmc_slice_swap11,rmc_slice,signoff run in full on slice_swap_11 (SIGNOFF PASS: 28 checks pass; every figure as in rmc_slice_swap10; 47.94 mW; 43 min at -j 6 beside the top's detailed route),,,0.0164,0.0,0.0033,,0,7786,e98cb97
 top_route_22,rmc_top,5_route and 6_final of top_grt_22 (0 violations after seven passes: 29992 3853 2565 62 9 3 0; 1140178 um; 843480 vias; 2 h 14 min at 12 threads; 21.1 GB; GDS written with the slice of slice_swap_11),slice_route_10 after its tree (slice_swap_11 at finish),,,,,0,0,,6094571
+rmc_top_route22p,rmc_top,"signoff run --only (22 checks; drc, routing, record, rtl, bench, coverage and mutants left out) on top_route_22 (SIGNOFF FAIL: 16 pass; macros and lvs fail on the stand-in's slice pins; setup SS -54.8 ps at 16 endpoints; TT met; hold -6.1/-10.4/-26.4 ps; 163 to 179 slew pins; clock slew 120.4 ps at 15 pins; IR VSS 2.11% VDD_SW 2.32% VDD_AON 1.17%; 396.5 mW; 17 min at -j 14)",slice_swap_11 final (stand-in LEF in the database),,-0.0548,-0.243,-0.0264,,,12017,6094571
+flat_route22,rmc_top,"flat timing of top_route_22 with slice_swap_11 on sign-off parasitics (slow: setup -54.8 ps, hold -6.1 ps, boundary setup +85.5 ps, boundary hold +40.0 ps; fast: hold -26.4 ps, boundary hold -14.9 ps; boundary nets at the stand-in pin places)",slice_swap_11 final,,-0.0548,-0.2877,-0.0264,,,,6094571

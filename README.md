@@ -6,7 +6,7 @@ They sit in two rows of four around an always-on spine (`rmc_top`, VDD_AON), whi
 The block is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and our own Tcl.
 
 <img src="runs/top_place.png" width="360" alt="placed top: eight slices around the spine, with the sensor keep-out on the spine">
-<img src="runs/top_route.png" width="360" alt="routed top (top_route_15): the spine's routing between the two rows of slices">
+<img src="runs/top_route.png" width="360" alt="routed top (top_route_22): the spine's routing between the two rows of slices">
 
 The specification is [doc/spec.rst](doc/spec.rst).
 Ports, registers and the outcome wherever requests meet are in [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), the protocol models are described in [doc/protocol_models.rst](doc/protocol_models.rst), and [doc/integration.rst](doc/integration.rst) has the integration notes.
@@ -16,12 +16,12 @@ Ports, registers and the outcome wherever requests meet are in [doc/interface.rs
 Each figure names its run (`runs/runs.csv` and the records in `runs/`) and the commit it was made from.
 SRAM timing rests on typical-only models with a 10% derate.
 The slice's figures from sign-off come from `signoff run signoff/rmc_slice.toml` in full on the routed slice after its threshold-voltage swap (run rmc_slice_swap10: slice_swap_10 on the routing of slice_route_9, flow of f7b9d0e; excerpt in `runs/signoff_slice_swap10.txt`), which is SIGNOFF PASS; the earlier rmc_slice_swap9 (slice_swap_9 on slice_route_8, c7757d1) is named where its figures differ.
-The top's routed figures come from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`). The top built again in the last session (flow of d16b018, on the views of slice_route_9 after its tree) has its placement, tree and global route (top_place_17, top_cts_17, top_grt_17; record in `runs/top_route.rst`); its detailed route did not end within the session.
-The machine has been replaced twice, each time with the build folder: the databases of the runs named in this table are gone, while their records in `runs/` stand. The last session built the slice again with the fixes of f7b9d0e and routed it (slice_route_9), swapped its threshold voltages (slice_swap_10) and signed it off, and built the top again through global route.
+The top's newest routed figures come from top_route_22 (flow of 6094571, built on the slice stand-in's pins, so its macros and LVS checks fail) and its sign-off run of 22 checks, rmc_top_route22p (excerpt in `runs/signoff_top_route22p.txt`); the rows it did not measure keep the earlier figures. Before it, the top's routed figures came from top_route_15 (detailed route and finish of the tree of top_cts_14, flow of 1b3b14c, on the slice of slice_swap_9) and its sign-off run rmc_top_route15, which was stopped for the landing with every check but DRC, routing and record ended (excerpt in `runs/signoff_top_route15.txt`); rows not yet read there keep rmc_top_route10c's figures (top_route_10, the tree of top_cts_7; excerpt in `runs/signoff_top_route10c.txt`). The top built again in the last session (flow of d16b018, on the views of slice_route_9 after its tree) has its placement, tree and global route (top_place_17, top_cts_17, top_grt_17; record in `runs/top_route.rst`); its detailed route did not end within the session.
+The machine has been replaced three times, each time with the build folder: the databases of the runs named in this table are gone, while their records in `runs/` stand. The latest session built the slice again from this checkout and signed it off again with the same figures (slice_route_10, slice_swap_11, rmc_slice_swap11: the flow repeats exactly at a fixed thread count), and built the top again through detailed route (top_place_22 to top_route_22).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open (rmc_slice_swap9 before the fixes: FAIL on IR and clock slew) | rmc_slice_swap10, f7b9d0e |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open (rmc_slice_swap9 before the fixes: FAIL on IR and clock slew); built again and signed off again with every figure the same (rmc_slice_swap11, `runs/signoff_slice_swap11.txt`) | rmc_slice_swap10, f7b9d0e; rmc_slice_swap11, e98cb97 |
 | slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +16.4 ps at SS (TNS 0), +135.0 ps at TT, +181.0 ps at FF; `shift` +3.56 ns at SS (before the swap: -21.7 ps at SS on 42 endpoints, rmc_slice_route9) | rmc_slice_swap10, f7b9d0e |
 | slice hold at SS, TT, FF in every mode | at least 0 | +9.5, +7.9 and +3.3 ps | rmc_slice_swap10, f7b9d0e |
 | slice DRC and LVS | clean | 0 violations on 56 of 280 windows; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap10 |
@@ -37,16 +37,16 @@ The machine has been replaced twice, each time with the build folder: the databa
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
 | top after the tree of top_cts_17, slice of slice_route_9 after its tree, placement parasitics | no failing endpoint | setup -36.9 ps at 52 endpoints (TNS -0.882 ns; `host_rsp_ready` and `mem_req_ready` into clock-gate enables, `u_lease`), hold -15.6 ps; 54 clock-gate copies, 140 leaves split, 3,115 hold buffers; slices' registers 82 ps after the top's median | top_cts_17, d16b018 |
-| top global route | no overflow | 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); 0 on every layer, 1,294,214 um, setup -95.2 ps at 46 endpoints and hold -0.9 ps with placement parasitics (tree of top_cts_18) | top_grt_14, 1b3b14c; top_grt_17, d16b018; top_grt_18, 176f34a |
-| top sign-off | SIGNOFF PASS | no verdict: stopped for the landing with DRC, routing and record not ended; lock, size, placement, design, structure, bench, crossings, coverage, equivalence, grid, gate simulation, macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS and RTL match pass; slack and clocks fail, electrical and IR open (rmc_top_route10c: DRC stopped after 155 of 579 windows) | rmc_top_route15 on top_route_15, constraints of bd70d0c |
-| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -104.8 ps at SS (135 endpoints, 3.796 ns; a port net across a slice into `u_mem_response`), -30.0 ps at TT (2 endpoints), met at FF; `shift` met | rmc_top_route15 |
-| top hold, every mode | at least 0 | -12.1 ps at SS (18 endpoints), -19.3 at TT (25), -22.3 at FF (59) on the tree of top_cts_14, without an ECO (rmc_top_route10c on the old tree: -167.4 ps) | rmc_top_route15 |
-| top port buffers, slew and capacitance | every port buffered; 0.32 ns; Liberty's limits | 66 to 81 slew pins, worst 1.136 ns on the first load of a port net that crosses a slice; 8 capacitance pins in `shift` and `capture`; port buffers not read in this run (66 ports without one in rmc_top_route10c) | rmc_top_route15 |
-| top clocks | sign-off's skew and slew limits | port-register skew within the limit (row removed); clock slew 161.2 ps against 60 at 46 of 18,819 pins (111 on the old tree) | rmc_top_route15 |
-| flat timing across the hierarchy | met | slow corner: setup -149.1 ps (`func`, `capture`), hold -168.5 ps; fast corner: setup met, hold -157.9 ps; worst hold across the slice boundary -77.6 ps (`runs/flat_timing_route10.txt`) | flat_route10 on top_route_10 and slice_swap_7, 78c634d |
-| top static IR drop | 2% | VDD_AON passes, VDD_SW 2.48%, VSS 2.17% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png` from top_route_10); the grid of bd70d0c probes VDD_SW at 1.69%, not yet built | top_route_10; rmc_top_route15; top_grid_probe_m7 |
-| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`); again on the global-route netlist of top_grt_17 with the slice of slice_swap_10 (`runs/gates/grt17_*.txt`) | top_route_15 and slice_swap_9; top_grt_17 and slice_swap_10, d16b018 |
-| top detailed route | no violation | 0 after eight passes (30,205 after the first), 1,146,646 um, 856,027 vias, no antenna violation; 4 h 41 min at 13 threads | top_route_15, 1b3b14c |
+| top global route | no overflow | 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); 0 on every layer, 1,294,214 um, setup -95.2 ps at 46 endpoints and hold -0.9 ps with placement parasitics (tree of top_cts_18); 0 on every layer, 1,283,038 um, no antenna violation, setup -62.8 ps at 3 endpoints and hold -24.5 ps with placement parasitics on the routed slice's views (tree of top_cts_22) | top_grt_14, 1b3b14c; top_grt_17, d16b018; top_grt_18, 176f34a; top_grt_22, 6094571 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a run of 22 checks (drc, routing, record, rtl, bench, coverage and mutants left out): 16 pass; macros and LVS fail because top_route_22 was built on the slice stand-in's pins (663 LEF differences, 32 shorts, 2,919 opens); slack, clocks and electrical fail, IR open (`runs/signoff_top_route22p.txt`); earlier: no verdict: stopped for the landing with DRC, routing and record not ended; lock, size, placement, design, structure, bench, crossings, coverage, equivalence, grid, gate simulation, macros, parasitics, corners, power, mutants, exceptions, constraints, SDC, LVS and RTL match pass; slack and clocks fail, electrical and IR open (rmc_top_route10c: DRC stopped after 155 of 579 windows) | rmc_top_route22p on top_route_22, 6094571; rmc_top_route15 on top_route_15, constraints of bd70d0c |
+| top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | -54.8 ps at SS (16 endpoints, TNS -0.243 ns, `u_ingress` into `check_epoch[0]`) and -12.1 ps at the output `mem_rsp_ready`; TT and FF met; earlier: -104.8 ps at SS (135 endpoints, 3.796 ns; a port net across a slice into `u_mem_response`), -30.0 ps at TT (2 endpoints), met at FF; `shift` met | rmc_top_route22p; rmc_top_route15 |
+| top hold, every mode | at least 0 | -6.1 ps at SS (2 endpoints), -10.4 at TT (91), -26.4 at FF (364), no ECO yet; earlier: -12.1 ps at SS (18 endpoints), -19.3 at TT (25), -22.3 at FF (59) on the tree of top_cts_14, without an ECO (rmc_top_route10c on the old tree: -167.4 ps) | rmc_top_route22p; rmc_top_route15 |
+| top port buffers, slew and capacitance | every port buffered; 0.32 ns; Liberty's limits | every port buffered; 163 to 179 slew pins, worst 1.51 ns at the north and south outputs (`scan_out[17]`); no capacitance pin; earlier: 66 to 81 slew pins, worst 1.136 ns on the first load of a port net that crosses a slice; 8 capacitance pins in `shift` and `capture`; port buffers not read in this run (66 ports without one in rmc_top_route10c) | rmc_top_route22p; rmc_top_route15 |
+| top clocks | sign-off's skew and slew limits | clock slew 120.4 ps at 15 of 18,819 pins; port-register skew 65.8 ps at SS against 58.8 (33 of 875 registers); earlier: port-register skew within the limit (row removed); clock slew 161.2 ps against 60 at 46 of 18,819 pins (111 on the old tree) | rmc_top_route22p; rmc_top_route15 |
+| flat timing across the hierarchy | met | slow: setup -54.8 ps, hold -6.1 ps, boundary +85.5 and +40.0 ps; fast: hold -26.4 ps, boundary hold -14.9 ps, with the top's boundary nets at the stand-in's pin places (`runs/flat_timing_route22.txt`); earlier: slow corner: setup -149.1 ps (`func`, `capture`), hold -168.5 ps; fast corner: setup met, hold -157.9 ps; worst hold across the slice boundary -77.6 ps (`runs/flat_timing_route10.txt`) | flat_route22 on top_route_22 and slice_swap_11, 6094571; flat_route10 on top_route_10 and slice_swap_7, 78c634d |
+| top static IR drop | 2% | VDD_AON 1.17%, VDD_SW 2.32%, VSS 2.11% with the grid of bd70d0c (`runs/ir_top_*.png` from rmc_top_route22p); earlier: VDD_AON passes, VDD_SW 2.48%, VSS 2.17% (`runs/ir_top_vdd_aon.png`, `runs/ir_top_vdd_sw.png`, `runs/ir_top_vss.png` from top_route_10); the grid of bd70d0c probes VDD_SW at 1.69%, not yet built | rmc_top_route22p; top_route_10; rmc_top_route15; top_grid_probe_m7 |
+| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`); again on the global-route netlist of top_grt_17 with the slice of slice_swap_10 (`runs/gates/grt17_*.txt`); again on top_grt_22's netlist with the slice of slice_swap_11 (`runs/gates/grt22_*.txt`) | top_route_15 and slice_swap_9; top_grt_17 and slice_swap_10, d16b018; top_grt_22 and slice_swap_11, 6094571 |
+| top detailed route | no violation | 0 after seven passes (29,992 after the first), 1,140,178 um, 843,480 vias, no antenna violation, 2 h 14 min at 12 threads, on the stand-in's slice pins; earlier: 0 after eight passes (30,205 after the first), 1,146,646 um, 856,027 vias, no antenna violation; 4 h 41 min at 13 threads | top_route_22, 6094571; top_route_15, 1b3b14c |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
 | peak table occupancy on a miss stream | `TABLE_DEPTH` (8) | 8 | bench `workload`, 53809a1 |
@@ -100,8 +100,9 @@ Open:
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI took 20.5 minutes (1,228 s) at the last landing, just over its 20-minute aim; it runs three groups side by side: the function checks (bench, coverage, mutants), the top's synthesis with its UPF check and early sign-off on the slice's stand-in, and the slice's flow through global placement with its checks and early sign-off. The slice group sets the length. Clean clones of 4fddc3d, 1676e99 and b95ad36 passed `.ci/run` here, the last in about 21 minutes beside the top's route.
 - `make signoff` has not yet run from end to end: it takes longer than a session, and the top's route alone takes three to five hours.
-- This session (figures from commit d856fde and the runs named; record in `runs/top_route.rst`): top_grt_18 was routed clean (top_route_19: seven passes, 2 h 14 min at twelve threads) and finished to a GDS, but its sign-off was not run before the landing. A query found 622 slice input pins over 320 ps (up to 1.05 ns) and 198 output ports up to 0.75 ns, which no limit covered; the constraints now hold the whole design to 320 ps and the port-buffer stage buffers ports whose own driver is over 50 um away (d856fde). The slice's views after its tree give clock-to-output 55 to 70 ps later than its final views, so the top is now built on the final views. Rebuilt so (top_place_20 to top_grt_20): no overflow, setup -47.5 ps and hold -49.9 ps with placement parasitics; its route, the ECO stage and the top's full sign-off are open.
-- The design is not signed off: the slice is (rmc_slice_swap10), the top is not.
+- The session before the last (figures from commit d856fde and the runs named; record in `runs/top_route.rst`): top_grt_18 was routed clean (top_route_19: seven passes, 2 h 14 min at twelve threads) and finished to a GDS, but its sign-off was not run before the landing. A query found 622 slice input pins over 320 ps (up to 1.05 ns) and 198 output ports up to 0.75 ns, which no limit covered; the constraints now hold the whole design to 320 ps and the port-buffer stage buffers ports whose own driver is over 50 um away (d856fde). The slice's views after its tree give clock-to-output 55 to 70 ps later than its final views, so the top is now built on the final views. Rebuilt so (top_place_20 to top_grt_20): no overflow, setup -47.5 ps and hold -49.9 ps with placement parasitics; its route, the ECO stage and the top's full sign-off are open.
+- The last session (figures from commit 6094571 and the runs named; records in `runs/top_route.rst` and `runs/slice_route.rst`): the build folder was lost again, so both levels were built from this checkout. The slice came out the same to the last figure (slice_route_10, slice_swap_11) and passed sign-off again in full (rmc_slice_swap11). The top was synthesized while the slice had no view yet, on the stand-in abstract, and ORFS keeps the slice master of synthesis through every stage, so top_route_22, routed clean in 2 h 14 min, ends its wires at the stand-in's pin places: its sign-off run of 22 checks (rmc_top_route22p) fails macros (663 differences) and LVS (32 shorts, 2,919 opens), and it is no candidate for sign-off. The flow now stops a floorplan whose slice LEF is not the one synthesis read (`make top-slice-same`). Its timing, taken from the slice's real views, shows the classes left after the fixes of this and the last session: setup -54.8 ps at SS at 16 endpoints (from -104.8 ps at 135), hold -6.1 to -26.4 ps with no ECO yet, 163 to 179 slew pins at the north and south port nets over the slices (worst 1.51 ns at `scan_out[17]`), clock slew 120.4 ps at 15 pins, port-register skew 65.8 ps, IR VDD_SW 2.32% and VSS 2.11%. Two flow faults were found and fixed on the way: the port-buffer stage put an output's buffer on the whole net, so the spine reset reached 490 flops through the `mem_rsp_ready` buffer at the east edge (top_grt_21: -204 ps), and the floorplan check had failed every top chain since the chain tails' AND (and one of its bad inputs had stopped breaking anything). Next: synthesize the top on the slice's final views, place, build the tree, route (about 3 hours), run the ECO stage, then the top's full sign-off (about 2.5 hours); together they take longer than one session.
+- The design is not signed off: the slice is (rmc_slice_swap10, again rmc_slice_swap11), the top is not.
 
 ## Building
 
@@ -124,6 +125,7 @@ Results go to `build/`, which is not committed.
 | `make top-grid-probe` | VDD_SW's static drop at each slice on the top's tapped floorplan, with only the slices drawing (`flow/rmc_top/grid_probe.tcl`; `TOP_PROBE_PDN` names another grid script); sign-off's ir check is the measure |
 | `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-final` | the top through placement, its clock tree, global route, or GDS, on the newest slice views (routed, after the tree, placed, else a stand-in of the slice's outline and ports) |
+| `make top-slice-same` | stops unless the slice LEF that `TOP_SLICE_VIEWS` names is the one the top's synthesis read (ORFS keeps synthesis's slice master through every stage); `make top-floorplan` and `top-floorplan-again` run it first |
 | `make top-drt-again` | the top's detailed route alone, from the kept global route of `make top-grt` |
 | `make top-vt-swap` | the threshold-voltage swap on the routed top (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`TOP_SWAP_PARASITICS`); `make top-final-again` then writes the final stage; not yet run on a routed top |
 | `CTS_PRE_REPAIR_DB=FILE` on a tree stage (`make slice-cts-again`, `make top-cts-again`) | writes the tree as built, before its timing repair, for reading its paths |
