@@ -2,6 +2,12 @@
 set -u
 cd "$(dirname "$0")/.."
 threads=${SIGNOFF_THREADS:-8}
+# The detailed router's result depends on its thread count, so each stage keeps the count of the
+# runs on record (slice_route_10, top_route_23).
+slice_place_threads=10
+slice_route_threads=8
+top_place_threads=8
+top_route_threads=12
 out=build/signoff
 failed=""
 
@@ -16,11 +22,15 @@ step() {
 
 # LAYOUT
 # The slice's threshold-voltage swap is timed on sign-off's own extraction of the routed slice.
-step slice-layout make slice-final SLICE_THREADS="$threads"
+step slice-place make slice-cts SLICE_THREADS=$slice_place_threads
+step slice-route make slice-route-again SLICE_THREADS=$slice_route_threads
+step slice-layout make slice-final-again SLICE_THREADS=4
 step slice-extraction signoff run signoff/rmc_slice.toml --only parasitics -j "$threads" --out $out/rmc_slice_extraction
 step slice-vt-swap make slice-vt-swap SLICE_SWAP_PARASITICS="$PWD/$out/rmc_slice_extraction/parasitics"
-step slice-final make slice-final-again slice-views SLICE_THREADS="$threads"
-step top-layout make top-final TOP_THREADS="$threads"
+step slice-final make slice-final-again slice-views SLICE_THREADS=4
+step top-place make top-grt TOP_THREADS=$top_place_threads
+step top-route make top-drt-again TOP_THREADS=$top_route_threads
+step top-layout make top-final-again TOP_THREADS=8
 # The top's last repairs are an ECO on the routed top, timed on sign-off's extraction of it.
 step top-extraction signoff run signoff/rmc_top.toml --only parasitics -j "$threads" --out $out/rmc_top_extraction
 step top-eco make top-eco TOP_THREADS="$threads" TOP_ECO_SPEF="$PWD/$out/rmc_top_extraction/parasitics"

@@ -122,3 +122,7 @@ rmc_slice_swap11,rmc_slice,signoff run in full on slice_swap_11 (SIGNOFF PASS: 2
 top_route_22,rmc_top,5_route and 6_final of top_grt_22 (0 violations after seven passes: 29992 3853 2565 62 9 3 0; 1140178 um; 843480 vias; 2 h 14 min at 12 threads; 21.1 GB; GDS written with the slice of slice_swap_11),slice_route_10 after its tree (slice_swap_11 at finish),,,,,0,0,,6094571
 rmc_top_route22p,rmc_top,"signoff run --only (22 checks; drc, routing, record, rtl, bench, coverage and mutants left out) on top_route_22 (SIGNOFF FAIL: 16 pass; macros and lvs fail on the stand-in's slice pins; setup SS -54.8 ps at 16 endpoints; TT met; hold -6.1/-10.4/-26.4 ps; 163 to 179 slew pins; clock slew 120.4 ps at 15 pins; IR VSS 2.11% VDD_SW 2.32% VDD_AON 1.17%; 396.5 mW; 17 min at -j 14)",slice_swap_11 final (stand-in LEF in the database),,-0.0548,-0.243,-0.0264,,,12017,6094571
 flat_route22,rmc_top,"flat timing of top_route_22 with slice_swap_11 on sign-off parasitics (slow: setup -54.8 ps, hold -6.1 ps, boundary setup +85.5 ps, boundary hold +40.0 ps; fast: hold -26.4 ps, boundary hold -14.9 ps; boundary nets at the stand-in pin places)",slice_swap_11 final,,-0.0548,-0.2877,-0.0264,,,,6094571
+top_grid_probe_23,rmc_top,"grid probe on the tapped floorplan of top_place_23 with the slice's final LEF (VDD_SW 11.83 mV = 1.69% at g_slice[7], mean 9.49 mV, as top_grid_probe_m7; sign-off's own IR script on 2_floorplan.odb read 11.85 mV, so the 2.32% of rmc_top_route22p came with the stand-in's slice pins)",slice_swap_11 final,,,,,,,,6cbc940
+top_place_23,rmc_top,"synthesis (1_synth.odb) again on the slice's final LEF, then 2_floorplan to 3_place (floorplan check passes; 738 port buffers; 140 boundary registers; 6628 and 1031 repair buffers; 5.4 min at 8 threads)",slice_swap_11 final,,,,,,,,6cbc940
+top_cts_23,rmc_top,"4_1_cts of top_place_23 (56 gate copies; 136 leaves split with 246 buffers; setup met after repair; 2844 hold buffers to the 10 ps margin; slices' registers 644.1 ps against the ungated median 615.8; 4.9 min at 8 threads)",slice_swap_11 final,,,,,,,,6cbc940
+top_grt_23,rmc_top,"5_1_grt of top_cts_23 (1291367 um; no overflow; 0 antenna; 7.3 min at 8 threads; own timing with placement parasitics in func at SS: setup -14.8 ps at 11 endpoints, hold -5.1 ps)",slice_swap_11 final,62526,-0.0148,-0.080,-0.0051,0,,11930,6cbc940
