@@ -126,3 +126,6 @@ top_grid_probe_23,rmc_top,"grid probe on the tapped floorplan of top_place_23 wi
 top_place_23,rmc_top,"synthesis (1_synth.odb) again on the slice's final LEF, then 2_floorplan to 3_place (floorplan check passes; 738 port buffers; 140 boundary registers; 6628 and 1031 repair buffers; 5.4 min at 8 threads)",slice_swap_11 final,,,,,,,,6cbc940
 top_cts_23,rmc_top,"4_1_cts of top_place_23 (56 gate copies; 136 leaves split with 246 buffers; setup met after repair; 2844 hold buffers to the 10 ps margin; slices' registers 644.1 ps against the ungated median 615.8; 4.9 min at 8 threads)",slice_swap_11 final,,,,,,,,6cbc940
 top_grt_23,rmc_top,"5_1_grt of top_cts_23 (1291367 um; no overflow; 0 antenna; 7.3 min at 8 threads; own timing with placement parasitics in func at SS: setup -14.8 ps at 11 endpoints, hold -5.1 ps)",slice_swap_11 final,62526,-0.0148,-0.080,-0.0051,0,,11930,6cbc940
+top_route_23,rmc_top,"5_route and 6_final of top_grt_23 (0 violations after six passes: 32318 4319 3059 113 3 0; 1147432 um; 861232 vias; 0 antenna; 2 h 09 min at 12 threads; 19.4 GB; GDS written with the slice of slice_swap_11)",slice_swap_11 final,,,,,0,0,,6cbc940
+rmc_top_route23p,rmc_top,"signoff run --only (23 checks; drc, rtl, bench, coverage and mutants left out) on top_route_23 before its ECO (SIGNOFF FAIL: 17 pass; macros, ir, lvs and clock slew pass and only their pending rows fail; setup SS -63.5 ps at 127 endpoints; output mem_rsp_ready -15.7 ps; hold -39.4/-59.0/-68.8 ps at 74/236/439 endpoints; 163 to 197 slew pins; port skew 73.9 ps at 23 registers; IR VDD_AON 1.26% VDD_SW 1.69% VSS 1.53%; routing 6 of 6; 397.1 mW; 23 min at -j 12)",slice_swap_11 final,,-0.0635,-3.218,-0.0688,,,11930,6cbc940
+top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p: first try stopped in repair_design (RSZ-0074 on a net that the ECO's own port buffer had split while its old wire stayed); second try without those buffers: setup repaired to +10.6 ps (13 buffers; 47 resized), hold from -68.8 ps and TNS -6.3 ns to -33.2 ps and -0.06 ns in about 1700 passes, then no progress on g_egress[3] head_mark[2] for over 1000 passes; stopped",slice_swap_11 final,,,,,,,,6cbc940

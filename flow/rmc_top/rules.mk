@@ -100,10 +100,13 @@ TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/rmc_top/parasitics
 TOP_ECO_PORT_WIDE ?= 0
 TOP_ECO_REPAIR ?= 1
 TOP_ECO_PORT_BUFFERS ?= 1
+# Hold repair on the routed top took TNS from -6.3 ns to -0.06 ns in about 1,700 passes and then
+# held its worst endpoint for over a thousand more (top_eco_23, stopped), so the passes are bounded.
+TOP_ECO_MAX_PASSES ?= 2000
 top-eco:
 	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
 	ECO_PORT_WIDE=$(TOP_ECO_PORT_WIDE) ECO_PORT_BUFFERS=$(TOP_ECO_PORT_BUFFERS) ECO_REPAIR=$(TOP_ECO_REPAIR) \
-	ECO_MAX_PASSES=40000 ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
+	ECO_MAX_PASSES=$(TOP_ECO_MAX_PASSES) ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=15
 
 # CHECKS
