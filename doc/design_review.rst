@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 The changes that this produced in the slice pipeline and the power sequence were reviewed again in the same way (rows R2).
 The changes made during implementation (table depth, credit depths, the 11-cycle return path, registered resets, the expiry scan, the memory-response rule, the outline) were reviewed once more from the specification alone (rows R3).
+The edge strips for the north and south port nets, added after the first routed sign-off runs of the top, were reviewed in the same way from the specification, the constraints and a placement of the change (rows R4).
 All fixes below are part of the specification.
 A case is serious when it loses or corrupts data, loses a response, hangs, or misses a limit, and minor otherwise.
 
@@ -179,4 +180,34 @@ A stage named in the last column (routing, IR analysis, the four-state power-dow
      - minor
      - The specification's top-size section gave FIFO figures of the cut depths as if they were before the cut.
      - The section is corrected.
+     - specification
+   * - R4-1
+     - serious
+     - With the AHB and power-state pins over the west strip, the ``pwr_sw_en`` register stayed in the middle of the spine, 175 um of spine and 205 um of strip from its pin: +38.4 ps of setup at placement (+242.9 before the move), which the 62 to 150 ps that the top lost from placement to sign-off in rmc_top_route22p would turn into a miss.
+     - A register that a port ties to through one buffer or inverter is placed as a boundary register, and for a north or south pin in the spine where the strip meets it: +163.1 ps at placement.
+     - run top_place_strips_2 (placement); the top's sign-off run on the strips, not yet made
+   * - R4-2
+     - minor
+     - The floorplan check's pin-side rule accepted an AHB pin over the east strip and a column-0 scan pin under it.
+     - Each pin group has its strip in the check, the AHB and power-state pins the west one and a scan pin the one on its chain's side.
+     - ``flow_top_ahb_pin_east_strip``, ``flow_top_scan_pin_wrong_strip`` and ``flow_top_scan_pin_south_middle`` (``make top-cases``)
+   * - R4-3
+     - minor
+     - The check held the four strips to 60% together, so a full north-west strip read 27.9%.
+     - The spine and each strip are held to 60% on their own.
+     - ``flow_top_strip_full`` (``make top-cases``)
+   * - R4-4
+     - minor
+     - 25 north pins stood on M7 tracks that a strip supply strap takes 1.2 to 1.5 um below the pin edge.
+     - The pin placer keeps off the straps, and the north and south pins use M5 as well as M7.
+     - run top_place_strips_2 (no pin within 4 um of a strap); pin access is read in the detailed route, not yet made
+   * - R4-5
+     - minor
+     - Chain 34's pins stood under the east strip while its head was placed at x = 110 um, so ``scan_in[34]`` ran about 465 um along the spine past the keep-out.
+     - Scan pins follow their chain's head or tail, found after the chains are cut, and move to the other strip when global placement carries the end across the die's centre (``flow/rmc_top/scan_pins.tcl``).
+     - run top_place_strips_2 (two pins moved); the floorplan check's pin sides
+   * - R4-6
+     - minor
+     - The specification gave 12.5 um for the 90 north pins at two M7 tracks apiece, which is 11.52 um.
+     - The specification is corrected.
      - specification

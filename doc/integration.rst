@@ -42,13 +42,13 @@ Clocks and resets
      - west, at the spine
      - core clock of the slices and the top
    * - ``hclk``
-     - north
+     - north, at the west end
      - fabric clock of the AHB slave only, asynchronous to ``clk``
    * - ``rst_n``
      - west
      - resets the whole ``clk`` domain, synchronous to ``clk``, active low
    * - ``hresetn``
-     - north
+     - north, at the west end
      - resets the AHB slave and its side of the handshake, synchronous to ``hclk``, active low
 
 The periods, uncertainties and port budgets are those of the specification (section Targets).

@@ -625,10 +625,15 @@ The slice instances are ``g_slice[0].u_slice`` to ``g_slice[7].u_slice``, and co
    * - channels
      - 6 um between slices, 11.6 um at the edges
      - at most 12 um
+   * - strips
+     - rows from x = 1.08 to 9.61 um and from 576.29 to 584.87 um, north and south of the spine
+     - the edge channels less a 2 um halo, for the north and south port nets and their buffers
 
 The pins of column 2 end at 363.1 um, 7.6 um west of the keep-out.
 The keep-out is a hard placement blockage and a routing blockage on M1 to M7, and the power grid passes over it on M8 and M9.
-Only the spine has rows, less a 2 um halo along each slice row.
+The spine has rows, less a 2 um halo along each slice row.
+North and south of the spine, rows stand only in the west and east strips between the die edge and the slices, less the same halo, for the die's full height.
+The north and south port nets run along the strips with their buffers (section Layers, pins and grid).
 The top was placed at this outline on views of the placed slice in run ``top_place_8``: 25.3% of the spine's rows are used, the top's cells gather in one group for each slice column, and the keep-out is clear.
 
 Spine cross-section
@@ -666,10 +671,15 @@ Layers, pins and grid
 * Slices route on M1 to M6 and have their supply pins on M6.
   The top routes signals on M1 to M7.
 * Host pins (329) are on the west edge and memory pins (313) on the east edge, at the spine's height on M4 and M6.
-* AHB and power-state pins (90) are on the north edge and scan pins (76) on the south edge.
-  They reach the spine over the slices on M7.
+* AHB and power-state pins (90) are on the north edge above the west strip, and scan pins (76) on the south edge under the two strips, on M7 and M5.
+  ``scan_en`` and ``test_mode`` stand under the west strip, and each ``scan_in`` and ``scan_out`` under the strip on the side of its chain's head or tail, found after the chains are cut and checked again after global placement.
+  The strips' M7 supply straps take 4.46 um of the 13.61 um north range, and the pin placer keeps off them. At two tracks a pin the 90 north pins need 11.52 um of edge on M7 alone or 8.64 um on M5 alone, so both layers are used, and the range reaches 2 um past the slice edge. Those wires turn into the strip in the 5 um band above the slice row.
+* A register that a port ties to directly, or through one buffer or inverter, stands in the row nearest its pin, and for a north or south pin in the spine where the strip meets it (431 registers; ``pwr_sw_en`` had +38.4 ps of setup at placement from mid-spine and has +163.1 ps there, run top_place_strips_2).
+* Each north and south port net runs down its strip with a buffer at the pin, repeaters along the strip and one more buffer where the strip meets the spine, so no port net crosses a slice.
+  Across a slice with no row for a buffer, 210 um of M7 behind a BUFx4 read up to 1.51 ns of slew against 0.32 ns (run rmc_top_route22p).
 * M8 and M9 carry both rails, with VDD_AON in the spine band, VDD_SW over the slice rows and VSS over all.
   M7 straps join them to the slices' M6 supply pins.
+* The strips take VDD_AON through M7 straps, a pair every 2.7 um from the spine's M6 straps, through the M8 supply straps, which carry VDD_AON over the strips, and through a 5 um M9 strap down each strip.
 * The bump map is described in the integration notes (section Bump map) and is frozen with the outline.
 
 Freeze

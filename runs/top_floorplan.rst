@@ -63,3 +63,33 @@ VSS and supply alternate in both directions: 50 VSS, 5 VDD_AON on the spine row 
 
 ``check_power_grid`` found every shape of VDD_AON, VDD_SW and VSS connected on the floorplan with the stand-in slice.
 The IR analysis, a run with the real slice abstract, and the UPF have not been done yet.
+
+Edge strips for the north and south port nets (top_place_strips_1 and top_place_strips_2)
+------------------------------------------------------------------------------------------
+
+Every routed top so far failed sign-off's slew check at the north and south port nets (rmc_top_route23p: 163 to 197 pins over 0.32 ns, worst 1.50 ns at ``scan_out[7]``).
+The AHB, power-state and scan nets crossed a slice on M7 for about 210 um, where no row could take a buffer.
+Extracted, such a net reads about 9.3 kohm and 71 fF (``scan_out[17]`` in rmc_top_route22p), so a BUFx4 at either end cannot drive it within the limit.
+A wider M7 rule does not help the inputs either, since the SDC's BUFx4 driving cell already gives 0.28 to 0.34 ns into 70 to 110 fF.
+
+The floorplan now keeps rows in the west and east edge channels for the die's full height (the strips, 8.5 um of rows in each 11.7 um channel), places the AHB and power-state pins over the west strip and the scan pins under the strip on their chain's side, and runs each port net down its strip with a buffer at the pin, repeaters and a buffer where the strip meets the spine.
+The strips take VDD_AON from the spine's M6 straps through M7 straps, and from M8 and M9 straps that carry VDD_AON over the strips (``flow/rmc_top/grid.tcl``).
+Both runs took the top's synthesis of top_place_23 (on the slice's final views) through floorplan and placement at three threads. Neither has a clock tree or routing.
+
+=====================================================  =========================  =========================  =========================
+figure (SS, ``func``, placement parasitics)            top_place_23 floorplan     top_place_strips_1          top_place_strips_2
+=====================================================  =========================  =========================  =========================
+north and south ports and first loads over 0.32 ns     165                        0                          0
+worst port slew, ``hclk`` aside                         0.504 ns                   0.045 ns                   0.046 ns
+port nets that must cross a slice                       163                        0                          0
+setup WNS (``core_rst_n`` to ``mem_rsp_ready``)         -68.4 ps                   -78.6 ps                   -97.6 ps
+``pwr_sw_en`` setup slack                               +242.9 ps                  +38.4 ps                   +163.1 ps
+north and south pins within 2 um of a strap             not measured               28                         0
+VDD_SW grid probe at ``g_slice[7]``                     11.83 mV                   11.83 mV                   11.83 mV
+=====================================================  =========================  =========================  =========================
+
+The review of the change (rows R4 of the review table) found the ``pwr_sw_en`` register left in mid-spine, a pin-side rule that took either strip, the strips held to 60% only together, pins on strap tracks and a scan pin on the wrong side of its chain. top_place_strips_2 has the fixes: such registers are placed where the strip meets the spine (431 boundary registers, 140 before), each pin group has its strip in the floorplan check, the spine and each strip are held to 60% on their own (north-west 6.8%, the others 2.5 to 4.3%, the spine 26.2%), the pin placer keeps off the straps and uses M5 as well as M7 (63 north pins on M7, 27 on M5), and scan pins follow their chain's ends (``flow/rmc_top/scan_pins.tcl`` moved 2 after global placement).
+The floorplan check passes on it, and each of its twelve bad inputs fails.
+The setup miss is the reset path to ``mem_rsp_ready`` on the east edge in every run, which the strips do not touch.
+
+Not yet run on the strips: the clock tree (``hclk`` now enters at the north-west corner and runs down the west strip), routing (pin access on M5 and M7 at the strap exclusions), and sign-off. The drop of VDD_AON at the north end of the west strip was estimated at 11.0 mV (1.57%) with the timer's default activity for the strip cells alone, and the spine adds 1 to 2 mV there; sign-off's IR check on a routed strip floorplan is the measure.

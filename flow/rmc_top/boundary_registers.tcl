@@ -6,11 +6,14 @@
 # register of mem_rsp_rdata[69] stood 531 um west of its pin on the east edge, and the port paths
 # missed setup by 104.8 ps at SS (run rmc_top_route15). The wire then lies on the register-to-register
 # side, which has the whole cycle, and the port's own budget covers only the pin-to-register stretch.
+# A register that reaches its port through one inverter or buffer moves too, and that cell with it.
 #
-# Only pins within BOUNDARY_REACH um of a row are served (the host and memory pins on the west and
-# east edges, at the spine's height); the north and south pins reach the spine over the slices, and
-# their registers stay where the placer put them. A design with no register to move is an error,
-# since then the rule no longer matches the netlist.
+# Only pins within BOUNDARY_REACH um of a row are served. Host and memory pins stand at the spine's
+# height. North and south pins are served only where a strip of rows runs from the pin to the spine,
+# and their registers then go to the spine at the strip's end: the clock tree stays in the spine,
+# and the strip holds only the port net's buffers. On pwr_sw_en the placer had left the register
+# 175 um east along the spine from the strip. A design with no register to move is an error, since
+# then the rule no longer matches the netlist.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,44 +25,71 @@ proc boundary_is_register {inst} {
   return [regexp {^(S?DFF|SDF|ASYNC_DFF)} [$master getName]]
 }
 
-# The register a port's net ties to directly, or "".
+proc boundary_is_gate {inst} {
+  regexp {^(INV|BUF|HB[0-9])} [[$inst getMaster] getName]
+}
+
+# The register that a port ties to, directly or through one inverter or buffer, and that cell, or
+# "". An output's port net may also feed a few cells inside the top (pwr_sw_en feeds the sequencer
+# back). A port net that fans out wider stays where its loads pull it (mem_rsp_ready, 491 loads).
 proc boundary_register {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} { return "" }
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1} { return "" }
-  set iterm [lindex $iterms 0]
-  set inst [$iterm getInst]
-  if {![boundary_is_register $inst]} { return "" }
-  set pin [[$iterm getMTerm] getName]
-  if {[$bterm getIoType] eq "INPUT" && $pin eq "D"} { return $inst }
-  if {[$bterm getIoType] eq "OUTPUT" && $pin in {Q QN}} { return $inst }
-  return ""
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] != 1} { return "" }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {[boundary_is_register $inst]} {
+      return [expr {[[$iterm getMTerm] getName] eq "D" ? [list $inst ""] : ""}]
+    }
+    if {![boundary_is_gate $inst]} { return "" }
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} { return "" }
+    set register [[lindex $loads 0] getInst]
+    return [expr {[boundary_is_register $register] ? [list $register $inst] : ""}]
+  }
+  if {[$bterm getIoType] ne "OUTPUT"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  set inst [$driver getInst]
+  if {[boundary_is_register $inst]} {
+    return [expr {[llength $iterms] == 1 && [[$driver getMTerm] getName] in {Q QN} ? [list $inst ""] : ""}]
+  }
+  if {![boundary_is_gate $inst] || [llength $iterms] > 4} { return "" }
+  set source [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$source eq "NULL" || [[$source getMTerm] getName] ni {Q QN}} { return "" }
+  set register [$source getInst]
+  return [expr {[boundary_is_register $register] ? [list $register $inst] : ""}]
 }
 
-# Row boxes, as {xMin yMin xMax yMax}
+# Row boxes, as {xMin yMin xMax yMax}; spine rows cross the die's centre line
+set die [$block getDieArea]
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set rows {}
+set spine_low [$die yMax]
+set spine_high [$die yMin]
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box xMin] <= $die_centre && [$box xMax] >= $die_centre} {
+    set spine_low [expr {min($spine_low, [$box yMin])}]
+    set spine_high [expr {max($spine_high, [$box yMax])}]
+  }
+}
+set spine_rows {}
+foreach row $rows {
+  if {[lindex $row 1] >= $spine_low && [lindex $row 3] <= $spine_high} {
+    lappend spine_rows $row
+  }
 }
 
-set moved 0
-set far 0
-set total_shift 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getName] in {clk hclk}} continue
-  set inst [boundary_register $bterm]
-  if {$inst eq ""} continue
-  set pins [$bterm getBPins]
-  if {[llength $pins] == 0} continue
-  set pin_box [[lindex $pins 0] getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-
-  # The nearest point of any row that the cell fits in
+# The nearest point of ROWS, in which a cell WIDTH by HEIGHT fits, to the point PX PY, as
+# {distance x y}
+proc boundary_nearest {rows px py width height} {
   set best ""
   foreach row $rows {
     lassign $row x0 y0 x1 y1
@@ -70,14 +100,43 @@ foreach bterm [$block getBTerms] {
       set best [list $distance $x $y]
     }
   }
+  return $best
+}
+
+set moved 0
+set through_gate 0
+set far 0
+set total_shift 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk hclk}} continue
+  set found [boundary_register $bterm]
+  if {$found eq ""} continue
+  lassign $found inst gate
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} continue
+  set pin_box [[lindex $pins 0] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+
+  set best [boundary_nearest $rows $px $py $width $height]
   if {$best eq "" || [lindex $best 0] > $reach} {
     incr far
     continue
+  }
+  if {$py >= [$die yMax] - $dbu || $py <= [$die yMin] + $dbu} {
+    set best [boundary_nearest $spine_rows $px $py $width $height]
   }
   lassign [$inst getLocation] old_x old_y
   lassign $best distance x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  if {$gate ne ""} {
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    incr through_gate
+  }
   incr moved
   set total_shift [expr {$total_shift + abs($x - $old_x) + abs($y - $old_y)}]
 }
@@ -85,5 +144,5 @@ foreach bterm [$block getBTerms] {
 if {$moved == 0} {
   utl::error FLW 260 "Boundary registers: no register ties directly to a port within reach of a row."
 }
-utl::info FLW 261 [format "Boundary registers: %d moved to the row nearest their pin (mean shift %.1f um); %d more serve pins beyond %.0f um of a row and stay." \
-  $moved [expr {double($total_shift) / $moved / $dbu}] $far [expr {double($reach) / $dbu}]]
+utl::info FLW 261 [format "Boundary registers: %d moved to the row nearest their pin (mean shift %.1f um), %d of them with the inverter or buffer to their port; %d more serve pins beyond %.0f um of a row and stay." \
+  $moved [expr {double($total_shift) / $moved / $dbu}] $through_gate $far [expr {double($reach) / $dbu}]]

@@ -18,11 +18,16 @@ proc um {value} {
 }
 
 # SLICES
+# Spine rows cross the die's centre line. The other rows stand in the strips beside the slices.
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set spine_bottom 1e9
 set spine_top 0
 foreach row [$block getRows] {
-  set spine_bottom [expr {min($spine_bottom, [um [[$row getBBox] yMin]] - 2.0)}]
-  set spine_top [expr {max($spine_top, [um [[$row getBBox] yMax]] + 2.0)}]
+  set box [$row getBBox]
+  if {[$box xMin] <= $die_centre && [$box xMax] >= $die_centre} {
+    set spine_bottom [expr {min($spine_bottom, [um [$box yMin]] - 2.0)}]
+    set spine_top [expr {max($spine_top, [um [$box yMax]] + 2.0)}]
+  }
 }
 set rows {north {} south {}}
 foreach inst [$block getInsts] {
@@ -46,7 +51,13 @@ foreach inst [$block getInsts] {
   }
   dict lappend rows $row [list [um [$box xMin]] [um [$box xMax]] [$inst getName]]
 }
+set slice_west [um [$die xMax]]
+set slice_east [um [$die xMin]]
 dict for {row slices} $rows {
+  foreach slice $slices {
+    set slice_west [expr {min($slice_west, [lindex $slice 0])}]
+    set slice_east [expr {max($slice_east, [lindex $slice 1])}]
+  }
   if {[llength $slices] != 4} {
     fail "[llength $slices] slices in the $row row"
     continue
@@ -102,21 +113,28 @@ if {!$found} {
 }
 
 # PIN SIDES
+# North and south pins stand at a strip, within 2 um of the slice edges, so that their nets run
+# down the strip and can be buffered there: the AHB and power-state pins, scan_en and test_mode at
+# the west strip, each scan_in and scan_out at the strip on the side of its chain's end (SCAN PIN
+# SIDES below).
 set sides {
-  west  {M4 M6} {clk rst_n host_*}
-  east  {M4 M6} {mem_*}
-  north {M7}    {hclk hresetn ahb_* pwr_*}
-  south {M7}    {scan_* test_mode}
+  west  {M4 M6} {clk rst_n host_*}           {}
+  east  {M4 M6} {mem_*}                      {}
+  north {M5 M7} {hclk hresetn ahb_* pwr_*}   west
+  south {M5 M7} {scan_en test_mode}          west
+  south {M5 M7} {scan_in* scan_out*}         chain
 }
+set scan_pin_x [dict create]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   set expected ""
-  foreach {side layers patterns} $sides {
+  foreach {side layers patterns strip} $sides {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set expected $side
         set allowed $layers
+        set expected_strip $strip
       }
     }
   }
@@ -127,33 +145,65 @@ foreach bterm [$block getBTerms] {
       set side [expr {$x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" :
                       $y >= [$die yMax] - 1000 ? "north" : "south"}]
       set layer [[$box getTechLayer] getName]
+      set strip [expr {[um $x] <= $slice_west + 2.0 ? "west" : [um $x] >= $slice_east - 2.0 ? "east" : ""}]
       if {$side ne $expected || $layer ni $allowed} {
         fail "$name on the $side edge on $layer"
       } elseif {$side in {west east} && ([um $y] < $spine_bottom || [um $y] > $spine_top)} {
         fail "$name on the $side edge outside the spine"
+      } elseif {$side in {north south} && $strip eq ""} {
+        fail "$name on the $side edge beside the slices, not at a strip"
+      } elseif {$side in {north south} && $expected_strip eq "chain"} {
+        dict set scan_pin_x $name [um $x]
+      } elseif {$side in {north south} && $strip ne $expected_strip} {
+        fail "$name on the $side edge at the $strip strip, not the $expected_strip"
       }
     }
   }
 }
 
 # UTILIZATION
-# The top's cells sit only in the spine rows, which must keep room for the repeaters and hold
-# buffers that clock tree and routing add, so the rows are held to 60%.
-set row_area 0.0
+# The top's cells sit in the spine rows and, for the north and south port nets, in the four strips.
+# Each must keep room for the repeaters and hold buffers that clock tree and routing add, so each is
+# held to 60% on its own.
+proc row_part {box} {
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$y > $::spine_bottom && $y < $::spine_top} {
+    return spine
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  return [expr {$y > $::spine_top ? "north" : "south"}]-[expr {$x < $::die_centre ? "west" : "east"}]
+}
+
+set parts {spine north-west north-east south-west south-east}
+set row_area [dict create]
+set cell_area [dict create]
+foreach part $parts {
+  dict set row_area $part 0.0
+  dict set cell_area $part 0.0
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  dict set row_area [row_part $box] [expr {[dict get $row_area [row_part $box]] + [um [$box dx]] * [um [$box dy]]}]
 }
-set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set part [row_part [$inst getBBox]]
+  dict set cell_area $part [expr {[dict get $cell_area $part] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $cell_area / $row_area}]
-puts [format "spine utilization %.1f%% (%.0f um2 of cells and taps in %.0f um2 of rows)" $utilization $cell_area $row_area]
-if {$utilization > 60.0} {
-  fail [format "spine rows %.1f%% full" $utilization]
+foreach part $parts {
+  if {[dict get $row_area $part] == 0.0} {
+    if {[dict get $cell_area $part] > 0.0} {
+      fail [format "%.0f um2 of cells in the %s, which has no rows" [dict get $cell_area $part] $part]
+    }
+    continue
+  }
+  set utilization [expr {100.0 * [dict get $cell_area $part] / [dict get $row_area $part]}]
+  puts [format "%s utilization %.1f%% (%.0f um2 of cells and taps in %.0f um2 of rows)" $part $utilization \
+    [dict get $cell_area $part] [dict get $row_area $part]]
+  if {$utilization > 60.0} {
+    fail [format "%s rows %.1f%% full" $part $utilization]
+  }
 }
 
 # ROUTING LAYERS
@@ -249,12 +299,44 @@ proc driving_port {net} {
   return ""
 }
 
+# Ports that a slice's scan output reaches through its clamp, the AND with test_mode and buffers
+proc driven_ports {net} {
+  set ports {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach each $nets {
+      foreach bterm [$each getBTerms] {
+        lappend ports [$bterm getName]
+      }
+      foreach iterm [$each getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB[0-9]|AND2)} [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return $ports
+}
+
+# Where each chain starts and ends, by port, in um from the west edge
+set chain_end_x [dict create]
 set slice_chains 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "rmc_slice"} continue
+  set centre [um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
   foreach iterm [$inst getITerms] {
-    if {[string match "scan_in*" [[$iterm getMTerm] getName]] && [string match "scan_in*" [driving_port [$iterm getNet]]]} {
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[string match "scan_in*" $pin] && [string match "scan_in*" [set port [driving_port [$iterm getNet]]]]} {
       incr slice_chains
+      dict set chain_end_x $port $centre
+    } elseif {[string match "scan_out*" $pin]} {
+      foreach port [driven_ports [$iterm getNet]] {
+        dict set chain_end_x $port $centre
+      }
     }
   }
 }
@@ -285,6 +367,10 @@ dict for {chain clock} $chain_clocks {
     if {$root ne $clock} {
       fail "scan chain $chain ($clock) holds [$flop getName], clocked from '$root'"
     }
+    if {$length == 0} {
+      dict set chain_end_x "scan_in\[$chain\]" [um [lindex [$flop getLocation] 0]]
+    }
+    dict set chain_end_x "scan_out\[$chain\]" [um [lindex [$flop getLocation] 0]]
     incr length
     set net [[$flop findITerm QN] getNet]
   }
@@ -300,6 +386,29 @@ foreach inst [$block getInsts] {
     fail "scan flop [$inst getName] is on no chain"
   } elseif {[string match DFF* $master]} {
     fail "flop [$inst getName] ($master) is not a scan flop"
+  }
+}
+
+# SCAN PIN SIDES
+# A scan_in stands under the strip on the side of its chain's head, a scan_out under the side of its
+# tail, and a slice's chain takes its slice's side.
+dict for {name x} $scan_pin_x {
+  if {![dict exists $chain_end_x $name]} {
+    fail "$name reaches no chain"
+    continue
+  }
+  set end [dict get $chain_end_x $name]
+  set end_side [expr {[um $die_centre] > $end ? "west" : "east"}]
+  set pin_side [expr {$x <= $slice_west + 2.0 ? "west" : "east"}]
+  if {$pin_side ne $end_side} {
+    fail [format "%s at the %s strip, its chain's end at x = %.1f um in the %s" $name $pin_side $end $end_side]
+  }
+}
+foreach chain {32 33 34 35 36} {
+  set head "scan_in\[$chain\]"
+  set tail "scan_out\[$chain\]"
+  if {[dict exists $chain_end_x $head] && [dict exists $chain_end_x $tail]} {
+    puts [format "scan chain %d from x = %.1f to %.1f um" $chain [dict get $chain_end_x $head] [dict get $chain_end_x $tail]]
   }
 }
 

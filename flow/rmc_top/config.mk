@@ -51,9 +51,6 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 # Synthesis buffers are dropped rather than repaired at the floorplan: on wire-load estimates the
 # repair ran for many minutes, and placement redoes it.
 export REMOVE_ABC_BUFFERS = 1
-export IO_CONSTRAINTS      = $(TOP_FLOW)/pins.tcl
-export IO_PLACER_H         = M4 M6
-export IO_PLACER_V         = M7
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 
@@ -71,6 +68,10 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# Pins are placed after the chains are cut, so that pins.tcl finds the ends of each chain.
+export PRE_IO_PLACEMENT_TCL   = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/pre_resize.tcl

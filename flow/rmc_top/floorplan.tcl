@@ -63,27 +63,41 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
-# SPINE ROWS
-# Rows stay only in the spine less a 2 um halo along each slice row, and rows that cross the
-# keep-out are cut around it, so that neither taps nor rails reach there.
+# SPINE AND STRIP ROWS
+# Rows stay in the spine less a 2 um halo along each slice row, and rows that cross the keep-out
+# are cut around it, so that neither taps nor rails reach there. North and south of the spine, rows
+# stay only in the west and east strips between the die edge and the slices, less the same halo.
+# The north and south port nets run along these strips, and their buffers and repeaters stand there.
 set halo 2.0
 set row_halo [expr {round($halo * $dbu)}]
 set rows_low [expr {round($spine_bottom * $dbu) + $row_halo}]
 set rows_high [expr {round($spine_top * $dbu) - $row_halo}]
+set strip_west [[$block getDieArea] xMax]
+set strip_east 0
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  set strip_west [expr {min($strip_west, [$box xMin] - $row_halo)}]
+  set strip_east [expr {max($strip_east, [$box xMax] + $row_halo)}]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
-    odb::dbRow_destroy $row
-    continue
-  }
-  if {[$box yMax] <= [lindex $keepout 1] || [$box yMin] >= [lindex $keepout 3]} {
-    continue
-  }
   set site [$row getSite]
   set site_width [$site getWidth]
   set name [$row getName]
   set origin [$row getOrigin]
   set orient [$row getOrient]
+  if {[$box yMin] < $rows_low || [$box yMax] > $rows_high} {
+    set west_sites [expr {($strip_west - [lindex $origin 0]) / $site_width}]
+    set east_x [expr {[lindex $origin 0] + $site_width * int(ceil(double($strip_east - [lindex $origin 0]) / $site_width))}]
+    set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_strip_west $site {*}$origin $orient HORIZONTAL $west_sites $site_width
+    odb::dbRow_create $block ${name}_strip_east $site $east_x [lindex $origin 1] $orient HORIZONTAL $east_sites $site_width
+    continue
+  }
+  if {[$box yMax] <= [lindex $keepout 1] || [$box yMin] >= [lindex $keepout 3]} {
+    continue
+  }
   set west_sites [expr {([lindex $keepout 0] - $row_halo - [lindex $origin 0]) / $site_width}]
   set east_x [expr {[lindex $origin 0] + $site_width * int(ceil(double([lindex $keepout 2] + $row_halo - [lindex $origin 0]) / $site_width))}]
   set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
@@ -93,4 +107,5 @@ foreach row [$block getRows] {
 }
 
 puts "floorplan: slices [format %.3f $slice_width] x [format %.3f $slice_height] um, spine [format %.3f $spine_bottom] to [format %.3f $spine_top] um"
+puts "floorplan: strips west of [format %.3f [expr {double($strip_west) / $dbu}]] um and east of [format %.3f [expr {double($strip_east) / $dbu}]] um"
 puts "floorplan: keep-out centre [format %.3f $keepout_x] [format %.3f $keepout_y] um"

@@ -12,12 +12,17 @@ set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SW
 
 # SPINE GRID
 # The core grid follows the core, so the core is narrowed to the spine rows while the grid is built
-# and widened again in post_grid.tcl; the placer needs a core that holds the slices.
+# and widened again in post_grid.tcl; the placer needs a core that holds the slices. Spine rows are
+# those that cross the die's centre line. The M1 and M2 rails follow every row, the strips' rows too.
+set die_centre [expr {[[$block getDieArea] xMax] / 2}]
 set row_low [[$block getDieArea] yMax]
 set row_high 0
 foreach row [$block getRows] {
-  set row_low [expr {min($row_low, [[$row getBBox] yMin])}]
-  set row_high [expr {max($row_high, [[$row getBBox] yMax])}]
+  set box [$row getBBox]
+  if {[$box xMin] <= $die_centre && [$box xMax] >= $die_centre} {
+    set row_low [expr {min($row_low, [$box yMin])}]
+    set row_high [expr {max($row_high, [$box yMax])}]
+  }
 }
 set core [$block getCoreArea]
 $block setCoreArea [odb::new_Rect [$core xMin] $row_low [$core xMax] $row_high]
@@ -45,6 +50,41 @@ add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name slices -macro -cells rmc_slice -grid_over_boundary -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.4 -pitch 2.7 -offset 2.0 -nets {VDD_SW VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen -dont_add_pins
+pdngen -reset
+
+# STRIP STRAPS
+# The strips' rails take VDD_AON from the spine's M6 straps through M7 straps that run the strips'
+# full height, a pair every 2.7 um, since the M8 and M9 supply straps over the slice rows carry
+# VDD_SW. The grid builder connects these straps to the rails and M6 straps already built, so each
+# strip is built after the spine, one at a time on a core narrowed to it. That core reaches 0.2 um
+# past the core's north and south edges, or the grid builder drops the vias of the outermost rows'
+# ground rails (PDN-0195).
+set reach [expr {round(0.2 * $dbu)}]
+set west_end [$core xMin]
+set east_end [$core xMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $row_low && [$box yMin] < $row_high} continue
+  if {[$box xMax] < $die_centre} {
+    set west_end [expr {max($west_end, [$box xMax])}]
+  } else {
+    set east_end [expr {min($east_end, [$box xMin])}]
+  }
+}
+set strips [list west [list [$core xMin] $west_end] east [list $east_end [$core xMax]]]
+foreach {side span} $strips {
+  set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SW
+  $block setCoreArea [odb::new_Rect [lindex $span 0] [expr {[$core yMin] - $reach}] [lindex $span 1] [expr {[$core yMax] + $reach}]]
+  define_pdn_grid -name strip_$side -voltage_domains CORE
+  add_pdn_stripe -grid strip_$side -layer M7 -width 0.544 -spacing 0.4 -pitch 2.7 -offset 0.5 -nets {VDD_AON VSS}
+  add_pdn_connect -grid strip_$side -layers {M2 M7}
+  add_pdn_connect -grid strip_$side -layers {M6 M7} -cut_pitch {0.34 0.08}
+  pdngen -dont_add_pins
+  pdngen -reset
+}
+set_voltage_domain -name CORE -power VDD_AON -ground VSS -secondary_power VDD_SW
+$block setCoreArea [odb::new_Rect [$core xMin] $row_low [$core xMax] $row_high]
 
 # BUMP STRAPS
 # M8 and M9 follow the bump map. Under each row and column of pads lie a wide VSS strap and a wide
@@ -90,12 +130,23 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
-# M8, horizontal: 5 um under the pads and halfway between them
+# M8, horizontal: 5 um under the pads and halfway between them. Over the strips the supply straps
+# carry VDD_AON, and they join the strips' M9 straps to their M7 straps.
+set strip_west [expr {double($west_end) / $dbu + 1.0}]
+set strip_east [expr {double($east_end) / $dbu - 1.0}]
 foreach y $bump_y {
   foreach {centre width} [list $y 5.0 [expr {$y + $pitch / 2}] 5.0] {
     if {$centre + 5 > $die_height} continue
+    set y1 [expr {$centre + 1.0}]
+    set y2 [expr {$centre + 1.0 + $width}]
     strap VSS M8 0 [expr {$centre - 1.0 - $width}] $die_width [expr {$centre - 1.0}]
-    strap [supply_net $centre] M8 0 [expr {$centre + 1.0}] $die_width [expr {$centre + 1.0 + $width}]
+    if {[supply_net $centre] eq "VDD_AON"} {
+      strap VDD_AON M8 0 $y1 $die_width $y2
+    } else {
+      strap VDD_AON M8 0 $y1 $strip_west $y2
+      strap VDD_SW M8 [expr {$strip_west + 1.0}] $y1 [expr {$strip_east - 1.0}] $y2
+      strap VDD_AON M8 $strip_east $y1 $die_width $y2
+    }
   }
 }
 
@@ -114,6 +165,14 @@ foreach x $bump_x {
   if {$centre + 5 > $die_width} continue
   strap VSS M9 [expr {$centre - 6.0}] 0 [expr {$centre - 1.0}] $die_height
   strap VDD_SW M9 [expr {$centre + 1.0}] 0 [expr {$centre + 6.0}] $die_height
+}
+
+# M9 over the strips. A 5 um VDD_AON strap down the middle of each strip takes the spine's M8 supply
+# straps to the strips' ends. For 0.27 mW in the strip cells (the timer's power at default activity),
+# the north end of the west strip read 21.57 mV (3.08%) of VDD_AON drop with the strips' M7 straps
+# alone and 11.01 mV (1.57%) with these straps, of which 6 to 8 mV is already at the strip's spine end.
+foreach middle [list [expr {double($west_end) / $dbu / 2}] [expr {(double($east_end) / $dbu + $die_width) / 2}]] {
+  strap VDD_AON M9 [expr {$middle - 2.5}] 0 [expr {$middle + 2.5}] $die_height
 }
 
 # SUPPLY PINS

@@ -1,6 +1,11 @@
 # PORT NETS HELD DURING PLACEMENT
 unset_dont_touch [get_nets $::held_port_nets]
 
+# SCAN PIN SIDES (scan_pins.tcl): a scan pin whose chain end has crossed the die's centre moves to
+# the other strip, before the port buffers and the repair take its net.
+source $::env(TOP_FLOW)/scan_pins.tcl
+utl::info FLW 273 "Scan pins: [scan_pins_follow_chains] moved to the strip of their chain's end."
+
 # BOUNDARY REGISTERS (boundary_registers.tcl): each register that a port ties to directly goes to
 # the row nearest its pin, before detailed placement legalises it.
 source $::env(TOP_FLOW)/boundary_registers.tcl
