@@ -128,4 +128,7 @@ top_cts_23,rmc_top,"4_1_cts of top_place_23 (56 gate copies; 136 leaves split wi
 top_grt_23,rmc_top,"5_1_grt of top_cts_23 (1291367 um; no overflow; 0 antenna; 7.3 min at 8 threads; own timing with placement parasitics in func at SS: setup -14.8 ps at 11 endpoints, hold -5.1 ps)",slice_swap_11 final,62526,-0.0148,-0.080,-0.0051,0,,11930,6cbc940
 top_route_23,rmc_top,"5_route and 6_final of top_grt_23 (0 violations after six passes: 32318 4319 3059 113 3 0; 1147432 um; 861232 vias; 0 antenna; 2 h 09 min at 12 threads; 19.4 GB; GDS written with the slice of slice_swap_11)",slice_swap_11 final,,,,,0,0,,6cbc940
 rmc_top_route23p,rmc_top,"signoff run --only (23 checks; drc, rtl, bench, coverage and mutants left out) on top_route_23 before its ECO (SIGNOFF FAIL: 17 pass; macros, ir, lvs and clock slew pass and only their pending rows fail; setup SS -63.5 ps at 127 endpoints; output mem_rsp_ready -15.7 ps; hold -39.4/-59.0/-68.8 ps at 74/236/439 endpoints; 163 to 197 slew pins; port skew 73.9 ps at 23 registers; IR VDD_AON 1.26% VDD_SW 1.69% VSS 1.53%; routing 6 of 6; 397.1 mW; 23 min at -j 12)",slice_swap_11 final,,-0.0635,-3.218,-0.0688,,,11930,6cbc940
-top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p: first try stopped in repair_design (RSZ-0074 on a net that the ECO's own port buffer had split while its old wire stayed); second try without those buffers: setup repaired to +10.6 ps (13 buffers; 47 resized), hold from -68.8 ps and TNS -6.3 ns to -33.2 ps and -0.06 ns in about 1700 passes, then no progress on g_egress[3] head_mark[2] for over 1000 passes; stopped",slice_swap_11 final,,,,,,,,6cbc940
+top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p, three tries: the first stopped in repair_design (RSZ-0074 on a net that the ECO's own port buffer had split while its old wire stayed); the second, without those buffers, took hold from -68.8 ps (TNS -6.3 ns) to -33.2 ps (TNS -0.06 ns) in about 1700 passes and then held one endpoint for over 1000 more, and was stopped; the third, bounded at 2000 passes: setup +10.6 ps after 13 buffers and 47 resized cells, 488 hold buffers, 6306 cells new resized or moved by legalisation, 1850 nets rerouted; global-route parasitics setup -13.4 ps and hold -27.9 ps; the router's first pass stood at 16277 violations at 90% after 31 minutes at 12 threads and was stopped for the landing; no database written",slice_swap_11 final,,,,,,,,64e5b7b
+top_place_strips_1,rmc_top,"2_floorplan to 3_place with rows in the west and east edge strips and the north and south pins over them, from top_place_23's synthesis (0 of 165 port pins over 0.32 ns; setup -78.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +38.4 ps; 3 threads)",slice_swap_11 final,,-0.0786,-0.0786,0.0282,,,,uncommitted
+top_place_strips_2,rmc_top,"the same with the review's fixes (boundary registers behind one buffer or inverter, pins off the straps on M5 and M7, scan pins by chain end, per-strip checks; 0 port pins over 0.32 ns; setup -97.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +163.1 ps; floorplan check passes and its 12 bad inputs fail; 3 threads)",slice_swap_11 final,,-0.0976,-0.0976,0.0281,,,,acf9e16
+flat_route23,rmc_top,"flat timing of top_route_23 with slice_swap_11 on sign-off parasitics, before the ECO (slow: setup -63.5 ps, TNS -3.224 ns, hold -39.4 ps, boundary setup +55.6 ps, boundary hold +47.0 ps; fast: hold -68.8 ps, boundary hold -14.2 ps)",slice_swap_11 final,,-0.0635,-3.2242,-0.0688,,,,64e5b7b

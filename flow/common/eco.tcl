@@ -105,7 +105,24 @@ if {$repair} {
 foreach name $::eco_keep_nets {
   [$block findNet $name] setDoNotTouch 0
 }
+
+# LEGALISATION
+# Cells that the repairs left where and as they were stay LOCKED, so that only new and resized cells
+# move. Unlocked, legalisation moved 6,306 cells around 488 hold buffers on the top, and the router's
+# first pass over their nets stood at 14,655 violations at 80% after 40 minutes (top_eco_23).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Cells that are new, changed master or moved, and the nets on their pins.
