@@ -132,3 +132,4 @@ top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p,
 top_place_strips_1,rmc_top,"2_floorplan to 3_place with rows in the west and east edge strips and the north and south pins over them, from top_place_23's synthesis (0 of 165 port pins over 0.32 ns; setup -78.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +38.4 ps; 3 threads)",slice_swap_11 final,,-0.0786,-0.0786,0.0282,,,,uncommitted
 top_place_strips_2,rmc_top,"the same with the review's fixes (boundary registers behind one buffer or inverter, pins off the straps on M5 and M7, scan pins by chain end, per-strip checks; 0 port pins over 0.32 ns; setup -97.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +163.1 ps; floorplan check passes and its 12 bad inputs fail; 3 threads)",slice_swap_11 final,,-0.0976,-0.0976,0.0281,,,,acf9e16
 flat_route23,rmc_top,"flat timing of top_route_23 with slice_swap_11 on sign-off parasitics, before the ECO (slow: setup -63.5 ps, TNS -3.224 ns, hold -39.4 ps, boundary setup +55.6 ps, boundary hold +47.0 ps; fast: hold -68.8 ps, boundary hold -14.2 ps)",slice_swap_11 final,,-0.0635,-3.2242,-0.0688,,,,64e5b7b
+top_eco_23_dry,rmc_top,"ECO_DRY=1 run of the ECO stage on top_route_23 with unchanged cells locked during legalisation (the same 488 hold buffers; 4650 cells new resized or moved against 6306 unlocked; global-route parasitics setup -13.4 ps and hold -27.9 ps; stops before routing)",slice_swap_11 final,,-0.0134,,-0.0279,,,,a141ee2

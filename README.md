@@ -45,7 +45,7 @@ The machine has been replaced three times, each time with the build folder: the 
 | top clocks | sign-off's skew and slew limits | clock slew passes (no pin over 60 ps); port-register skew 73.9 ps at SS against 58.8 (23 of 875 registers) and 61.6 ps at TT (5), worst `u_power_seq.command[0]` | rmc_top_route23p |
 | flat timing across the hierarchy | met | before the top's ECO: slow: setup -63.5 ps (TNS -3.224 ns), hold -39.4 ps, boundary setup +55.6 ps and hold +47.0 ps; fast: hold -68.8 ps, boundary hold -14.2 ps (`runs/flat_timing_route23.txt`); earlier, on the stand-in's pins: slow setup -54.8 ps, fast hold -26.4 ps (`runs/flat_timing_route22.txt`) | flat_route23 on top_route_23 and slice_swap_11, 6cbc940; flat_route22, 6094571 |
 | top static IR drop | 2% | VDD_AON 1.26%, VDD_SW 1.69%, VSS 1.53% with the grid of bd70d0c (`runs/ir_top_*.png`); the 2.32% and 2.11% of rmc_top_route22p came with the stand-in's slice pins | rmc_top_route23p |
-| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down pass (`runs/gates/final15_*.txt`); again on the global-route netlist of top_grt_17 with the slice of slice_swap_10 (`runs/gates/grt17_*.txt`); again on top_grt_22's netlist with the slice of slice_swap_11 (`runs/gates/grt22_*.txt`) | top_route_15 and slice_swap_9; top_grt_17 and slice_swap_10, d16b018; top_grt_22 and slice_swap_11, 6094571 |
+| top gate-level checks on the final netlists | pass | scan shift 37 of 37 chains, four-state reset and power-down of VDD_SW pass on top_route_23's final netlist with the slice of slice_swap_11 (`runs/gates/final23_*.txt`); earlier on top_grt_22's and top_grt_17's netlists and on top_route_15 (`runs/gates/grt22_*.txt`, `runs/gates/grt17_*.txt`, `runs/gates/final15_*.txt`) | top_route_23 and slice_swap_11, 6cbc940 |
 | top detailed route | no violation | 0 after six passes (32,318 after the first), 1,147,432 um, 861,232 vias, no antenna violation, 2 h 09 min at 12 threads | top_route_23, 6cbc940 |
 | read hit, port to port | at most 11 cycles | 11 | bench `workload`, 53809a1; again in slice_route_5 |
 | hit stream at the host port | at least 95% | 100% over all slices, 100% to one slice | bench `workload`, 53809a1; again in slice_route_5 |
