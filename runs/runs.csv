@@ -133,3 +133,6 @@ top_place_strips_1,rmc_top,"2_floorplan to 3_place with rows in the west and eas
 top_place_strips_2,rmc_top,"the same with the review's fixes (boundary registers behind one buffer or inverter, pins off the straps on M5 and M7, scan pins by chain end, per-strip checks; 0 port pins over 0.32 ns; setup -97.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +163.1 ps; floorplan check passes and its 12 bad inputs fail; 3 threads)",slice_swap_11 final,,-0.0976,-0.0976,0.0281,,,,acf9e16
 flat_route23,rmc_top,"flat timing of top_route_23 with slice_swap_11 on sign-off parasitics, before the ECO (slow: setup -63.5 ps, TNS -3.224 ns, hold -39.4 ps, boundary setup +55.6 ps, boundary hold +47.0 ps; fast: hold -68.8 ps, boundary hold -14.2 ps)",slice_swap_11 final,,-0.0635,-3.2242,-0.0688,,,,64e5b7b
 top_eco_23_dry,rmc_top,"ECO_DRY=1 run of the ECO stage on top_route_23 with unchanged cells locked during legalisation (the same 488 hold buffers; 4650 cells new resized or moved against 6306 unlocked; global-route parasitics setup -13.4 ps and hold -27.9 ps; stops before routing)",slice_swap_11 final,,-0.0134,,-0.0279,,,,a141ee2
+top_place_24,rmc_top,"2_floorplan to 3_place with the edge strips (flow of acf9e16) from top_place_23's synthesis in a work folder of its own (the same placement as top_place_strips_2: setup -97.6 ps at mem_rsp_ready alone; 431 boundary registers; 495 port buffers; 2 scan pins moved; floorplan check passes; spine 26.2% and strips 2.5 to 6.8%; 6 threads)",slice_swap_11 final,57110,-0.0976,-0.0976,0.0281,,,11136,acf9e16
+top_cts_24,rmc_top,"4_1_cts of top_place_24 (53 gate copies; 138 leaves split with 240 buffers; setup repaired; 2459 hold buffers to the 10 ps margin; slices' registers 641.5 ps against the ungated median 612.4; 6 threads)",slice_swap_11 final,,,,,,,,acf9e16
+top_grt_24,rmc_top,"5_1_grt of top_cts_24 (1276176 um; no overflow, M7 0.41%; 0 antenna; 6.5 min at 6 threads; own timing with placement parasitics in func at SS: setup -42.2 ps at 7 endpoints, worst u_ingress.spine_wdata[31] into g_slice[4]; hold -19.0 ps)",slice_swap_11 final,,-0.0422,-0.1016,-0.0190,0,,,acf9e16

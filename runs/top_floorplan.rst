@@ -93,3 +93,11 @@ The floorplan check passes on it, and each of its twelve bad inputs fails.
 The setup miss is the reset path to ``mem_rsp_ready`` on the east edge in every run, which the strips do not touch.
 
 Not yet run on the strips: the clock tree (``hclk`` now enters at the north-west corner and runs down the west strip), routing (pin access on M5 and M7 at the strap exclusions), and sign-off. The drop of VDD_AON at the north end of the west strip was estimated at 11.0 mV (1.57%) with the timer's default activity for the strip cells alone, and the spine adds 1 to 2 mV there; sign-off's IR check on a routed strip floorplan is the measure.
+
+The committed flow (acf9e16) was then run on the strips from top_place_23's synthesis, at six threads in a work folder of its own (``TOP_WORK=build/rmc_top_strips``), through global route:
+
+* top_place_24: the same placement as top_place_strips_2 at three threads (setup -97.6 ps at ``mem_rsp_ready`` alone, 431 boundary registers, 2 scan pins moved); the floorplan check passes.
+* top_cts_24: 53 clock-gate copies, 138 leaves split with 240 buffers, 2,459 hold buffers to the 10 ps margin; the slices' registers at 641.5 ps against the ungated median of 612.4 ps. ``hclk``'s tree now starts in the west strip.
+* top_grt_24: no overflow on any layer (M2 21.81%, M3 22.95%, M4 27.29%, M5 10.58%, M6 21.74%, M7 0.41%), 1,276,176 um, no antenna violation. With placement parasitics in ``func`` at SS: setup -42.2 ps at 7 endpoints (TNS -0.102 ns; ``u_ingress.spine_wdata[31]`` into two slices), hold -19.0 ps (top_grt_23: -14.8 and -5.1 ps).
+
+Its detailed route, which takes about 2 h 10 min, did not fit in the session; the global route is kept in that work folder for the next.

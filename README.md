@@ -37,7 +37,7 @@ The machine has been replaced three times, each time with the build folder: the 
 | top after its clock tree, slow corner, placement parasitics | no failing endpoint | setup -20 ps at 36 endpoints (`mem_rsp_ready`); hold -158 ps after 8,803 hold buffers, TNS -105 ns | top_cts_7, e4a8bfe |
 | top after the new tree, on the routed slice's views, placement parasitics | no failing endpoint | setup +1.3 ps after repair of 70 endpoints; hold met with a 10 ps margin after 2,098 hold buffers; flops 541 to 630 ps, slices' registers about 634 ps | top_cts_13, 78c634d |
 | top after the tree of top_cts_17, slice of slice_route_9 after its tree, placement parasitics | no failing endpoint | setup -36.9 ps at 52 endpoints (TNS -0.882 ns; `host_rsp_ready` and `mem_req_ready` into clock-gate enables, `u_lease`), hold -15.6 ps; 54 clock-gate copies, 140 leaves split, 3,115 hold buffers; slices' registers 82 ps after the top's median | top_cts_17, d16b018 |
-| top global route | no overflow | 0 on every layer, 1,291,367 um, no antenna violation, setup -14.8 ps at 11 endpoints and hold -5.1 ps with placement parasitics on the slice's final views (tree of top_cts_23); earlier: 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); 0 on every layer, 1,294,214 um, setup -95.2 ps at 46 endpoints and hold -0.9 ps with placement parasitics (tree of top_cts_18); 0 on every layer, 1,283,038 um, no antenna violation, setup -62.8 ps at 3 endpoints and hold -24.5 ps with placement parasitics on the routed slice's views (tree of top_cts_22) | top_grt_23, 6cbc940; top_grt_14, 1b3b14c; top_grt_17, d16b018; top_grt_18, 176f34a; top_grt_22, 6094571 |
+| top global route | no overflow | on the edge strips: 0 on every layer, 1,276,176 um, no antenna violation, setup -42.2 ps at 7 endpoints and hold -19.0 ps with placement parasitics (tree of top_cts_24); 0 on every layer, 1,291,367 um, no antenna violation, setup -14.8 ps at 11 endpoints and hold -5.1 ps with placement parasitics on the slice's final views (tree of top_cts_23); earlier: 0 on every layer, 1,285,654 um (tree of top_cts_14); 0 on every layer, 1,292,022 um, no antenna violation (tree of top_cts_17, grid of bd70d0c); 0 on every layer, 1,294,214 um, setup -95.2 ps at 46 endpoints and hold -0.9 ps with placement parasitics (tree of top_cts_18); 0 on every layer, 1,283,038 um, no antenna violation, setup -62.8 ps at 3 endpoints and hold -24.5 ps with placement parasitics on the routed slice's views (tree of top_cts_22) | top_grt_24, acf9e16; top_grt_23, 6cbc940; top_grt_14, 1b3b14c; top_grt_17, d16b018; top_grt_18, 176f34a; top_grt_22, 6094571 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL in a run of 23 checks before the ECO (drc, rtl, bench, coverage and mutants left out): 17 pass, among them macros, LVS, routing, IR and clock slew on their own (only their pending rows failed, and are removed); slack, electrical and port skew fail (`runs/signoff_top_route23p.txt`). The top's DRC has not been measured | rmc_top_route23p on top_route_23, 6cbc940 |
 | top setup, SS / TT / FF, `func` and `capture` | WNS at least 0 | before the ECO: -63.5 ps at SS (127 endpoints, TNS -3.218 ns, `u_ingress.buffer_read_pointer` into `check_epoch[1]`) and -15.7 ps at the output `mem_rsp_ready`; TT and FF met; `shift` met. The ECO stage repaired it to +10.6 ps on the database, but its routing did not end (top_eco_23). | rmc_top_route23p |
 | top hold, every mode | at least 0 | before the ECO: -39.4 ps at SS (74 endpoints), -59.0 at TT (236), -68.8 at FF (439, TNS -4.475 ns). The ECO stage took it to -33.2 ps at one endpoint (TNS -0.06 ns) on the database, but its routing did not end (top_eco_23). | rmc_top_route23p |
@@ -70,7 +70,7 @@ Closed: the specification and the review table, the two protocol models, the ful
 The design is not signed off: the slice is, the top is not.
 
 Open, largest first:
-- Slew at the north and south port nets: 163 to 197 pins over 0.32 ns, worst 1.50 ns (rmc_top_route23p). The AHB, power-state and scan nets crossed a slice on M7 for about 210 um with no row for a buffer. The floorplan now keeps rows in the west and east edge channels and puts those pins over them (specification, sections Top die and Layers, pins and grid; review rows R4). At placement no port or first load is over the limit (top_place_strips_2); the top has not yet been routed on it.
+- Slew at the north and south port nets: 163 to 197 pins over 0.32 ns, worst 1.50 ns (rmc_top_route23p). The AHB, power-state and scan nets crossed a slice on M7 for about 210 um with no row for a buffer. The floorplan now keeps rows in the west and east edge channels and puts those pins over them (specification, sections Top die and Layers, pins and grid; review rows R4). At placement no port or first load is over the limit (top_place_strips_2). The committed flow took it through its tree and global route (top_grt_24: no overflow, setup -42.2 ps and hold -19.0 ps with placement parasitics, record in `runs/top_floorplan.rst`); its detailed route and sign-off are next.
 - Setup and hold on the routed top: before any ECO, setup -63.5 ps at SS (127 endpoints) and -15.7 ps at the output `mem_rsp_ready`, hold -39.4 to -68.8 ps at 74 to 439 endpoints (rmc_top_route23p; flat timing reads the same, flat_route23). The ECO stage repaired them on the database (setup +10.6 ps, hold -33.2 ps at one endpoint), but legalisation then moved 6,306 cells, and the router's first pass over their nets stood at 16,277 violations, so it was stopped (top_eco_23). The stage now keeps unchanged cells locked during legalisation. The one endpoint that hold repair cannot reach (`g_egress[3]...head_mark[2]`) is clocked about 160 ps after its launch by one leaf's input wire.
 - Port-register skew 73.9 ps against 58.8 at 23 of 875 registers (rmc_top_route23p), worst `u_power_seq.command[0]`.
 - The top's DRC has never been measured, since it takes about 2.5 hours, nor have rtl, bench, coverage and mutants run in a top sign-off run since rmc_top_route10c (CI runs bench, coverage and mutants on every landing). No full `signoff run` of the top has run.
@@ -79,7 +79,7 @@ Open, largest first:
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (specification, section Size).
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI took about 10 to 21 minutes at recent landings; the slice group through global placement sets the length.
-- The last session (figures from commit 64e5b7b and the runs named; records in `runs/top_route.rst`): the build folder survived, so the top was synthesized again on the slice's final views and built through detailed route (top_place_23 to top_route_23, clean after six passes in 2 h 09 min). Its sign-off run before the ECO (rmc_top_route23p) passes macros, LVS, IR and clock slew, whose pending rows are removed. The ECO stage did not end (above). The floorplan gained the edge strips for the north and south port nets, reviewed (rows R4) and judged at placement (top_place_strips_2). Next: build the top on the strips from the floorplan (about 3 hours with its route), the ECO with locked legalisation, and then the top's full sign-off with DRC (about 2.5 hours).
+- The last session (runs on the flows of 6cbc940 and acf9e16, figures recorded up to commit FINALREC; records in `runs/top_route.rst`): the build folder survived, so the top was synthesized again on the slice's final views and built through detailed route (top_place_23 to top_route_23, clean after six passes in 2 h 09 min). Its sign-off run before the ECO (rmc_top_route23p) passes macros, LVS, IR and clock slew, whose pending rows are removed. The ECO stage did not end (above). The floorplan gained the edge strips for the north and south port nets, reviewed (rows R4), judged at placement (top_place_strips_2) and taken through global route (top_grt_24). Next: the top's first full sign-off with DRC (about 2.5 hours, on top_route_23 while its database stands), the detailed route of top_grt_24 (about 2 h 10 min), the ECO with locked legalisation, and the full sign-off of that top.
 - The sessions before it are recorded in `runs/top_route.rst` and `runs/slice_route.rst`: the slice was built and signed off three times with the same figures (the flow repeats exactly at a fixed thread count), the top's tree was rebuilt (top_cts_13 onwards), the port buffers and boundary registers were added, and the top was routed on the stand-in's slice pins once (top_route_22), which the flow now stops (`make top-slice-same`).
 
 ## Building
