@@ -128,11 +128,12 @@ top_cts_23,rmc_top,"4_1_cts of top_place_23 (56 gate copies; 136 leaves split wi
 top_grt_23,rmc_top,"5_1_grt of top_cts_23 (1291367 um; no overflow; 0 antenna; 7.3 min at 8 threads; own timing with placement parasitics in func at SS: setup -14.8 ps at 11 endpoints, hold -5.1 ps)",slice_swap_11 final,62526,-0.0148,-0.080,-0.0051,0,,11930,6cbc940
 top_route_23,rmc_top,"5_route and 6_final of top_grt_23 (0 violations after six passes: 32318 4319 3059 113 3 0; 1147432 um; 861232 vias; 0 antenna; 2 h 09 min at 12 threads; 19.4 GB; GDS written with the slice of slice_swap_11)",slice_swap_11 final,,,,,0,0,,6cbc940
 rmc_top_route23p,rmc_top,"signoff run --only (23 checks; drc, rtl, bench, coverage and mutants left out) on top_route_23 before its ECO (SIGNOFF FAIL: 17 pass; macros, ir, lvs and clock slew pass and only their pending rows fail; setup SS -63.5 ps at 127 endpoints; output mem_rsp_ready -15.7 ps; hold -39.4/-59.0/-68.8 ps at 74/236/439 endpoints; 163 to 197 slew pins; port skew 73.9 ps at 23 registers; IR VDD_AON 1.26% VDD_SW 1.69% VSS 1.53%; routing 6 of 6; 397.1 mW; 23 min at -j 12)",slice_swap_11 final,,-0.0635,-3.218,-0.0688,,,11930,6cbc940
-top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p, three tries: the first stopped in repair_design (RSZ-0074 on a net that the ECO's own port buffer had split while its old wire stayed); the second, without those buffers, took hold from -68.8 ps (TNS -6.3 ns) to -33.2 ps (TNS -0.06 ns) in about 1700 passes and then held one endpoint for over 1000 more, and was stopped; the third, bounded at 2000 passes: setup +10.6 ps after 13 buffers and 47 resized cells, 488 hold buffers, 6306 cells new resized or moved by legalisation, 1850 nets rerouted; global-route parasitics setup -13.4 ps and hold -27.9 ps; the router's first pass stood at 16277 violations at 90% after 31 minutes at 12 threads and was stopped for the landing; no database written",slice_swap_11 final,,,,,,,,64e5b7b
+top_eco_23,rmc_top,"ECO on top_route_23 with the extraction of rmc_top_route23p, three tries: the first stopped in repair_design (RSZ-0074 on a net that the ECO's own port buffer had split while its old wire stayed); the second, without those buffers, took hold from -68.8 ps (TNS -6.3 ns) to -33.2 ps (TNS -0.06 ns) in about 1700 passes and then held one endpoint for over 1000 more, and was stopped; the third, bounded at 2000 passes: setup +10.6 ps after 13 buffers and 47 resized cells, 4421 new hold buffers (the repair's message counts 488) and about 1650 cells moved by legalisation, 6306 cells new resized or moved in all; global-route parasitics setup -13.4 ps and hold -27.9 ps; the router's first pass stood at 16277 violations at 90% after 31 minutes at 12 threads and was stopped for the landing; no database written",slice_swap_11 final,,,,,,,,64e5b7b
 top_place_strips_1,rmc_top,"2_floorplan to 3_place with rows in the west and east edge strips and the north and south pins over them, from top_place_23's synthesis (0 of 165 port pins over 0.32 ns; setup -78.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +38.4 ps; 3 threads)",slice_swap_11 final,,-0.0786,-0.0786,0.0282,,,,uncommitted
 top_place_strips_2,rmc_top,"the same with the review's fixes (boundary registers behind one buffer or inverter, pins off the straps on M5 and M7, scan pins by chain end, per-strip checks; 0 port pins over 0.32 ns; setup -97.6 ps on core_rst_n to mem_rsp_ready; pwr_sw_en +163.1 ps; floorplan check passes and its 12 bad inputs fail; 3 threads)",slice_swap_11 final,,-0.0976,-0.0976,0.0281,,,,acf9e16
 flat_route23,rmc_top,"flat timing of top_route_23 with slice_swap_11 on sign-off parasitics, before the ECO (slow: setup -63.5 ps, TNS -3.224 ns, hold -39.4 ps, boundary setup +55.6 ps, boundary hold +47.0 ps; fast: hold -68.8 ps, boundary hold -14.2 ps)",slice_swap_11 final,,-0.0635,-3.2242,-0.0688,,,,64e5b7b
-top_eco_23_dry,rmc_top,"ECO_DRY=1 run of the ECO stage on top_route_23 with unchanged cells locked during legalisation (the same 488 hold buffers; 4650 cells new resized or moved against 6306 unlocked; global-route parasitics setup -13.4 ps and hold -27.9 ps; stops before routing)",slice_swap_11 final,,-0.0134,,-0.0279,,,,a141ee2
+top_eco_23_dry,rmc_top,"ECO_DRY=1 runs of the ECO stage on top_route_23 with unchanged cells locked during legalisation (4650 cells new or resized against 6306 unlocked: 4421 new hold buffers, 189 other new cells, 40 resized, none moved; global-route parasitics setup -13.4 ps and hold -27.9 ps; stops before routing)",slice_swap_11 final,,-0.0134,,-0.0279,,,,a141ee2
 top_place_24,rmc_top,"2_floorplan to 3_place with the edge strips (flow of acf9e16) from top_place_23's synthesis in a work folder of its own (the same placement as top_place_strips_2: setup -97.6 ps at mem_rsp_ready alone; 431 boundary registers; 495 port buffers; 2 scan pins moved; floorplan check passes; spine 26.2% and strips 2.5 to 6.8%; 6 threads)",slice_swap_11 final,57110,-0.0976,-0.0976,0.0281,,,11136,acf9e16
 top_cts_24,rmc_top,"4_1_cts of top_place_24 (53 gate copies; 138 leaves split with 240 buffers; setup repaired; 2459 hold buffers to the 10 ps margin; slices' registers 641.5 ps against the ungated median 612.4; 6 threads)",slice_swap_11 final,,,,,,,,acf9e16
 top_grt_24,rmc_top,"5_1_grt of top_cts_24 (1276176 um; no overflow, M7 0.41%; 0 antenna; 6.5 min at 6 threads; own timing with placement parasitics in func at SS: setup -42.2 ps at 7 endpoints, worst u_ingress.spine_wdata[31] into g_slice[4]; hold -19.0 ps)",slice_swap_11 final,,-0.0422,-0.1016,-0.0190,0,,,acf9e16
+top_eco_23_dry5,rmc_top,"ECO_DRY=1 run as top_eco_23_dry with a hold margin of 5 ps (808 endpoints under it; 1301 new hold buffers, 1530 cells new or resized, 3040 nets to route again; global-route parasitics on the changed nets: setup -13.4 ps, hold -14.3 ps)",slice_swap_11 final,,-0.0134,,-0.0143,,,,eb46254

@@ -108,8 +108,8 @@ foreach name $::eco_keep_nets {
 
 # LEGALISATION
 # Cells that the repairs left where and as they were stay LOCKED, so that only new and resized cells
-# move. Unlocked, legalisation moved 6,306 cells around 488 hold buffers on the top, and the router's
-# first pass over their nets stood at 14,655 violations at 80% after 40 minutes (top_eco_23).
+# move. Unlocked, legalisation moved about 1,650 cells of the routed top around its 4,421 new hold
+# buffers, and all their nets lost their wires too (top_eco_23); locked, it moved none.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

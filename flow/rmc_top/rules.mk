@@ -103,11 +103,16 @@ TOP_ECO_PORT_BUFFERS ?= 1
 # Hold repair on the routed top took TNS from -6.3 ns to -0.06 ns in about 1,700 passes and then
 # held its worst endpoint for over a thousand more (top_eco_23, stopped), so the passes are bounded.
 TOP_ECO_MAX_PASSES ?= 2000
+# The ECO reads sign-off's extraction, so its hold slack is sign-off's on every net it leaves alone. With
+# the tree stage's 15 ps margin, 3,522 endpoints of top_route_23 were under it against 439 that miss
+# at FF, and the repair put 4,421 new hold buffers into the routed top, whose nets the router then
+# could not settle in the session (top_eco_23).
+TOP_ECO_HOLD_MARGIN ?= 5
 top-eco:
 	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
 	ECO_PORT_WIDE=$(TOP_ECO_PORT_WIDE) ECO_PORT_BUFFERS=$(TOP_ECO_PORT_BUFFERS) ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	ECO_MAX_PASSES=$(TOP_ECO_MAX_PASSES) ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=15
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 
 # CHECKS
 TOP_CHECK = PLACED_DB=$(TOP_RESULTS)/3_place.odb $(TOP_OPENROAD) flow/rmc_top/check_floorplan.tcl

@@ -71,7 +71,7 @@ The design is not signed off: the slice is, the top is not.
 
 Open, largest first:
 - Slew at the north and south port nets: 163 to 197 pins over 0.32 ns, worst 1.50 ns (rmc_top_route23p). The AHB, power-state and scan nets crossed a slice on M7 for about 210 um with no row for a buffer. The floorplan now keeps rows in the west and east edge channels and puts those pins over them (specification, sections Top die and Layers, pins and grid; review rows R4). At placement no port or first load is over the limit (top_place_strips_2). The committed flow took it through its tree and global route (top_grt_24: no overflow, setup -42.2 ps and hold -19.0 ps with placement parasitics, record in `runs/top_floorplan.rst`); its detailed route and sign-off are next.
-- Setup and hold on the routed top: before any ECO, setup -63.5 ps at SS (127 endpoints) and -15.7 ps at the output `mem_rsp_ready`, hold -39.4 to -68.8 ps at 74 to 439 endpoints (rmc_top_route23p; flat timing reads the same, flat_route23). The ECO stage repaired them on the database (setup +10.6 ps, hold -33.2 ps at one endpoint), but legalisation then moved 6,306 cells, and the router's first pass over their nets stood at 16,277 violations, so it was stopped (top_eco_23). The stage now keeps unchanged cells locked during legalisation. The one endpoint that hold repair cannot reach (`g_egress[3]...head_mark[2]`) is clocked about 160 ps after its launch by one leaf's input wire.
+- Setup and hold on the routed top: before any ECO, setup -63.5 ps at SS (127 endpoints) and -15.7 ps at the output `mem_rsp_ready`, hold -39.4 to -68.8 ps at 74 to 439 endpoints (rmc_top_route23p; flat timing reads the same, flat_route23). The ECO stage repaired them on the database (setup +10.6 ps, hold -33.2 ps at one endpoint), but at its 15 ps margin the hold repair put 4,421 new buffers into the routed top and legalisation moved about 1,650 cells around them, and the router's first pass over their nets stood at 16,277 violations, so it was stopped (top_eco_23). The stage now keeps unchanged cells locked during legalisation and repairs hold to a 5 ps margin. The one endpoint that hold repair cannot reach (`g_egress[3]...head_mark[2]`) is clocked about 160 ps after its launch, because one net of the clock tree spans the sensor keep-out (record in `runs/top_route.rst`).
 - Port-register skew 73.9 ps against 58.8 at 23 of 875 registers (rmc_top_route23p), worst `u_power_seq.command[0]`.
 - The top's DRC has never been measured, since it takes about 2.5 hours, nor have rtl, bench, coverage and mutants run in a top sign-off run since rmc_top_route10c (CI runs bench, coverage and mutants on every landing). No full `signoff run` of the top has run.
 - `make signoff` has not yet run from end to end: it takes longer than a session (about 3 hours for the slice, 3 for the top and 2.5 for the top's sign-off).
