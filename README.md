@@ -79,7 +79,7 @@ Open, largest first:
 - The plan's size estimates do not hold: the slice is about 50,000 cells and the top about 48,000, against 24,000 and 16,000 (specification, section Size).
 - `make model` takes about 12 minutes in all, although each model finishes within five.
 - CI took about 10 to 21 minutes at recent landings; the slice group through global placement sets the length.
-- The last session (runs on the flows of 6cbc940 and acf9e16, figures recorded up to commit cdaf8d8; records in `runs/top_route.rst`): the build folder survived, so the top was synthesized again on the slice's final views and built through detailed route (top_place_23 to top_route_23, clean after six passes in 2 h 09 min). Its sign-off run before the ECO (rmc_top_route23p) passes macros, LVS, IR and clock slew, whose pending rows are removed. The ECO stage did not end (above). The floorplan gained the edge strips for the north and south port nets, reviewed (rows R4), judged at placement (top_place_strips_2) and taken through global route (top_grt_24). Next: the top's first full sign-off with DRC (about 2.5 hours, on top_route_23 while its database stands), the detailed route of top_grt_24 (about 2 h 10 min), the ECO with locked legalisation, and the full sign-off of that top.
+- The last session (runs on the flows of 6cbc940, acf9e16 and eb46254, each figure with its run and commit in `runs/runs.csv`; records in `runs/top_route.rst`): the build folder survived, so the top was synthesized again on the slice's final views and built through detailed route (top_place_23 to top_route_23, clean after six passes in 2 h 09 min). Its sign-off run before the ECO (rmc_top_route23p) passes macros, LVS, IR and clock slew, whose pending rows are removed. The ECO stage did not end (above). The floorplan gained the edge strips for the north and south port nets, reviewed (rows R4), judged at placement (top_place_strips_2) and taken through global route (top_grt_24). Next: the top's first full sign-off with DRC (about 2.5 hours, on top_route_23 while its database stands), the detailed route of top_grt_24 (about 2 h 10 min), the ECO with locked legalisation, and the full sign-off of that top.
 - The sessions before it are recorded in `runs/top_route.rst` and `runs/slice_route.rst`: the slice was built and signed off three times with the same figures (the flow repeats exactly at a fixed thread count), the top's tree was rebuilt (top_cts_13 onwards), the port buffers and boundary registers were added, and the top was routed on the stand-in's slice pins once (top_route_22), which the flow now stops (`make top-slice-same`).
 
 ## Building
