@@ -679,7 +679,10 @@ Layers, pins and grid
   Across a slice with no row for a buffer, 210 um of M7 behind a BUFx4 read up to 1.51 ns of slew against 0.32 ns (run rmc_top_route22p).
 * M8 and M9 carry both rails, with VDD_AON in the spine band, VDD_SW over the slice rows and VSS over all.
   M7 straps join them to the slices' M6 supply pins.
-* The strips take VDD_AON through M7 straps, a pair every 2.7 um from the spine's M6 straps, through the M8 supply straps, which carry VDD_AON over the strips, and through a 5 um M9 strap down each strip.
+  Under each row and column of bumps, and halfway between them, lie a VSS band and a supply band, each 7 um wide and 1 um from the bumps' centre line, drawn as three straps of 1.67 um with 1 um gaps: the kit allows M8 and M9 at most 2 um wide and wants 1 um between long edges.
+  Single 5 um straps broke the width rule at all of them (run rmc_top_route23).
+* The strips take VDD_AON through M7 straps, a pair every 2.7 um from the spine's M6 straps, through the M8 supply bands, which carry VDD_AON over the strips, and through a 5 um M9 band of two 2 um straps down each strip.
+* In the slice, the vias from the tag grid's M5 straps onto the tag SRAMs' 96 nm M4 supply pins have M4 pads of 72 nm, three M4 widths: pads of the pin's full height, an even multiple, broke rule M4.W.3 (run rmc_top_route23).
 * The bump map is described in the integration notes (section Bump map) and is frozen with the outline.
 
 Freeze

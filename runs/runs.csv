@@ -137,3 +137,6 @@ top_place_24,rmc_top,"2_floorplan to 3_place with the edge strips (flow of acf9e
 top_cts_24,rmc_top,"4_1_cts of top_place_24 (53 gate copies; 138 leaves split with 240 buffers; setup repaired; 2459 hold buffers to the 10 ps margin; slices' registers 641.5 ps against the ungated median 612.4; 6 threads)",slice_swap_11 final,,,,,,,,acf9e16
 top_grt_24,rmc_top,"5_1_grt of top_cts_24 (1276176 um; no overflow, M7 0.41%; 0 antenna; 6.5 min at 6 threads; own timing with placement parasitics in func at SS: setup -42.2 ps at 7 endpoints, worst u_ingress.spine_wdata[31] into g_slice[4]; hold -19.0 ps)",slice_swap_11 final,,-0.0422,-0.1016,-0.0190,0,,,acf9e16
 top_eco_23_dry5,rmc_top,"ECO_DRY=1 run as top_eco_23_dry with a hold margin of 5 ps (808 endpoints under it; 1301 new hold buffers, 1530 cells new or resized, 3040 nets to route again; global-route parasitics on the changed nets: setup -13.4 ps, hold -14.3 ps)",slice_swap_11 final,,-0.0134,,-0.0143,,,,eb46254
+rmc_top_route23,rmc_top,"signoff run in full (every check, DRC included) on top_route_23 before its ECO (SIGNOFF FAIL: 25 checks pass, among them rtl, bench, coverage, mutants, macros, lvs, routing, ir and clock slew; drc fails on 3 rules in the 579 windows drawn of 2891: M4.W.3 1274 markers on the tag SRAMs' via pads inside the slices, M8.W.5 36 and M9.W.5 67 on the 5 um bump straps; open: setup SS -63.5 ps in func and capture (127 endpoints, TNS -3.218 ns), TT +84.7 ps, FF +141.8 ps, shift +481.6 ps at SS; mem_rsp_ready -15.7 ps; hold SS -39.4, TT -59.0, FF -68.8 ps in every mode; 163 to 197 slew pins, worst 1.50 ns; port skew 73.9 ps SS; IR VDD_SW 1.69%; 397.1 mW; 51 min at -j 14)",slice_swap_11 final,,-0.0635,-3.218,-0.0688,,1377,11930,6cbc940
+top_cts_25,rmc_top,"4_1_cts of top_place_24 with CTS_BUF_DISTANCE=60, to shorten the long branch nets behind the worst hold endpoints (judged on the tree: 24 clock nets still reach over 90 um from their driver against 21 in top_cts_24, the level-4 branches of clk_regs up to 157 um as before; the builder buffers wires, not the span of a cluster, so the idea was dropped before global route; 7.3 min at 2 threads)",slice_swap_11 final,,,,,,,,uncommitted
+slice_tag_12,rmc_slice,"the tag SRAM vias (tag_vias.tcl) swapped on slice_swap_11's routed slice (1376 vias onto the tag SRAMs' 96 nm M4 pins, pads of 96 nm made 72 nm; by make slice-tag-vias), then 6_final and GDS again: netlist and SPEF the same as slice_swap_11's but for the SPEF's date",slice_swap_11,,,,,,,,uncommitted

@@ -4,13 +4,15 @@ patience = 3
 
 # The slice flow's abstract by default; -D slice_views=build/rmc_top/slice_abstract names the stand-in
 # that the top flow writes while the slice is not routed.
+# -D top_work=FOLDER names another work folder of the top flow (its TOP_WORK).
 [vars]
 slice_views = "build/rmc_slice/results/asap7/rmc_slice/base"
+top_work = "build/rmc_top"
 
 [files]
-synth = "build/rmc_top/results/asap7/rmc_top/base/1_2_yosys.v"
-odb = "build/rmc_top/results/asap7/rmc_top/base/6_final.odb"
-gds = "build/rmc_top/results/asap7/rmc_top/base/6_final.gds"
+synth = "$top_work/results/asap7/rmc_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/rmc_top/base/6_final.odb"
+gds = "$top_work/results/asap7/rmc_top/base/6_final.gds"
 
 # MACROS
 [[macro]]

@@ -51,6 +51,8 @@ export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+# The tag SRAMs' vias get M4 pads of three widths (tag_vias.tcl).
+export POST_PDN_TCL        = $(SLICE_FLOW)/tag_vias.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export IO_PLACER_H         = M4

@@ -16,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-vt-swap slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
 .PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-route-picture slice-early slice-clean
 
@@ -67,6 +67,25 @@ SLICE_SWAP_PARASITICS ?= $(CURDIR)/build/signoff/rmc_slice/parasitics
 SLICE_SWAP = ECO_IN=$(SLICE_RESULTS)/5_3_fillcell.odb ECO_OUT=$(SLICE_RESULTS)/5_route.odb \
 	SDC=flow/rmc_slice/rmc_slice.sdc SWAP_TABLE=$(SLICE_REPORTS)/vt_swap_hold.txt \
 	SWAP_LIST=$(SLICE_REPORTS)/vt_swap_list.txt SWAP_REPORT=$(SLICE_REPORTS)/vt_swap.txt
+
+# The tag SRAMs' vias of the current grid (tag_vias.tcl) on a slice routed before them, in place on
+# 5_route.odb after a copy is kept as 5_route_pre_tag_vias.odb; slice-final-again then writes the
+# final stage and the GDS. The vias lie inside the SRAMs, so no wire changes.
+slice-tag-vias:
+	test -f $(SLICE_RESULTS)/5_route_pre_tag_vias.odb || cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route_pre_tag_vias.odb
+	DB_EDIT_IN=$(SLICE_RESULTS)/5_route_pre_tag_vias.odb DB_EDIT_OUT=$(SLICE_RESULTS)/5_route.odb \
+		DB_EDIT_TCL=flow/rmc_slice/tag_vias.tcl $(SLICE_OPENROAD) flow/common/db_edit.tcl
+
+# The bad input that the tag via swap must stop on, on the routed slice.
+slice-tag-cases:
+	@for case in tests/cases/vias_slice_*.tcl; do \
+		echo "== $$case"; \
+		if DB_EDIT_IN=$(SLICE_RESULTS)/5_route_pre_tag_vias.odb DB_EDIT_OUT=$(SLICE_WORK)/tag_case.odb DB_EDIT_TCL=$$case \
+			$(SLICE_OPENROAD) flow/common/db_edit.tcl > $(SLICE_WORK)/case.log 2>&1; then \
+			echo "$$case: the tag via swap passed a bad input"; exit 1; \
+		fi; \
+		grep 'ERROR' $(SLICE_WORK)/case.log | head -2; \
+	done
 
 slice-vt-swap:
 	rm -f $(SLICE_REPORTS)/vt_swap.txt

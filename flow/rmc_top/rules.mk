@@ -24,7 +24,7 @@ TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES:
 
 .PHONY: top-eco top-slice-abstract top-slice-same top-synth top-floorplan top-place top-cts top-grt top-route top-final top-floorplan-again top-place-again
 .PHONY: top-eco top-cts-again top-grt-again top-route-again top-drt-again top-final-again top-check top-cases top-upf
-.PHONY: top-timing top-early top-early-synth top-picture top-route-picture top-bumps
+.PHONY: top-grid-eco top-grid-cases top-timing top-early top-early-synth top-picture top-route-picture top-bumps
 
 # FLOW
 top-slice-abstract:
@@ -187,6 +187,25 @@ top-grid-probe:
 # Net names (flow/common/net_names.tcl): a net that bears an instance's name gets NAME_net on the
 # routed database, which changes no wire; top-final-again then writes the final stage from it.
 .PHONY: top-net-names
+# The bump grid of the current flow (bump_grid.tcl) on a top routed before it, in place on
+# 5_route.odb after a copy is kept as 5_route_pre_grid.odb; top-final-again then writes the final
+# stage and the GDS. M8 and M9 carry no signal.
+top-grid-eco:
+	test -f $(TOP_RESULTS)/5_route_pre_grid.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_grid.odb
+	GRID_ECO_IN=$(TOP_RESULTS)/5_route_pre_grid.odb GRID_ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+		BUMP_MAP=$(CURDIR)/flow/rmc_top/bumps.csv $(TOP_OPENROAD) flow/rmc_top/grid_eco.tcl
+
+# The bad inputs that the bump grid ECO must stop on, on the top's kept global route.
+top-grid-cases:
+	@for case in tests/cases/grid_top_*.tcl; do \
+		echo "== $$case"; \
+		if GRID_ECO_CASE=$$case GRID_ECO_IN=$(TOP_RESULTS)/5_1_grt.odb GRID_ECO_OUT=$(TOP_WORK)/grid_case.odb \
+			BUMP_MAP=$(CURDIR)/flow/rmc_top/bumps.csv $(TOP_OPENROAD) flow/rmc_top/grid_eco.tcl > $(TOP_WORK)/case.log 2>&1; then \
+			echo "$$case: the grid ECO passed a bad input"; exit 1; \
+		fi; \
+		grep -i 'error' $(TOP_WORK)/case.log | head -2; \
+	done
+
 top-net-names:
 	NET_NAMES_DB=$(TOP_RESULTS)/5_route.odb $(TOP_OPENROAD) flow/common/net_names.tcl
 
