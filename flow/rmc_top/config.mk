@@ -112,6 +112,9 @@ export CLOCK_LEAF_SKIP        = slice_clock_*
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Hold is repaired again once the nets have a global route (post_global_route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export GRT_HOLD_MAX_PASSES  ?= 5000
 # The repair after global route worked on all 7,449 setup endpoints at a pass every few seconds (run
 # top_route_7: 430 passes in 17 minutes, the worst at -72 ps on the pwr_sw_good input path, which
 # cells can't shorten). The last repairs are left to the scripted ECO stage on the routed database.

@@ -100,6 +100,8 @@ Results go to `build/`, which is not committed.
 | `make slice-vt-swap` | the threshold-voltage swap on the routed slice (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`); `make slice-final-again slice-views` then writes the final stage and views |
 | `make slice-eco`, `make top-eco` | the scripted ECO stage on the routed database (`flow/common/eco.tcl`): the design's own edits (at the top, port buffers and the wide rule for the port nets over the slices), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation, and routing of the touched nets; `make slice-final-again` or `top-final-again` then finishes from it |
 | `make slice-grid-probe` | a slice grid's static drop at each SRAM on the tapped floorplan, with only the SRAMs drawing (`flow/rmc_slice/grid_probe.tcl`; `SLICE_PROBE_PDN` names another grid script), for comparing grids before placement; sign-off's ir check is the measure |
+| `make slice-tag-vias`, `make slice-tag-cases` | the tag SRAM vias of the current flow (`flow/rmc_slice/tag_vias.tcl`, 72 nm M4 pads) on a slice routed before them; `make slice-final-again` then writes the final stage; and the bad input that must stop it |
+| `make top-grid-eco`, `make top-grid-cases` | the bump grid of the current flow (`flow/rmc_top/bump_grid.tcl`: M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it (`flow/rmc_top/grid_eco.tcl`); `make top-final-again` then writes the final stage; and the bad inputs that must stop it |
 | `make top-net-names` | renames, on the routed top, every net that bears an instance's name (`flow/common/net_names.tcl`), which Verilog does not allow; `make top-final-again` then writes the final stage |
 | `make top-grid-probe` | VDD_SW's static drop at each slice on the top's tapped floorplan, with only the slices drawing (`flow/rmc_top/grid_probe.tcl`; `TOP_PROBE_PDN` names another grid script); sign-off's ir check is the measure |
 | `make top-route-picture` | the picture of the routed top, `runs/top_route.png` |
