@@ -138,8 +138,9 @@ top_cts_24,rmc_top,"4_1_cts of top_place_24 (53 gate copies; 138 leaves split wi
 top_grt_24,rmc_top,"5_1_grt of top_cts_24 (1276176 um; no overflow, M7 0.41%; 0 antenna; 6.5 min at 6 threads; own timing with placement parasitics in func at SS: setup -42.2 ps at 7 endpoints, worst u_ingress.spine_wdata[31] into g_slice[4]; hold -19.0 ps)",slice_swap_11 final,,-0.0422,-0.1016,-0.0190,0,,,acf9e16
 top_eco_23_dry5,rmc_top,"ECO_DRY=1 run as top_eco_23_dry with a hold margin of 5 ps (808 endpoints under it; 1301 new hold buffers, 1530 cells new or resized, 3040 nets to route again; global-route parasitics on the changed nets: setup -13.4 ps, hold -14.3 ps)",slice_swap_11 final,,-0.0134,,-0.0143,,,,eb46254
 rmc_top_route23,rmc_top,"signoff run in full (every check, DRC included) on top_route_23 before its ECO (SIGNOFF FAIL: 25 checks pass, among them rtl, bench, coverage, mutants, macros, lvs, routing, ir and clock slew; drc fails on 3 rules in the 579 windows drawn of 2891: M4.W.3 1274 markers on the tag SRAMs' via pads inside the slices, M8.W.5 36 and M9.W.5 67 on the 5 um bump straps; open: setup SS -63.5 ps in func and capture (127 endpoints, TNS -3.218 ns), TT +84.7 ps, FF +141.8 ps, shift +481.6 ps at SS; mem_rsp_ready -15.7 ps; hold SS -39.4, TT -59.0, FF -68.8 ps in every mode; 163 to 197 slew pins, worst 1.50 ns; port skew 73.9 ps SS; IR VDD_SW 1.69%; 397.1 mW; 51 min at -j 14)",slice_swap_11 final,,-0.0635,-3.218,-0.0688,,1377,11930,6cbc940
-top_cts_25,rmc_top,"4_1_cts of top_place_24 with CTS_BUF_DISTANCE=60, to shorten the long branch nets behind the worst hold endpoints (judged on the tree: 24 clock nets still reach over 90 um from their driver against 21 in top_cts_24, the level-4 branches of clk_regs up to 157 um as before; the builder buffers wires, not the span of a cluster, so the idea was dropped before global route; 7.3 min at 2 threads)",slice_swap_11 final,,,,,,,,uncommitted
-slice_tag_12,rmc_slice,"the tag SRAM vias (tag_vias.tcl) swapped on slice_swap_11's routed slice (1376 vias onto the tag SRAMs' 96 nm M4 pins, pads of 96 nm made 72 nm; by make slice-tag-vias), then 6_final and GDS again: netlist and SPEF the same as slice_swap_11's but for the SPEF's date",slice_swap_11,,,,,,,,uncommitted
+top_cts_25,rmc_top,"4_1_cts of top_place_24 with CTS_BUF_DISTANCE=60, to shorten the long branch nets behind the worst hold endpoints (judged on the tree: 24 clock nets still reach over 90 um from their driver against 21 in top_cts_24, the level-4 branches of clk_regs up to 157 um as before; the builder buffers wires, not the span of a cluster, so the idea was dropped before global route; 7.3 min at 2 threads)",slice_swap_11 final,,,,,,,,082a496 with CTS_BUF_DISTANCE=60
+slice_tag_12,rmc_slice,"the tag SRAM vias (tag_vias.tcl) swapped on slice_swap_11's routed slice (1376 vias onto the tag SRAMs' 96 nm M4 pins, pads of 96 nm made 72 nm; by make slice-tag-vias), then 6_final and GDS again: netlist and SPEF the same as slice_swap_11's but for the SPEF's date",slice_swap_11,,,,,,,,943d997
 diag_grt23,rmc_top,"top_route_23's 5_1_grt.odb timed again with global-route parasitics in the flow's own session (make run with a script of its own, 1 thread): the worst sign-off hold path g_egress[3]...word_data[162] to head_mark[2] reads -62.2 ps at the fast corner, the capture leaf clkbuf_leaf_103_clk_regs 129.6 ps after its driver; placement parasitics had read -5.1 ps (top_grt_23)",slice_swap_11 final,,,,-0.0622,,,,6cbc940
 diag_grt24,rmc_top,"top_grt_24's 5_1_grt.odb timed with global-route parasitics (as diag_grt23): setup -106.8 ps (TNS -0.640 ns; mem_rsp_ready -106.8 ps, u_lease.grant_bad -42.9 ps), hold -33.8 ps",slice_swap_11 final,,-0.1068,-0.640,-0.0338,,,,acf9e16
-top_grt_26,rmc_top,"5_1_grt of top_cts_24 with hold repaired on global-route parasitics after the global route (post_global_route.tcl; 615 endpoints under the 10 ps margin, hold -33.8 ps and TNS -1.168 ns before; 848 hold buffers in 18 min; hold +10.0 ps after, setup -103.8 ps and TNS -0.637 ns against -106.8 and -0.640 before; 1277873 um; 0 antenna; pin access 19 min; 44 min in all at 2 threads beside the detailed route of top_route_24)",slice_swap_11 final,,-0.1038,-0.637,0.0100,0,,,uncommitted
+top_grt_26,rmc_top,"5_1_grt of top_cts_24 with hold repaired on global-route parasitics after the global route (post_global_route.tcl; 615 endpoints under the 10 ps margin, hold -33.8 ps and TNS -1.168 ns before; 848 hold buffers in 18 min; hold +10.0 ps after, setup -103.8 ps and TNS -0.637 ns against -106.8 and -0.640 before; 1277873 um; 0 antenna; pin access 19 min; 44 min in all at 2 threads beside the detailed route of top_route_24)",slice_swap_11 final,,-0.1038,-0.637,0.0100,0,,,ce02909
+rmc_slice_tag12,rmc_slice,"signoff run in full on slice_tag_12 (SIGNOFF PASS: 27 checks pass; setup SS +16.4 ps, TT +135.0, FF +181.0; hold +9.5/+7.9/+3.3 ps; DRC 0 on the 56 windows drawn of 280, again none over a tag SRAM; IR VDD 0.299%, VSS 0.301% against 0.287% with the two-row tag vias; 47.94 mW; 62 min at -j 3 beside the top's detailed route)",slice_tag_12 final,,0.0164,0.0,0.0033,,0,,943d997

@@ -21,14 +21,14 @@ The machine has been replaced three times, each time with the build folder: the 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open (rmc_slice_swap9 before the fixes: FAIL on IR and clock slew); built again and signed off again with every figure the same (rmc_slice_swap11, `runs/signoff_slice_swap11.txt`) | rmc_slice_swap10, f7b9d0e; rmc_slice_swap11, e98cb97 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open (rmc_slice_swap9 before the fixes: FAIL on IR and clock slew); built again and signed off again with every figure the same (rmc_slice_swap11, `runs/signoff_slice_swap11.txt`); with the tag SRAM vias of 72 nm pads, SIGNOFF PASS again, 27 checks, every timing figure the same and VSS drop 0.301% (rmc_slice_tag12 on slice_tag_12, `runs/signoff_slice_tag12.txt`) | rmc_slice_swap10, f7b9d0e; rmc_slice_swap11, e98cb97; rmc_slice_tag12, 943d997 |
 | slice setup at SS, TT, FF in `func` and `capture` | WNS at least 0 | +16.4 ps at SS (TNS 0), +135.0 ps at TT, +181.0 ps at FF; `shift` +3.56 ns at SS (before the swap: -21.7 ps at SS on 42 endpoints, rmc_slice_route9) | rmc_slice_swap10, f7b9d0e |
 | slice hold at SS, TT, FF in every mode | at least 0 | +9.5, +7.9 and +3.3 ps | rmc_slice_swap10, f7b9d0e |
-| slice DRC and LVS | clean | 0 violations on 56 of 280 windows; 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap10 |
+| slice DRC and LVS | clean | 0 violations on 56 of 280 windows, none of them over a tag SRAM; the top's run found 1,274 M4.W.3 markers on the slices' tag SRAM vias (rmc_top_route23), now drawn with 72 nm pads (slice_tag_12: 0 on its 56 windows, rmc_slice_tag12); 0 opens and shorts (the kit has no LVS deck: the GDS was traced to the cells' pins) | rmc_slice_swap10; rmc_slice_tag12 |
 | slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_9, f7b9d0e |
 | slice detailed route | no violation | 0 after seven passes (22,529 after the first), 528,327 um, 692,292 vias, 1 h 27 min at 12 threads (slice_route_8: eight passes, 3 h 41 min at 10 threads) | slice_route_9, f7b9d0e |
 | slice utilization | 52% | 52.4% routed, sign-off's figure | rmc_slice_swap10 |
-| slice static IR drop | 0.4% | VDD 0.299% (2.09 mV), VSS 0.287% (2.01 mV); mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid of f7b9d0e took it from 1.29% and 1.50% (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
+| slice static IR drop | 0.4% | VDD 0.299% (2.09 mV), VSS 0.287% (2.01 mV); with the one-row tag SRAM vias of slice_tag_12, VSS 0.301% (2.11 mV at `g_tag[3]`, rmc_slice_tag12); mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid of f7b9d0e took it from 1.29% and 1.50% (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
 | slice slew | 0.32 ns | 0 pins over in any mode or corner, worst 0.2935 ns at SS | rmc_slice_swap10, f7b9d0e |
 | slice clock slew | 60 ps | 54.8 ps at TT, no pin over; the leaf split of f7b9d0e took it from 106.6 ps at 104 pins (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
 | slice power at the workload | recorded | 47.94 mW at TT | rmc_slice_swap10, f7b9d0e |
