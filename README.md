@@ -28,7 +28,7 @@ The machine has been replaced three times, each time with the build folder: the 
 | slice antennas | none | 0 after detailed route (flow's check; the kit has no antenna rules for sign-off) | slice_route_9, f7b9d0e |
 | slice detailed route | no violation | 0 after seven passes (22,529 after the first), 528,327 um, 692,292 vias, 1 h 27 min at 12 threads (slice_route_8: eight passes, 3 h 41 min at 10 threads) | slice_route_9, f7b9d0e |
 | slice utilization | 52% | 52.4% routed, sign-off's figure | rmc_slice_swap10 |
-| slice static IR drop | 0.4% | VDD 0.299% (2.09 mV), VSS 0.287% (2.01 mV); with the one-row tag SRAM vias of slice_tag_12, VSS 0.301% (2.11 mV at `g_tag[3]`, rmc_slice_tag12); mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`); the tag SRAMs' own grid of f7b9d0e took it from 1.29% and 1.50% (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
+| slice static IR drop | 0.4% | VDD 0.299% (2.09 mV), VSS 0.287% (2.01 mV); with the one-row tag SRAM vias of slice_tag_12, VSS 0.301% (2.11 mV at `g_tag[3]`, rmc_slice_tag12); mean 0.02% (`runs/ir_slice_vdd.png`, `runs/ir_slice_vss.png`, now the maps of rmc_slice_tag12); the tag SRAMs' own grid of f7b9d0e took it from 1.29% and 1.50% (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
 | slice slew | 0.32 ns | 0 pins over in any mode or corner, worst 0.2935 ns at SS | rmc_slice_swap10, f7b9d0e |
 | slice clock slew | 60 ps | 54.8 ps at TT, no pin over; the leaf split of f7b9d0e took it from 106.6 ps at 104 pins (rmc_slice_swap9) | rmc_slice_swap10, f7b9d0e |
 | slice power at the workload | recorded | 47.94 mW at TT | rmc_slice_swap10, f7b9d0e |
