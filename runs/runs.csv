@@ -144,3 +144,6 @@ diag_grt23,rmc_top,"top_route_23's 5_1_grt.odb timed again with global-route par
 diag_grt24,rmc_top,"top_grt_24's 5_1_grt.odb timed with global-route parasitics (as diag_grt23): setup -106.8 ps (TNS -0.640 ns; mem_rsp_ready -106.8 ps, u_lease.grant_bad -42.9 ps), hold -33.8 ps",slice_swap_11 final,,-0.1068,-0.640,-0.0338,,,,acf9e16
 top_grt_26,rmc_top,"5_1_grt of top_cts_24 with hold repaired on global-route parasitics after the global route (post_global_route.tcl; 615 endpoints under the 10 ps margin, hold -33.8 ps and TNS -1.168 ns before; 848 hold buffers in 18 min; hold +10.0 ps after, setup -103.8 ps and TNS -0.637 ns against -106.8 and -0.640 before; 1277873 um; 0 antenna; pin access 19 min; 44 min in all at 2 threads beside the detailed route of top_route_24)",slice_swap_11 final,,-0.1038,-0.637,0.0100,0,,,ce02909
 rmc_slice_tag12,rmc_slice,"signoff run in full on slice_tag_12 (SIGNOFF PASS: 27 checks pass; setup SS +16.4 ps, TT +135.0, FF +181.0; hold +9.5/+7.9/+3.3 ps; DRC 0 on the 56 windows drawn of 280, again none over a tag SRAM; IR VDD 0.299%, VSS 0.301% against 0.287% with the two-row tag vias; 47.94 mW; 62 min at -j 3 beside the top's detailed route)",slice_tag_12 final,,0.0164,0.0,0.0033,,0,,943d997
+top_route_24,rmc_top,"5_route of top_grt_24, the edge strips (flow of acf9e16; 0 violations after eight passes: 31635 4106 2593 91 12 11 11 0; 1136343 um; 855069 vias; 0 antenna; 2 h 56 min at 12 threads beside other runs; 23.8 GB)",slice_swap_11 final,,,,,,0,,acf9e16
+top_grid_eco_24,rmc_top,"make top-grid-eco on top_route_24's 5_route.odb (7335 M8 and M9 shapes and vias and 108 bump pins taken off; 26783 drawn and 324 bump pins, widest strap 2.0 um), then 6_final and GDS with the slice of slice_tag_12",slice_tag_12 final,,,,,,,,943d997
+rmc_top_route24_stopped,rmc_top,"signoff run in full on top_route_24 after top_grid_eco_24, stopped at 6 min: the grid check found two VDD_SW M9 straps cut off (x = 574.334 to 576.0 um, the third strap of the last pad column's supply band, east of the M8 VDD_SW bands); bump_grid.tcl now keeps a VDD_SW strap only where those bands run (26781 shapes and vias, 320 bump pins)",slice_tag_12 final,,,,,,,,943d997

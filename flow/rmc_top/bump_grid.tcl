@@ -87,10 +87,27 @@ proc band_h {net lo hi x1 x2 n} {
   }
 }
 
+# The straps of a vertical band that cross the M8 bands of their net: a VDD_SW strap only between
+# the strips (::sw_x1 to ::sw_x2, um), where the M8 VDD_SW bands run. On the last pad column the third
+# strap of the supply band lay east of them, and sign-off's grid check found it cut off (run
+# rmc_top_route24, stopped).
+proc kept_straps {net lo hi n} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set kept {}
+  foreach strap [band_straps $lo $hi $n] {
+    lassign $strap x1 x2
+    if {$net eq "VDD_SW" && ($x1 < round($::sw_x1 * $dbu) || $x2 > round($::sw_x2 * $dbu))} {
+      continue
+    }
+    lappend kept $strap
+  }
+  return $kept
+}
+
 # A band of vertical (M9) straps from x lo to hi, y1 to y2 um.
 proc band_v {net lo hi y1 y2 n} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach strap [band_straps $lo $hi $n] {
+  foreach strap [kept_straps $net $lo $hi $n] {
     lassign $strap x1 x2
     bump_strap $net M9 [expr {double($x1) / $dbu}] $y1 [expr {double($x2) / $dbu}] $y2
   }
@@ -134,6 +151,8 @@ proc bump_grid {row_low row_high west_end east_end} {
   # VDD_AON, and they join the strips' M9 straps to their M7 straps.
   set strip_west [expr {double($west_end) / $dbu + 1.0}]
   set strip_east [expr {double($east_end) / $dbu - 1.0}]
+  set ::sw_x1 [expr {$strip_west + 1.0}]
+  set ::sw_x2 [expr {$strip_east - 1.0}]
   foreach y $bump_y {
     foreach centre [list $y [expr {$y + $pitch / 2}]] {
       if {$centre + $off + $span > $die_height} continue
@@ -198,7 +217,7 @@ proc bump_grid {row_low row_high west_end east_end} {
     } else {
       set lo [expr {$x + $off}]
     }
-    foreach strap [band_straps $lo [expr {$lo + $span}] $n] {
+    foreach strap [kept_straps $net $lo [expr {$lo + $span}] $n] {
       lassign $strap x1 x2
       set bpin [odb::dbBPin_create $pin($net)]
       odb::dbBox_create $bpin $layer $x1 [expr {round(($y - $pad / 2) * $dbu)}] $x2 [expr {round(($y + $pad / 2) * $dbu)}]
