@@ -147,3 +147,5 @@ rmc_slice_tag12,rmc_slice,"signoff run in full on slice_tag_12 (SIGNOFF PASS: 27
 top_route_24,rmc_top,"5_route of top_grt_24, the edge strips (flow of acf9e16; 0 violations after eight passes: 31635 4106 2593 91 12 11 11 0; 1136343 um; 855069 vias; 0 antenna; 2 h 56 min at 12 threads beside other runs; 23.8 GB)",slice_swap_11 final,,,,,,0,,acf9e16
 top_grid_eco_24,rmc_top,"make top-grid-eco on top_route_24's 5_route.odb (7335 M8 and M9 shapes and vias and 108 bump pins taken off; 26783 drawn and 324 bump pins, widest strap 2.0 um), then 6_final and GDS with the slice of slice_tag_12",slice_tag_12 final,,,,,,,,943d997
 rmc_top_route24_stopped,rmc_top,"signoff run in full on top_route_24 after top_grid_eco_24, stopped at 6 min: the grid check found two VDD_SW M9 straps cut off (x = 574.334 to 576.0 um, the third strap of the last pad column's supply band, east of the M8 VDD_SW bands); bump_grid.tcl now keeps a VDD_SW strap only where those bands run (26781 shapes and vias, 320 bump pins)",slice_tag_12 final,,,,,,,,943d997
+top_floorplan_grid,rmc_top,"make top-floorplan-again from top_place_24's synthesis in a work folder of its own, to test grid.tcl with bump_grid.tcl (passes; M8 and M9: 26783 shapes and vias, widest strap 2.0 um, 324 bump pins, the same as the ECO on top_grt_24's database; 2 threads)",slice_swap_11 final,,,,,,,,943d997
+rmc_top_route24,rmc_top,"signoff run in full on top_route_24 after top_grid_eco_24 with 8f22e7d's bump grid (SIGNOFF FAIL: 25 checks pass, grid and IR among them: VDD_AON 1.67%, VDD_SW 1.69%, VSS 1.75%; drc fails on V6.S.1-2-3, 14224 markers in the edge strips, and M4.W.3, M8.W.5, M9.W.5 have none left; open: setup SS -48.4 ps in func and capture (41 endpoints, TNS -0.586 ns), TT +147.0 ps, FF +211.9 ps, shift +686.0 ps at SS; mem_rsp_ready -68.3 ps; hold SS -16.9, TT -18.8, FF -35.7 ps (195 endpoints, -0.998 ns) in every mode; 8 to 15 slew pins, worst 0.416 ns inside the spine; clock slew 166.8 ps at 21 pins; port skew passes, 35.1 ps at SS; 396.9 mW; 62 min at -j 15)",slice_tag_12 final,,-0.0484,-0.586,-0.0357,,14224,,8f22e7d

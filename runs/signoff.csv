@@ -35,16 +35,16 @@ rmc_top,bench_read_hit_latency_idle_cycles,11
 rmc_top,bench_read_hit_latency_max_cycles,11
 rmc_top,bench_victim_reread_next_cycle,5
 rmc_top,bench_victim_rewrite_next_cycle,4
-rmc_top,cell_area_um2,11929.6
+rmc_top,cell_area_um2,11890.3
 rmc_top,core_area_um2,283886
 rmc_top,die_area_um2,286202
 rmc_top,excepted_endpoints,621
 rmc_top,exceptions,14
-rmc_top,hold_slack_ns,-0.068823
+rmc_top,hold_slack_ns,-0.035718
 rmc_top,max_delays_ns,1.176
 rmc_top,period_ns,1.176
-rmc_top,power_mw,397.058
-rmc_top,setup_slack_ns,-0.063482
+rmc_top,power_mw,396.946
+rmc_top,setup_slack_ns,-0.068349
 rmc_top,synth_cells,50209
-rmc_top,timed_endpoints,122273
-rmc_top,wire_length_um,1.14743e+06
+rmc_top,timed_endpoints,122264
+rmc_top,wire_length_um,1.13634e+06
