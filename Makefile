@@ -39,9 +39,13 @@ slice-clocks:
 	DB=$(SLICE_RESULTS)/6_final.odb SDC=flow/rmc_slice/rmc_slice.sdc LIBS="$(SLICE_LIBS)" FAST_LIBS="$(SLICE_FAST_LIBS)" \
 		SPEF=$(SLICE_RESULTS)/6_final.spef REPORT=build/rmc_slice/clock_report.txt $(CLOCK_REPORT)
 
+# The top's report reads the final stage's extraction, or a sign-off run's (TOP_CLOCKS_SPEF).
+TOP_CLOCKS_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_CLOCKS_REPORT ?= build/rmc_top/clock_report.txt
 top-clocks:
+	mkdir -p $(dir $(TOP_CLOCKS_REPORT))
 	DB=$(TOP_RESULTS)/6_final.odb SDC=flow/rmc_top/rmc_top.sdc LIBS="$(TOP_SLOW_LIBS)" \
-		REPORT=build/rmc_top/clock_report.txt $(CLOCK_REPORT)
+		SPEF=$(TOP_CLOCKS_SPEF) REPORT=$(TOP_CLOCKS_REPORT) $(CLOCK_REPORT)
 
 # Each bad input must make the clock report fail.
 clock-cases:

@@ -100,7 +100,7 @@ run make slice-final-again slice-views SLICE_THREADS=4
 stage top-place 11 43  # top_synth, top_floorplan24, top_place, top_cts24, top_grt_23, top_grt_26's hold repair
 after $top_start
 source $top_make flow/rmc_top/*.tcl flow/rmc_top/*.sdc flow/rmc_top/bumps.csv
-source !flow/rmc_top/eco_ports.tcl !flow/rmc_top/grid_eco.tcl !flow/rmc_top/pre_final_report.tcl
+source !flow/rmc_top/eco_ports.tcl !flow/rmc_top/eco_clock.tcl !flow/rmc_top/grid_eco.tcl !flow/rmc_top/pre_final_report.tcl
 source !flow/rmc_top/check_floorplan.tcl !flow/rmc_top/check_upf.tcl !flow/rmc_top/output_drivers.tcl
 source !flow/rmc_top/placed_timing.tcl !flow/rmc_top/grid_probe.tcl
 source flow/common/synth_check.tcl flow/common/synth_report.tcl flow/common/cell_mix.tcl flow/common/scan_swap.tcl
@@ -132,7 +132,7 @@ run signoff run signoff/rmc_top.toml --only parasitics -j 10 --out $out/rmc_top_
 
 stage top-eco 10 40  # no ECO of the top has ended yet; top_eco_23_dry5 repaired in 3 min
 after top-route top-extraction slice-final
-source $top_make flow/common/eco.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
+source $top_make flow/common/eco.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/eco_clock.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
 output $top/5_route.odb
 run ECO_IN=5_3_fillcell.odb make top-eco TOP_THREADS=10 $top_final TOP_ECO_SPEF=$PWD/$out/rmc_top_extraction/parasitics
 

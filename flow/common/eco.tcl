@@ -50,10 +50,18 @@ if {[info exists ::env(ECO_DESIGN_TCL)] && $::env(ECO_DESIGN_TCL) ne ""} {
 }
 
 # Global routes for this session's parasitics (the guides can't give them); the routed nets keep
-# their wires.
+# their wires. ECO_ESTIMATE=placement estimates the nets from their placement instead (with
+# ECO_SPEF_DIR, only the nets that the ECO makes or changes keep such estimates): on rmc_top_close the
+# repair stopped on a routed net that it read from the global routes (RSZ-0074, a route that reached 1
+# of its 2 pins), and with placement estimates the repair builds no tree from global routes.
+set estimate [expr {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) ne "" ?
+  $::env(ECO_ESTIMATE) : "global_routing"}]
+if {$estimate ni {global_routing placement}} {
+  error "ECO: ECO_ESTIMATE is global_routing or placement, not $estimate"
+}
 global_route {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -$estimate
 
 # ECO_SPEF_DIR: a sign-off run's parasitics folder (SS.spef, FF.spef). Its extracted parasitics then
 # replace the global-route estimates on every routed net, corner by corner; nets that the repair makes
@@ -71,6 +79,15 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# ECO_TIMING_TCL: the design's own edits that need this session's timing (the extracted parasitics),
+# ahead of the repairs. Its new cells are placed and routed with the repairs' cells.
+if {[info exists ::env(ECO_TIMING_TCL)] && $::env(ECO_TIMING_TCL) ne ""} {
+  source $::env(ECO_TIMING_TCL)
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 foreach name $::eco_keep_nets {
   [$block findNet $name] setDoNotTouch 1
@@ -162,7 +179,11 @@ utl::info FLW 240 "ECO: [llength $touched] cells new, resized or moved; wires ta
 filler_placement $::env(FILL_CELLS)
 
 global_route -end_incremental
-estimate_parasitics -global_routing
+# With placement estimates a new estimate would replace the extracted parasitics of every net (in eco1
+# on rmc_top_close it read hold -59.4 ps where the repair had left +5.0), so the session keeps them.
+if {$estimate eq "global_routing"} {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -108,8 +108,14 @@ TOP_ECO_MAX_PASSES ?= 2000
 # at FF, and the repair put 4,421 new hold buffers into the routed top, whose nets the router then
 # could not settle in the session (top_eco_23).
 TOP_ECO_HOLD_MARGIN ?= 5
+# Repairs estimate changed nets from their placement: read from global routes, the repair stopped on a
+# routed net of rmc_top_close (RSZ-0074). eco_clock.tcl delays the host response registers' clock gate
+# to the registers' mean arrival (port skew 116.6 ps at SS in rmc_top_close against 58.8).
+TOP_ECO_ESTIMATE ?= placement
+TOP_ECO_TIMING_TCL ?= $(CURDIR)/flow/rmc_top/eco_clock.tcl
 top-eco:
 	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
+	ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) ECO_TIMING_TCL=$(TOP_ECO_TIMING_TCL) \
 	ECO_PORT_WIDE=$(TOP_ECO_PORT_WIDE) ECO_PORT_BUFFERS=$(TOP_ECO_PORT_BUFFERS) ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	ECO_MAX_PASSES=$(TOP_ECO_MAX_PASSES) ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN)
