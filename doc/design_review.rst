@@ -244,3 +244,18 @@ A stage named in the last column (routing, IR analysis, the four-state power-dow
      - Slew reached 0.416 ns against 0.32 inside the spine in rmc_top_route24, on one core-reset branch: a first-level fanout buffer drove 16 loads over 143 um, across the keep-out.
      - First-level fanout groups stay within 60 um and on one side of the keep-out.
      - slew in every mode and corner in the closing top's sign-off
+   * - R5-7
+     - serious
+     - Port-register skew 116.6 ps at SS against 58.8 in rmc_top_close, at the 138 host response registers: their clock gate stands at the west edge, and no tree net within the clock balance's 60 um reach arrived later than 401.9 ps, about 114 ps before the mean of all registers.
+     - The ECO stage puts delay buffers in front of the gate's clock pin until the registers behind it are within 15 ps of the mean at SS (``flow/rmc_top/eco_clock.tcl``); four buffers in run eco1.
+     - port skew at SS, TT and FF in the sign-off of the top after its ECO (rmc_top_eco); hold at the host response registers in the same run
+   * - R5-8
+     - serious
+     - The worst setup paths at SS in rmc_top_close (-55.2 ps into ``u_ingress.check_error`` and ``check_epoch``) all start at ``u_ingress.buffer_read_pointer``, whose leaf arrives about 100 ps after the capture registers'; the ECO's repair alone left -21.3 ps there.
+     - The ECO stage moves that register's clock pin to a leaf about 50 ps earlier within 50 um; its own input had +81.0 ps of setup slack and its outputs +43.9 ps of hold at FF, and the repairs that follow see the new launch.
+     - setup at SS and hold at FF in every mode in rmc_top_eco
+   * - R5-9
+     - minor
+     - The ECO stage stopped in ``repair_design`` on the routed closing top (RSZ-0074), on a routed net that it read from the global router.
+     - The ECO repairs with placement estimates for the nets it changes and sign-off's extraction for the rest (``ECO_ESTIMATE=placement`` on the top).
+     - run eco1 on rmc_top_close (repair and routing end), then rmc_top_eco

@@ -115,3 +115,37 @@ Project checks on the closing netlists (top_route_close with slice_tag_12): scan
 Flat timing and the clock report with extracted parasitics were not run on this top.
 
 Static IR at 1.25 times the workload's power, slice and top added as the specification splits them: VDD_SW (1.687 + 0.298)% x 1.25 = 2.48%, VSS (1.509 + 0.301)% x 1.25 = 2.26%, VDD_AON 1.499% x 1.25 = 1.87%, each under 3% (runs rmc_top_close and rmc_slice_close).
+
+ECO of the closing top (eco1)
+-----------------------------
+
+``make top-eco`` on ``build/rmc_top_close_eco`` (a copy of top_route_close) with rmc_top_close_extraction's parasitics, at 12 threads, commit fc79e42 (run eco1).
+Two causes of rmc_top_close's misses are edits of the ECO stage, made on the session's timing with the extracted parasitics (``flow/rmc_top/eco_clock.tcl``):
+
+* Port skew.
+  Buffers (BUFx2, the tree's threshold) go one by one in front of ``u_return_arbiter.u_output_gate``'s clock pin until its 138 registers are within 15 ps of the mean arrival of all registers at SS::
+
+     0 buffers; slow: all registers 582.6 ps, behind the gate 468.4 ps (-114.1); fast: all registers 371.4 ps, behind the gate 309.9 ps (-61.5)
+     4 buffers; slow: all registers 583.3 ps, behind the gate 569.8 ps (-13.5); fast: all registers 371.9 ps, behind the gate 375.2 ps (+3.3)
+
+* The late launch.
+  ``u_ingress.buffer_read_pointer`` moves from ``clknet_leaf_22_clk_regs`` to ``clknet_leaf_158_clk_regs``, 27.3 um away: its clock from 608.5 to 556.6 ps at SS (399.6 to 349.5 ps at FF), middle of early and late, before the new wire.
+  A first try with the port-skew edit and the repairs alone (stopped once its routing had begun) had left -21.3 ps into ``u_ingress.check_error``.
+
+The repairs then ran with placement estimates for the nets they change (``ECO_ESTIMATE=placement``), so ``repair_design`` no longer stopped on RSZ-0074:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (session timing: sign-off's extraction, changed nets estimated)
+   * - after the clock edits
+     - setup -41.0 ps, hold -27.4 ps
+   * - ``repair_design`` (20% margin)
+     - 63 slew and 1 capacitance violations, 70 buffers in 64 nets
+   * - setup repair (10 ps margin)
+     - 48 endpoints; +4.8 ps after 12 buffers, 25 resized (15 of them to another threshold), 2 pin swaps
+   * - hold repair (5 ps margin)
+     - 25 endpoints; +5.0 ps after 23 hold buffers
+   * - legalisation
+     - 134 cells new, resized or moved (unchanged cells locked), largest move 20.7 um; wires taken off 166 nets
