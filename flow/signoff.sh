@@ -130,7 +130,7 @@ run cp $top/5_3_fillcell.odb $top/5_route.odb
 run make top-final-again TOP_THREADS=10 $top_final
 run signoff run signoff/rmc_top.toml --only parasitics -j 10 --out $out/rmc_top_extraction
 
-stage top-eco 10 40  # no ECO of the top has ended yet; top_eco_23_dry5 repaired in 3 min
+stage top-eco 10 145  # eco1: edits and repairs in 6 min; its detailed route redoes every net (about 2 h an attempt at 12 threads)
 after top-route top-extraction slice-final
 source $top_make flow/common/eco.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/eco_clock.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
 output $top/5_route.odb
