@@ -7,9 +7,9 @@ The block routes its signals on M1 to M7, carries its power grid on M8 and M9, a
 Its ports and registers are specified in *Interface of the remote-memory cache controller*, and its floorplan, clocking and budgets in *Specification of the remote-memory cache controller*.
 
 The block is not signed off.
-The slice is (SIGNOFF PASS, run rmc_slice_tag12), and the top is not (SIGNOFF FAIL, run rmc_top_route24, the open items at the end of these notes).
+The slice is (SIGNOFF PASS, runs rmc_slice_tag12 and rmc_slice_close), and the top is not (SIGNOFF FAIL, run rmc_top_close, the open items at the end of these notes).
 Every figure below is from top_route_24, the routed top with the slices of slice_tag_12, unless another run is named.
-The RTL has two changes that no routed run contains yet (the register block's DECODE cycle with the lease unit's held operands, and the separate ``mem_rsp_ready`` register), so the timing figures here predate them.
+The closing top (top_route_close, sign-off run rmc_top_close) has the RTL's two later changes (the register block's DECODE cycle with the lease unit's held operands, and the separate ``mem_rsp_ready`` register) and the same floorplan, pins and grid; its figures are named where they differ.
 
 Outline
 -------
@@ -502,21 +502,21 @@ The slice has none (run rmc_slice_close, SIGNOFF PASS).
      - cause and fix in hand
    * - port-register skew, ``func`` and ``capture``
      - 116.6 ps at SS against 58.8 ps (82.2 at TT, 64.1 at FF), at 138 of 876 port registers
-     - The host response registers sit behind ``u_return_arbiter.u_output_gate``, which the tree stage's balance hung on a net about 100 ps early. The gate's clock is to get delay buffers after the tree.
+     - The host response registers sit behind ``u_return_arbiter.u_output_gate``, which the tree stage's balance hung on a net about 114 ps early. The ECO stage puts four delay buffers in front of the gate's clock pin (run eco1: the registers then 13.5 ps before the mean at SS, 3.3 ps after it at FF, on the ECO session's timing); not yet routed and signed off.
    * - setup at SS, ``func`` and ``capture``
      - -55.2 ps at 37 endpoints, TNS -0.538 ns, worst ``u_ingress.buffer_read_pointer`` into ``check_error``; TT +141.1 ps, FF +214.5 ps
-     - for the ECO stage, whose first run on this top stopped in ``repair_design`` (RSZ-0074)
+     - The ECO stage moves that register to a leaf about 50 ps earlier and repairs the rest: +4.8 ps on the ECO session's timing (run eco1); not yet routed and signed off.
    * - hold at FF, every mode
      - -4.6 ps at 5 endpoints; SS +9.1 ps, TT +6.9 ps
-     - for the ECO stage
+     - ECO stage: +5.0 ps after 23 hold buffers on the session's timing (run eco1)
    * - slew
      - 6 pins over 0.32 ns at SS, worst 0.3315 ns; none at TT and FF
-     - for the ECO stage
+     - ECO stage: 70 buffers on 64 nets with a 20% margin (run eco1)
    * - checks not run on top_route_close
      - flat timing and the clock report with extracted parasitics; the scan shift, four-state reset and power-down simulations pass on its netlist
-     - to run with the ECO
+     - to run on the top after its ECO
    * - ``make signoff`` from end to end
-     - not yet run; its plan reads 7 h 39 min
+     - not yet run; its plan reads 9 h 24 min with the ECO stage at its measured cost (the router redoes every net of the top in it)
      -
    * - the sensor's place and connections
      - no channel on M1 to M7 from the keep-out to the block's edge, and the hand-off LEF obstructs the keep-out

@@ -1001,6 +1001,6 @@ Both levels have since been routed and run through sign-off in full (runs rmc_sl
 
 Not yet run:
 
-* The gate-level simulations and flat timing on top_route_24.
-* Any flow run, bench run on a netlist or sign-off run with the DECODE cycle, the held operands and the own ``mem_rsp_ready`` register.
+* Flat timing on the closing top.
+* A top signed off with the DECODE cycle, the held operands and the own ``mem_rsp_ready`` register: the closing top has them and was routed and run through sign-off in full (runs top_route_close and rmc_top_close, SIGNOFF FAIL); the gate-level simulations pass on its netlist.
 * ``make signoff`` from a clean checkout to the end.

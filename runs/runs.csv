@@ -158,3 +158,6 @@ top_route_close,rmc_top,"detailed route of top_grt_close at 14 threads: 0 violat
 rmc_top_close,rmc_top,"signoff run in full on top_route_close (SIGNOFF FAIL: 27 checks pass, drc among them (0 judged markers on 579 windows), ir VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%, lvs, routing, rebuilt; slack fails: setup SS -55.2 ps (37 endpoints, -0.538 ns), TT +141.1, FF +214.5; hold SS +9.1, TT +6.9, FF -4.6 ps (5 endpoints); clocks fails: port skew 116.6 ps at SS at 138 port registers; clock slew 46.8 ps at TT; electrical open: 6 slew pins at SS, worst 0.3315 ns; 397.2 mW; 92 min at -j 12)",slice_tag_12 final,,-0.0552,-0.538,-0.0046,,0,,aa6e9a2
 rmc_slice_close,rmc_slice,"signoff run in full on slice_tag_12 with the die_area goal and the rebuilt check (SIGNOFF PASS, 30 checks; setup SS +16.4 ps, hold FF +3.3 ps; IR VDD 0.298%, VSS 0.301%)",,,0.0164,0,0.0033,,0,,7d74b2a
 top_eco_close,rmc_top,"make top-eco on a copy of top_route_close with rmc_top_close_extraction's parasitics: stopped in repair_design (RSZ-0074: the global route of net _44000_ reached 1 of 2 pins)",slice_tag_12 final,,,,,,,,aa6e9a2
+eco1_stopped,rmc_top,"make top-eco on a copy of top_route_close (build/rmc_top_close_eco) with rmc_top_close_extraction's parasitics, port-skew edit only: 4 delay buffers (gate's registers -114.1 to -13.5 ps from the mean at SS); repairs left setup -21.3 ps into u_ingress.check_error; stopped during its routing for the launch edit",slice_tag_12 final,,-0.0213,,,,,,fc79e42
+eco1,rmc_top,"make top-eco as eco1_stopped plus the launch edit (u_ingress.buffer_read_pointer 608.5 to 556.6 ps at SS): repair_design 70 buffers in 64 nets; setup +4.8 ps after 12 buffers and 25 resizes; hold +5.0 ps after 23 hold buffers (session timing: extraction, changed nets estimated); 134 cells legalised, 166 nets unrouted; detailed route: DRT-1231 at the 2nd pass of the first attempt, second attempt redoes every net (33883 / 6903 / ... violations)",slice_tag_12 final,,0.0048,,0.0050,,,,fc79e42
+slice_clocks_tag12,rmc_slice,"make slice-clocks on slice_tag_12 final with its 6_final.spef: insertion 161.2 to 364.5 ps at SS (mean 313.6), flop skew 85.0 ps; FF insertion mean 190.4 ps; clock-pin slew 77.4 ps at SS, 8 of 8094 sinks over 60 ps (sign-off judges 60 ps at TT: 54.8 ps)",,,,,,,,,fc79e42

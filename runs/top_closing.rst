@@ -149,3 +149,9 @@ The repairs then ran with placement estimates for the nets they change (``ECO_ES
      - 25 endpoints; +5.0 ps after 23 hold buffers
    * - legalisation
      - 134 cells new, resized or moved (unchanged cells locked), largest move 20.7 um; wires taken off 166 nets
+
+The router did not treat the ECO as small.
+Its first attempt stopped in its third pass (``DRT-1231``, no access point on ``g_egress[0].u_column.g_fifo[0].u_fifo.g_word[2].word_data[21]$_DFF_P_/D``, a pin that the ECO had not touched); the stage took that net's wires off and started the router again, as it is written to.
+The second attempt's first pass found 33,883 violations and its second 6,903, about as many as the first detailed route of this top (30,578 and 4,012): the router rips up and routes every net again in its first passes, although 166 nets had lost their wires, and each pass on this top takes 35 to 60 minutes at 12 threads.
+So the ECO of the top costs about a detailed route of its own; ``make signoff`` now plans it at 145 minutes, and its plan reads 9 h 24 min.
+A cheaper ECO would route the changed nets alone, with every other net held (the recipe for a metal-only ECO in ``signoff help closing``); that is not built.

@@ -13,7 +13,7 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 ## Status
 
 The design is not signed off.
-The slice is signed off (SIGNOFF PASS, rmc_slice_close), and the top is not yet signed off (SIGNOFF FAIL, rmc_top_close). Figures are from commit aa6e9a2 and the runs named.
+The slice is signed off (SIGNOFF PASS, rmc_slice_close), and the top is not yet signed off (SIGNOFF FAIL, rmc_top_close). Figures are from the runs and commits named (this text as of the commit that carries it; the latest runs are rmc_top_close and eco1).
 Only a run that prints SIGNOFF PASS counts as signed off.
 
 ## Targets and results
@@ -34,6 +34,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | LVS, slice and top | clean | traced clean (the kit has no LVS deck) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | slew, slice and top | 0.32 ns | slice no pin over; top 6 pins at SS, worst 0.3315 ns, none at TT and FF | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | clock slew at TT, slice and top | 60 ps | slice 54.8 ps; top 46.8 ps | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
+| slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
 | port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps; top 116.6 ps at 138 of 876 registers | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
 | static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% | rmc_slice_close | 7d74b2a |
 | static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% | rmc_top_close, rmc_slice_close | aa6e9a2 |
@@ -64,13 +65,13 @@ Closed:
 
 Open, largest first (rmc_top_close; the list with figures is `signoff/pending`):
 
-- Port-register skew: 116.6 ps at SS at 138 host response registers, whose clock gate the tree stage's balance hung on a net about 100 ps early.
+- Port-register skew: 116.6 ps at SS at 138 host response registers, whose clock gate the tree stage's balance hung on a net about 114 ps early.
 - Setup at SS: -55.2 ps at 37 endpoints (ingress check registers, and the core reset into the egress arbiter's output registers). TT and FF met.
 - Hold at FF: -4.6 ps at 5 endpoints; SS and TT met.
 - Slew: 6 pins at SS, worst 0.3315 ns.
-- The ECO stage stopped on the closing top (RSZ-0074 in `repair_design`), so no ECO is in it yet.
+- The ECO of the closing top (run eco1, commit fc79e42) has its edits and repairs: four delay buffers on the host response gate's clock (its registers 13.5 ps before the mean at SS), the ingress read pointer on an earlier leaf, setup +4.8 ps and hold +5.0 ps on the session's timing (sign-off's extraction, changed nets estimated), 70 slew buffers. Its routing had not ended at this commit: the router redoes every net of the top in it (record `runs/top_closing.rst`), so it is neither routed nor signed off.
 - Flat timing and the clock report with extracted parasitics are not yet run on the closing top.
-- `make signoff` plans 7 h 39 min (`SIGNOFF_DRY_RUN=1`), over the 6 h target, and has not run from end to end; the release has not been made.
+- `make signoff` plans 9 h 24 min (`SIGNOFF_DRY_RUN=1`) with the top's ECO at its measured cost, over the 6 h target, and has not run from end to end; the release has not been made.
 - The sensor's place and connections in the keep-out (integration notes, section Open items).
 
 ## Building
@@ -98,7 +99,7 @@ Stages on a routed database and checks:
 
 | command | what it does |
 |---|---|
-| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits, slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets; `slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (on the top, `eco_clock.tcl`: delay buffers on an early clock gate, an earlier leaf for a late launch), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (the router redoes every net, about 2 h on the top); `slice-final-again` or `top-final-again` then finishes from it |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
 | `make top-grid-eco`, `top-grid-cases` | the bump grid of the current flow (M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it, and the bad inputs that must stop it |
