@@ -13,6 +13,7 @@ mkdir -p build/ci
   signoff run signoff/rmc_top.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_top_function
   signoff run signoff/rmc_slice.toml --only lock,design,bench,coverage -j "$threads" --out build/signoff/ci_slice_function
   make bench-probes
+  sh tests/cases/route_violations.sh
 ) > build/ci/function.log 2>&1 &
 function_pid=$!
 

@@ -248,14 +248,19 @@ A stage named in the last column (routing, IR analysis, the four-state power-dow
      - serious
      - Port-register skew 116.6 ps at SS against 58.8 in rmc_top_close, at the 138 host response registers: their clock gate stands at the west edge, and no tree net within the clock balance's 60 um reach arrived later than 401.9 ps, about 114 ps before the mean of all registers.
      - The ECO stage puts delay buffers in front of the gate's clock pin until the registers behind it are within 15 ps of the mean at SS (``flow/rmc_top/eco_clock.tcl``); four buffers in run eco1.
-     - port skew at SS, TT and FF in the sign-off of the top after its ECO (rmc_top_eco); hold at the host response registers in the same run
+     - port skew at SS, TT and FF in sign-off's timing groups on the top after its ECO (rmc_top_eco_timing: 57.7 ps at SS); hold in the same run (+1.2 ps at FF); a full sign-off waits for a clean route
    * - R5-8
      - serious
      - The worst setup paths at SS in rmc_top_close (-55.2 ps into ``u_ingress.check_error`` and ``check_epoch``) all start at ``u_ingress.buffer_read_pointer``, whose leaf arrives about 100 ps after the capture registers'; the ECO's repair alone left -21.3 ps there.
      - The ECO stage moves that register's clock pin to a leaf about 50 ps earlier within 50 um; its own input had +81.0 ps of setup slack and its outputs +43.9 ps of hold at FF, and the repairs that follow see the new launch.
-     - setup at SS and hold at FF in every mode in rmc_top_eco
+     - setup at SS and hold at FF in every mode in rmc_top_eco_timing: setup -12.2 ps remains at 7 ingress check endpoints, now from ``check_slice[0]``; hold met
    * - R5-9
      - minor
      - The ECO stage stopped in ``repair_design`` on the routed closing top (RSZ-0074), on a routed net that it read from the global router.
      - The ECO repairs with placement estimates for the nets it changes and sign-off's extraction for the rest (``ECO_ESTIMATE=placement`` on the top).
-     - run eco1 on rmc_top_close (repair and routing end), then rmc_top_eco
+     - run eco1 on rmc_top_close (the repairs end, and the stage writes its database)
+   * - R5-10
+     - serious
+     - The ECO's detailed route on the closing top (eco1) redid every net and stopped at its pass limit with 2,618 violations (2,591 on clock nets against the rails on M1 and M2), and the stage wrote the database as if it were clean.
+     - The stage counts the router's report and fails, writing the database under a name of its own, when any violation is left (``flow/common/route_violations.tcl``). The cause of the violations is not yet found.
+     - ``tests/cases/route_violations.sh`` in CI (a report with two violations fails, an empty one passes, a missing one stops); eco1's report counts 2,618 and fails

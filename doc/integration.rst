@@ -491,7 +491,7 @@ The block relies on each of these.
 Open items
 ----------
 
-The open items of the top's sign-off (run rmc_top_close on top_route_close, and ``signoff/pending``), largest first.
+The open items of the top's sign-off (run rmc_top_close on top_route_close, the timing of the top after its ECO in run rmc_top_eco_timing, and ``signoff/pending``), largest first.
 The slice has none (run rmc_slice_close, SIGNOFF PASS).
 
 .. list-table::
@@ -500,21 +500,21 @@ The slice has none (run rmc_slice_close, SIGNOFF PASS).
    * - item
      - figure
      - cause and fix in hand
-   * - port-register skew, ``func`` and ``capture``
-     - 116.6 ps at SS against 58.8 ps (82.2 at TT, 64.1 at FF), at 138 of 876 port registers
-     - The host response registers sit behind ``u_return_arbiter.u_output_gate``, which the tree stage's balance hung on a net about 114 ps early. The ECO stage puts four delay buffers in front of the gate's clock pin (run eco1: the registers then 13.5 ps before the mean at SS, 3.3 ps after it at FF, on the ECO session's timing); not yet routed and signed off.
+   * - the top after its ECO (run eco1) is not DRC clean
+     - the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2
+     - route the ECO's placement clean again; the stage now fails on such a route
    * - setup at SS, ``func`` and ``capture``
-     - -55.2 ps at 37 endpoints, TNS -0.538 ns, worst ``u_ingress.buffer_read_pointer`` into ``check_error``; TT +141.1 ps, FF +214.5 ps
-     - The ECO stage moves that register to a leaf about 50 ps earlier and repairs the rest: +4.8 ps on the ECO session's timing (run eco1); not yet routed and signed off.
-   * - hold at FF, every mode
-     - -4.6 ps at 5 endpoints; SS +9.1 ps, TT +6.9 ps
-     - ECO stage: +5.0 ps after 23 hold buffers on the session's timing (run eco1)
-   * - slew
-     - 6 pins over 0.32 ns at SS, worst 0.3315 ns; none at TT and FF
-     - ECO stage: 70 buffers on 64 nets with a 20% margin (run eco1)
-   * - checks not run on top_route_close
-     - flat timing and the clock report with extracted parasitics; the scan shift, four-state reset and power-down simulations pass on its netlist
-     - to run on the top after its ECO
+     - -55.2 ps at 37 endpoints before the ECO (rmc_top_close); after it -12.2 ps at 7 endpoints, ``u_ingress.check_slice[0]`` into ``check_error`` (rmc_top_eco_timing); TT +121.1 ps, FF +190.7 ps
+     - a further setup repair of the seven ingress check endpoints with the clean route
+   * - port-register skew, ``func`` and ``capture``
+     - 116.6 ps at SS before the ECO; after its four delay buffers on ``u_return_arbiter.u_output_gate``'s clock 57.7 / 46.5 / 46.4 ps at SS / TT / FF against 58.8 (rmc_top_eco_timing)
+     - met on the ECO's database, which is not yet DRC clean
+   * - hold at FF and slew
+     - before the ECO -4.6 ps at 5 endpoints and 6 slew pins at SS; after it hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF and no slew over 0.32 ns (rmc_top_eco_timing)
+     - met on the ECO's database, which is not yet DRC clean
+   * - checks not run on a DRC-clean top after its ECO
+     - full sign-off; eco1's netlist passes scan shift, reset and power-down (``make gates``); flat timing and the clock report ran on it (runs ``flat_eco1``, ``top_clocks_eco1``)
+     - with the clean route
    * - ``make signoff`` from end to end
      - not yet run; its plan reads 9 h 24 min with the ECO stage at its measured cost (the router redoes every net of the top in it)
      -

@@ -9,6 +9,7 @@ summary=${1:?usage: flow/flat_timing.sh SUMMARY_FILE}
 : "${FLAT_SDC:=flow/rmc_top/rmc_top.sdc}"
 export SLICE_OUT TOP_OUT MECHANICS_TEST
 work=${FLAT_WORK:-build/reports/flat_timing}
+mkdir -p "$(dirname "$summary")"
 rm -rf "$work"
 mkdir -p "$work/liberty"
 

@@ -132,7 +132,7 @@ run signoff run signoff/rmc_top.toml --only parasitics -j 10 --out $out/rmc_top_
 
 stage top-eco 10 145  # eco1: edits and repairs in 6 min; its detailed route redoes every net (about 2 h an attempt at 12 threads)
 after top-route top-extraction slice-final
-source $top_make flow/common/eco.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/eco_clock.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
+source $top_make flow/common/eco.tcl flow/common/route_violations.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/eco_clock.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
 output $top/5_route.odb
 run ECO_IN=5_3_fillcell.odb make top-eco TOP_THREADS=10 $top_final TOP_ECO_SPEF=$PWD/$out/rmc_top_extraction/parasitics
 

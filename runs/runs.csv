@@ -161,3 +161,8 @@ top_eco_close,rmc_top,"make top-eco on a copy of top_route_close with rmc_top_cl
 eco1_stopped,rmc_top,"make top-eco on a copy of top_route_close (build/rmc_top_close_eco) with rmc_top_close_extraction's parasitics, port-skew edit only: 4 delay buffers (gate's registers -114.1 to -13.5 ps from the mean at SS); repairs left setup -21.3 ps into u_ingress.check_error; stopped during its routing for the launch edit",slice_tag_12 final,,-0.0213,,,,,,fc79e42
 eco1,rmc_top,"make top-eco as eco1_stopped plus the launch edit (u_ingress.buffer_read_pointer 608.5 to 556.6 ps at SS): repair_design 70 buffers in 64 nets; setup +4.8 ps after 12 buffers and 25 resizes; hold +5.0 ps after 23 hold buffers (session timing: extraction, changed nets estimated); 134 cells legalised, 166 nets unrouted; detailed route: DRT-1231 at the 2nd pass of the first attempt, second attempt redoes every net (33883 / 6903 / ... violations)",slice_tag_12 final,,0.0048,,0.0050,,,,fc79e42
 slice_clocks_tag12,rmc_slice,"make slice-clocks on slice_tag_12 final with its 6_final.spef: insertion 161.2 to 364.5 ps at SS (mean 313.6), flop skew 85.0 ps; FF insertion mean 190.4 ps; clock-pin slew 77.4 ps at SS, 8 of 8094 sinks over 60 ps (sign-off judges 60 ps at TT: 54.8 ps)",,,,,,,,,fc79e42
+eco1_route,rmc_top,"eco1's detailed route at 12 threads: DRT-1231 in the 3rd pass of the first attempt (net push_data[21] rerouted); second attempt 33883 / 6903 / 5262 / ... violations, stopped at the 64-pass limit with 2618 (2556 metal spacing, 31 shorts; 1201 on M1, 1380 on M2; 2591 on clock nets); 1129623 um; 3 h 52 min from the start of the stage",slice_tag_12 final,,,,,,2618,,fc79e42
+top_final_eco1,rmc_top,"make top-final-again on eco1's database: 64131 cells (43991 without buffers and ties), 18904 flops, 208 clock gates; LVT 47.1%, RVT 48.5%, SLVT 4.4%",slice_tag_12 final,64131,,,,,2618,12076.5,fc79e42
+rmc_top_eco_timing,rmc_top,"signoff run --only parasitics,slack,clocks,electrical on top_final_eco1 (not DRC clean): setup func/capture SS -12.2 ps (7 endpoints, -0.030 ns), TT +121.1, FF +190.7; shift SS +725.8; hold SS +9.2, TT +9.6, FF +1.2 ps; port skew 57.7 / 46.5 / 46.4 ps at SS / TT / FF; clock slew 46.5 ps at TT; no slew over 0.32 ns (worst 0.2956 at SS)",slice_tag_12 final,,-0.0122,-0.030,0.0012,,2618,,fc79e42
+top_clocks_eco1,rmc_top,"make top-clocks on top_final_eco1 with rmc_top_eco_timing's SS extraction: insertion 342.8 to 705.7 ps late at SS (mean 621.7), flop skew 144.5 ps; clock-pin slew 133.9 ps at SS, 50 of 19120 sinks over 60 ps",slice_tag_12 final,,,,,,,,fc79e42
+gates_eco1,rmc_top,"make gates on top_final_eco1 netlist with slice_tag_12: scan shift 37 of 37 chains (longest 4701 flops) PASS, four-state reset PASS, power-down PASS (0 failures)",slice_tag_12 final,,,,,,,,fc79e42

@@ -153,5 +153,47 @@ The repairs then ran with placement estimates for the nets they change (``ECO_ES
 The router did not treat the ECO as small.
 Its first attempt stopped in its third pass (``DRT-1231``, no access point on ``g_egress[0].u_column.g_fifo[0].u_fifo.g_word[2].word_data[21]$_DFF_P_/D``, a pin that the ECO had not touched); the stage took that net's wires off and started the router again, as it is written to.
 The second attempt's first pass found 33,883 violations and its second 6,903, about as many as the first detailed route of this top (30,578 and 4,012): the router rips up and routes every net again in its first passes, although 166 nets had lost their wires, and each pass on this top takes 35 to 60 minutes at 12 threads.
-So the ECO of the top costs about a detailed route of its own; ``make signoff`` now plans it at 145 minutes, and its plan reads 9 h 24 min.
+The router then stopped at its iteration limit (64 passes) with 2,618 violations left, and the stage wrote the database, since every net was routed (``design_is_routed``): 2,556 metal spacing, 31 shorts, 20 end-of-line keep-outs and 11 more, 1,201 on M1 and 1,380 on M2, and 2,591 of them on clock nets, most against the VDD_AON and VSS rails (``5_eco_drc.rpt``).
+top_route_close, from the same placement less the ECO's 134 cells, had none, so the cause lies in the ECO's route (its first attempt stopped and a second started on that attempt's wires) and is not yet found.
+The stage now fails when the router leaves violations, and writes the database under a name of its own (``flow/common/route_violations.tcl``; run on eco1's report it counts 2,618 and fails, on an empty report it passes, and on a missing one it stops).
+So the ECO of the top costs more than a detailed route of its own (3 h 50 min here, at 12 threads); ``make signoff`` now plans it at 145 minutes, and its plan reads 9 h 24 min.
 A cheaper ECO would route the changed nets alone, with every other net held (the recipe for a metal-only ECO in ``signoff help closing``); that is not built.
+
+Timing of the top after its ECO
+-------------------------------
+
+``make top-final-again`` on eco1's database, then sign-off's timing groups alone (``--only parasitics,slack,clocks,electrical``, run rmc_top_eco_timing, excerpt ``runs/signoff_top_eco_timing.txt``): with the routing violations above, this database can't be signed off, and no layout check was run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rmc_top_close
+     - rmc_top_eco_timing (eco1)
+   * - setup at SS, func and capture
+     - -55.2 ps (37 endpoints, -0.538 ns)
+     - -12.2 ps (7 endpoints, -0.030 ns), ``u_ingress.check_slice[0]`` into ``check_error``
+   * - setup at TT / FF
+     - +141.1 / +214.5 ps
+     - +121.1 / +190.7 ps
+   * - setup in shift at SS
+     - +733.4 ps
+     - +725.8 ps
+   * - hold at SS / TT / FF, every mode
+     - +9.1 / +6.9 / -4.6 ps
+     - +9.2 / +9.6 / +1.2 ps
+   * - port-register skew at SS / TT / FF
+     - 116.6 / 82.2 / 64.1 ps
+     - 57.7 / 46.5 / 46.4 ps (limit 58.8)
+   * - clock slew at TT
+     - 46.8 ps
+     - 46.5 ps
+   * - slew over 0.32 ns
+     - 6 pins at SS
+     - none; worst 0.2956 ns at SS
+
+Port skew, hold and slew now pass; setup at SS misses by 12.2 ps at 7 endpoints, the ingress check registers again, now from ``check_slice[0]`` (the read pointer's move took 50 ps from its paths).
+Cells on eco1's final database (``cell_mix_placed.tcl``): 64,131 (43,991 without buffers and ties), 18,904 flops, 208 clock gates; LVT 47.1%, RVT 48.5%, SLVT 4.4%.
+The project's clock report with this run's SS extraction (``runs/top_clocks_eco1.txt``): insertion 342.8 to 705.7 ps late at SS (mean 621.7), flop skew 144.5 ps; worst clock-pin slew 133.9 ps at SS (``u_ingress.u_check_gate.u_icg_split1/CLK``), 50 of 19,120 sinks over 60 ps at SS, where sign-off judges 60 ps at TT (46.5 ps).
+
+Next run: route eco1's placement again from a fresh global route (or find why the ECO's route left violations), with the setup repair of the seven check endpoints in it, and then the full sign-off.

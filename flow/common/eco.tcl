@@ -206,9 +206,11 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # then loses its wires too, gets a global route, and the router starts again, at most
 # ECO_ROUTE_ATTEMPTS times (default 4).
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+file delete -force $drc_report
 for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 {*}$route_args {*}[expr {
+    detailed_route -output_drc $drc_report -verbose 1 {*}$route_args {*}[expr {
       [info exists ::env(ECO_ROUTE_ARGS)] ? $::env(ECO_ROUTE_ARGS) : ""}]
   } message]
   if {!$failed} {
@@ -253,6 +255,15 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets."
+}
+# A route that ends at the router's pass limit leaves its violations in the report (2,618 in eco1 on
+# rmc_top_close, written out as if clean): the database then goes to a file of its own, and the stage
+# fails.
+source [file join [file dirname [info script]] route_violations.tcl]
+set violations [route_violations $drc_report]
+if {$violations > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/[file rootname $eco_out]_violations.odb
+  error "ECO: the router left $violations violations ($drc_report); the database is [file rootname $eco_out]_violations.odb"
 }
 if {$eco_out eq $eco_in} {
   file copy -force $::env(RESULTS_DIR)/$eco_in $::env(RESULTS_DIR)/[file rootname $eco_in]_pre_eco.odb

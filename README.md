@@ -13,7 +13,7 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 ## Status
 
 The design is not signed off.
-The slice is signed off (SIGNOFF PASS, rmc_slice_close), and the top is not yet signed off (SIGNOFF FAIL, rmc_top_close). Figures are from the runs and commits named (this text as of the commit that carries it; the latest runs are rmc_top_close and eco1).
+The slice is signed off (SIGNOFF PASS, rmc_slice_close), and the top is not yet signed off (SIGNOFF FAIL, rmc_top_close). Figures are from the runs and commits named (this text as of the commit that carries it; the latest runs are rmc_top_close, eco1 and rmc_top_eco_timing).
 Only a run that prints SIGNOFF PASS counts as signed off.
 
 ## Targets and results
@@ -30,6 +30,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps | rmc_slice_tag12 | 943d997 |
 | top setup, SS / TT / FF | at least 0 | -55.2 ps (37 endpoints, -0.538 ns) / +141.1 / +214.5 ps; `mem_rsp_ready` met | rmc_top_close | aa6e9a2 |
 | top hold, SS / TT / FF | at least 0 | +9.1 / +6.9 / -4.6 ps (5 endpoints at FF) | rmc_top_close | aa6e9a2 |
+| top after its ECO, timing groups only (not DRC clean) | at least 0; port skew 58.8 ps | setup -12.2 ps at SS (7 endpoints), +121.1 / +190.7 ps at TT / FF; hold +9.2 / +9.6 / +1.2 ps; port skew 57.7 ps at SS; no slew over 0.32 ns | rmc_top_eco_timing (eco1) | fc79e42 |
 | DRC, slice and top | clean | slice 0 (56 of 280 windows); top 0 judged markers (579 of 2,891 windows) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | LVS, slice and top | clean | traced clean (the kit has no LVS deck) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | slew, slice and top | 0.32 ns | slice no pin over; top 6 pins at SS, worst 0.3315 ns, none at TT and FF | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
@@ -41,11 +42,11 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | power at the workload, TT | recorded | slice 47.95 mW, top 397.2 mW with its slices | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | slice utilization | 52% | 52.4% | rmc_slice_tag12 | 943d997 |
 | synthesized cells (size check) | slice 72,000, top 48,000 | slice 45,789, top 46,293 | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
-| SLVT share | at most 28% | slice 7.7% placed, top 5.2% placed | slice_place_3; top_place_8 | 6110af5; bb3429c |
+| SLVT share | at most 28% | slice 7.7% placed, top 5.2% placed; top after its ECO 4.4% of 64,131 cells | slice_place_3; top_place_8; eco1 | 6110af5; bb3429c; fc79e42 |
 | top outline | near 1.2:1 | 586.0 x 488.4 um (1.20) | rmc_top_route24 | 8f22e7d |
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
-| scan shift, four-state reset and power-down | pass | pass, 37 of 37 chains, on top_route_close's and slice_tag_12's netlists | gates_close (`make gates`) | aa6e9a2 |
+| scan shift, four-state reset and power-down | pass | pass, 37 of 37 chains, on top_route_close's and slice_tag_12's netlists, and on the netlist of the top after its ECO | gates_close; gates_eco1 (`make gates`, `runs/gates/eco1_*.txt`) | aa6e9a2; fc79e42 |
 | bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items); `make bench-probes` passes | rmc_top_close | aa6e9a2 |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
@@ -65,11 +66,8 @@ Closed:
 
 Open, largest first (rmc_top_close; the list with figures is `signoff/pending`):
 
-- Port-register skew: 116.6 ps at SS at 138 host response registers, whose clock gate the tree stage's balance hung on a net about 114 ps early.
-- Setup at SS: -55.2 ps at 37 endpoints (ingress check registers, and the core reset into the egress arbiter's output registers). TT and FF met.
-- Hold at FF: -4.6 ps at 5 endpoints; SS and TT met.
-- Slew: 6 pins at SS, worst 0.3315 ns.
-- The ECO of the closing top (run eco1, commit fc79e42) has its edits and repairs: four delay buffers on the host response gate's clock (its registers 13.5 ps before the mean at SS), the ingress read pointer on an earlier leaf, setup +4.8 ps and hold +5.0 ps on the session's timing (sign-off's extraction, changed nets estimated), 70 slew buffers. Its routing had not ended at this commit: the router redoes every net of the top in it (record `runs/top_closing.rst`), so it is neither routed nor signed off.
+- The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Next: route that placement clean, repair the seven endpoints, and sign off in full.
+- The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
 - Flat timing and the clock report with extracted parasitics are not yet run on the closing top.
 - `make signoff` plans 9 h 24 min (`SIGNOFF_DRY_RUN=1`) with the top's ECO at its measured cost, over the 6 h target, and has not run from end to end; the release has not been made.
 - The sensor's place and connections in the keep-out (integration notes, section Open items).
@@ -93,7 +91,7 @@ Results go to `build/`, which is not committed.
 | `make ir-maps`, `ir-cases` | IR-drop maps of each rail from sign-off's voltage files into `runs/`, and the bad inputs that must fail them |
 | `make slice-clocks`, `top-clocks`, `clock-cases` | insertion delay and skew of each clock from the final databases, and the bad inputs that must fail the report |
 | `make model` | both Murphi models, outside CI |
-| `.ci/run` | the CI test: lock, design, bench, coverage and mutants, the slice through global placement with its checks and their bad inputs, and early sign-off of both levels |
+| `.ci/run` | the CI test: lock, design, bench, coverage and mutants, the bench probes and the ECO's route-report cases, the slice through global placement with its checks and their bad inputs, and early sign-off of both levels |
 
 Stages on a routed database and checks:
 
