@@ -513,7 +513,7 @@ The slice has none (run rmc_slice_close, SIGNOFF PASS).
      - before the ECO -4.6 ps at 5 endpoints and 6 slew pins at SS; after it hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF and no slew over 0.32 ns (rmc_top_eco_timing)
      - met on the ECO's database, which is not yet DRC clean
    * - checks not run on a DRC-clean top after its ECO
-     - full sign-off; eco1's netlist passes scan shift, reset and power-down (``make gates``); flat timing and the clock report ran on it (runs ``flat_eco1``, ``top_clocks_eco1``)
+     - full sign-off; eco1's netlist passes scan shift, reset and power-down (``make gates``); flat timing (run flat_eco1: setup -62.0 ps slow, hold -18.7 ps fast, boundary hold -0.1 ps) and the clock report ran on it
      - with the clean route
    * - ``make signoff`` from end to end
      - not yet run; its plan reads 9 h 24 min with the ECO stage at its measured cost (the router redoes every net of the top in it)

@@ -166,3 +166,4 @@ top_final_eco1,rmc_top,"make top-final-again on eco1's database: 64131 cells (43
 rmc_top_eco_timing,rmc_top,"signoff run --only parasitics,slack,clocks,electrical on top_final_eco1 (not DRC clean): setup func/capture SS -12.2 ps (7 endpoints, -0.030 ns), TT +121.1, FF +190.7; shift SS +725.8; hold SS +9.2, TT +9.6, FF +1.2 ps; port skew 57.7 / 46.5 / 46.4 ps at SS / TT / FF; clock slew 46.5 ps at TT; no slew over 0.32 ns (worst 0.2956 at SS)",slice_tag_12 final,,-0.0122,-0.030,0.0012,,2618,,fc79e42
 top_clocks_eco1,rmc_top,"make top-clocks on top_final_eco1 with rmc_top_eco_timing's SS extraction: insertion 342.8 to 705.7 ps late at SS (mean 621.7), flop skew 144.5 ps; clock-pin slew 133.9 ps at SS, 50 of 19120 sinks over 60 ps",slice_tag_12 final,,,,,,,,fc79e42
 gates_eco1,rmc_top,"make gates on top_final_eco1 netlist with slice_tag_12: scan shift 37 of 37 chains (longest 4701 flops) PASS, four-state reset PASS, power-down PASS (0 failures)",slice_tag_12 final,,,,,,,,fc79e42
+flat_eco1,rmc_top,"make flat-timing on rmc_top_eco_timing (eco1) with rmc_slice_close: setup -62.0 ps slow (TNS -175.0), hold -5.8 slow, -18.7 fast; boundary setup +84.5, boundary hold -0.1 ps fast",slice_tag_12 final,,-0.0620,-0.175,-0.0187,,,,f506d69

@@ -196,4 +196,7 @@ Port skew, hold and slew now pass; setup at SS misses by 12.2 ps at 7 endpoints,
 Cells on eco1's final database (``cell_mix_placed.tcl``): 64,131 (43,991 without buffers and ties), 18,904 flops, 208 clock gates; LVT 47.1%, RVT 48.5%, SLVT 4.4%.
 The project's clock report with this run's SS extraction (``runs/top_clocks_eco1.txt``): insertion 342.8 to 705.7 ps late at SS (mean 621.7), flop skew 144.5 ps; worst clock-pin slew 133.9 ps at SS (``u_ingress.u_check_gate.u_icg_split1/CLK``), 50 of 19,120 sinks over 60 ps at SS, where sign-off judges 60 ps at TT (46.5 ps).
 
+Flat timing on eco1's netlist and extraction with 8 copies of slice_tag_12 (``runs/flat_timing_eco1.txt``, run flat_eco1): setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps at slow and -18.7 ps at fast, boundary setup +84.5 ps, boundary hold -0.1 ps at fast (``u_mem_response.mrsp_err[0]`` into slice 7's ``beat_err``); the report lists boundary paths, and where the worst paths inside the hierarchy lie was not read.
+The gate-level checks pass on eco1's netlist (``runs/gates/eco1_*.txt``: scan shift through 37 of 37 chains, four-state reset, power-down with 0 failures).
+
 Next run: route eco1's placement again from a fresh global route (or find why the ECO's route left violations), with the setup repair of the seven check endpoints in it, and then the full sign-off.

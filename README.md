@@ -46,6 +46,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | top outline | near 1.2:1 | 586.0 x 488.4 um (1.20) | rmc_top_route24 | 8f22e7d |
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
+| flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
 | scan shift, four-state reset and power-down | pass | pass, 37 of 37 chains, on top_route_close's and slice_tag_12's netlists, and on the netlist of the top after its ECO | gates_close; gates_eco1 (`make gates`, `runs/gates/eco1_*.txt`) | aa6e9a2; fc79e42 |
 | bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items); `make bench-probes` passes | rmc_top_close | aa6e9a2 |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
@@ -68,7 +69,7 @@ Open, largest first (rmc_top_close; the list with figures is `signoff/pending`):
 
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Next: route that placement clean, repair the seven endpoints, and sign off in full.
 - The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
-- Flat timing and the clock report with extracted parasitics are not yet run on the closing top.
+- Flat timing on the top after its ECO misses: setup -62.0 ps at slow and hold -18.7 ps at fast inside the hierarchy, and boundary hold -0.1 ps at fast (flat_eco1); where the worst internal paths lie was not read. The clock report with extracted parasitics ran on it (`runs/top_clocks_eco1.txt`).
 - `make signoff` plans 9 h 24 min (`SIGNOFF_DRY_RUN=1`) with the top's ECO at its measured cost, over the 6 h target, and has not run from end to end; the release has not been made.
 - The sensor's place and connections in the keep-out (integration notes, section Open items).
 
