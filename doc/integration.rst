@@ -343,6 +343,7 @@ Power states
 The block asks for VDD_SW with ``pwr_sw_en`` and watches it with ``pwr_sw_good``.
 Software starts each sequence with a write of 1 (power-on) or 2 (power-off) to ``POWER_CMD`` and reads the state in ``STATUS[2:0]``: 0 off, 1 powering up, 2 on, 3 powering down, 4 lost.
 A command that arrives during a sequence is held until the sequence ends, the later of two held commands wins, and a command for the present state is ignored.
+A power-off command in state 0 or 4 is ignored, and a command held when the rail is lost is taken in state 4, so a held power-on starts the power-up.
 ``pwr_sw_good`` passes a two-flop synchronizer, and the steps below act on its synchronized value.
 
 Power-up runs after ``rst_n`` and on a power-on command in state 0 or 4.
@@ -359,7 +360,7 @@ Power-down runs on a power-off command in state 2.
 #. The clamps close, the slices are held in reset one cycle later, and ``pwr_sw_en`` falls one cycle after that.
 #. The sequencer waits, without a time limit, for ``pwr_sw_good`` to read 0 and then enters state 0.
 
-If ``pwr_sw_good`` falls while the rail is expected to be up, the clamps close and the slices are held in reset within 4 cycles (4.7 ns).
+If ``pwr_sw_good`` falls from the end of the power-up's wait for the rail until ``pwr_sw_en`` falls in a power-down, with or without a power-off command, the clamps close and the slices are held in reset within 4 cycles (4.7 ns).
 The host port closes, the requests taken and not yet in the host output stage are dropped and counted in ``LOST_COUNT``, ``EVENTS[0]`` is set, and the sequencer waits for a power-on command in state 4.
 ``pwr_sw_en`` stays 1 after a loss.
 The dirty lines held in the slices are lost, and software must not rely on the pool's copy of the leased regions being current.

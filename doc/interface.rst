@@ -167,7 +167,7 @@ Memory request port (east)
 A fill read is one transfer.
 A writeback is four transfers with beats 0 to 3 in order, with the same ID and address, and no other transfer between them.
 An ID is not reused until its transaction has been answered, so at most one transaction for each ID is outstanding.
-A line is written back only when a write has changed it since it was filled or last written back, so a clean victim causes no memory traffic.
+A line is written back only when a write with at least one byte enabled has reached it since it was filled or last written back, so a clean victim causes no memory traffic.
 
 Memory response port (east)
 ---------------------------
@@ -212,7 +212,8 @@ A fill is answered by four beats, each beat number once, in any order and interl
 A writeback is answered by one beat with ``mem_rsp_write_ack`` = 1.
 A fill fails when any of its beats has ``mem_rsp_err`` = 1.
 
-``mem_rsp_ready`` is 0 while ``rst_n`` is asserted and in the first cycle after, and 1 at every other time.
+``mem_rsp_ready`` falls at the first ``clk`` edge that samples ``rst_n`` low and rises at the first edge that samples it high again, so no response transfers at that edge.
+At every other time it is 1.
 The top takes every response, also while VDD_SW is off or the slices are held in reset.
 A response for a slice that is off or in reset is discarded and only counts down that slice's outstanding transactions.
 
@@ -292,7 +293,7 @@ Registers
 Power states in ``STATUS[2:0]``: 0 off, 1 powering up, 2 on, 3 powering down, 4 lost.
 The host port is open only in state 2.
 
-All registers reset with ``rst_n``.
+Every register but ``ID`` resets with ``rst_n`` to 0, every region free with epoch 0, except ``STATUS``, which shows the power-up.
 ``hresetn`` resets only the AHB slave and its side of the handshake.
 
 Lease regions
@@ -341,6 +342,8 @@ Where requests meet
 
 These are the outcomes wherever requests can meet on one address or resource.
 Where an order is free, the bench must accept any order.
+A request that waits in its slice holds every later request of that slice.
+Requests to other slices go on until a request for that slice finds its request credits used up, which stops the in-order dispatch and then the host port.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +367,9 @@ Where an order is free, the bench must accept any order.
    * - all four ways of a set reserved by fills in flight
      - a miss to that set waits until a fill completes
    * - a full table
-     - a miss waits until entries are free; requests behind it in that slice wait too, requests to other slices go on until that slice's request credits run out, then the host port stalls
+     - a miss waits until entries are free
    * - the walker on a set
-     - a request to the set that the walker is on waits until the walker leaves it; requests to other sets go on during a walk
+     - a request to the set that the walker is on waits until the walker leaves it, and the later requests of its slice wait behind it
    * - a flush command behind requests to its region
      - the walk starts only when every request ahead of the command has left the lookup pipeline and no table entry holds a line of the region
    * - a second flush command while a walk runs
@@ -374,15 +377,15 @@ Where an order is free, the bench must accept any order.
    * - a lease ending with requests in flight
      - requests checked before the end complete normally and their dirty data is written back by the walk; requests checked after it get an error
    * - ``mem_rsp_err`` on a fill
-     - the line is not installed; every request waiting on the fill gets an error response, and its write data is dropped; ``FILL_ERR_COUNT`` counts and ``EVENTS[1]`` is set
+     - the line is not installed; every request waiting on the fill gets an error response, and its write data is dropped; a request taken at the host port up to 1 cycle after the fill's last beat (up to the cycle of that beat in slices 2, 3, 6 and 7) can still join the fill and get its error, and a request taken later joins only while the slice's completion of the fill waits for a writeback burst or for another fill's completion; ``FILL_ERR_COUNT`` counts and ``EVENTS[1]`` is set
    * - ``mem_rsp_err`` on a writeback acknowledgement
      - the table entry is freed and the line's data is lost; ``WB_ERR_COUNT`` counts and ``EVENTS[2]`` is set; a walk that waited on it still ends
    * - a request behind one that gets a lease error
-     - the error is dispatched once its slice owes no earlier response, later requests wait behind it, and the west end grants no column while it waits, so no response of a later request reaches the host before it
+     - the error is dispatched once every earlier response of its slice has entered the host output stage, later requests wait behind it, and the west end grants no column while it waits, so no response of a later request reaches the host before it
    * - ``host_rsp_ready`` held at 0
      - responses wait in the slices and the return FIFOs and none is lost; the slices, then the host port, stall
    * - ``mem_req_ready`` held at 0
-     - beats wait in the egress FIFOs and the slices; table entries stay in use; hits to other lines go on until the slices stall on full tables or credits
+     - beats wait in the egress FIFOs and the slices; table entries stay in use; hits to other lines go on until a request of the slice waits for the memory port (a full table, or a fill or writeback that it waits on)
    * - ``rst_n`` alone
      - the whole ``clk`` domain resets: leases are cleared, every request in flight is dropped without a response, the power-up sequence runs; ``hresetn`` logic is unaffected, and accesses to ``clk``-domain registers end with ERROR while ``rst_n`` is asserted
    * - ``hresetn`` alone
@@ -392,9 +395,9 @@ Where an order is free, the bench must accept any order.
    * - power-on command
      - ``pwr_sw_en`` rises; after the synchronized ``pwr_sw_good`` reads 1, every slice's outstanding memory count is 0 and the egress path holds no beat, the slices are held in reset for 4 cycles, the clamps open, the slice reset is released with the top's credits and FIFOs, and after every slice's init walk the host port opens
    * - a command while a sequence runs
-     - held until the sequence ends; a command that asks for the present state is ignored
-   * - ``pwr_sw_good`` falling without a power-off command
-     - the clamps close within 4 cycles and the slices are held in reset; the host port closes; every accepted request whose response has not entered the host output stage is dropped and counted in ``LOST_COUNT``, and responses in the return FIFOs and column stages are dropped with them; a memory request that has left its slice's egress FIFO is still sent, a writeback whose beat 0 has left the FIFO is sent with all four beats, and every other request queued in the FIFO is discarded; ``EVENTS[0]`` is set; walks in flight count as done; the sequencer waits for a power-on command (state 4)
+     - held until the sequence ends; a command that asks for the present state is ignored; a power-off command in state 0 or 4 is ignored, and a command held when the rail is lost is taken in state 4, so a held power-on starts the power-up
+   * - ``pwr_sw_good`` falling from the end of the power-up's wait for the rail until ``pwr_sw_en`` falls in a power-down, with or without a power-off command
+     - the clamps close within 4 cycles and the slices are held in reset; the host port closes; every accepted request whose response has not entered the host output stage is dropped and counted in ``LOST_COUNT``, and responses in the return FIFOs and column stages are dropped with them; a memory request that has left its slice's egress FIFO is still sent (at most 13 transactions of 25 beats in all start after the fall, the last within 26 cycles of it with ``mem_req_ready`` held at 1), a writeback whose beat 0 has left the FIFO is sent with all four beats, and every other request queued in the FIFO is discarded; ``EVENTS[0]`` is set; walks in flight count as done; the sequencer waits for a power-on command (state 4)
 
 Slice partition (``rmc_slice``)
 -------------------------------

@@ -153,6 +153,8 @@ The buffer is written through per-sector clock gates.
 Each entry allows one line miss in flight for each round trip to the pool, so a slice has at most 8 line misses in flight.
 The fill data of one line takes four cycles of the memory response port.
 Eight slices with 8 entries each keep that port busy for round trips up to 256 cycles (301 ns), and one slice missing alone keeps it busy up to 32 cycles (38 ns).
+A round trip is the time an entry is in use.
+It is the pool's latency at the ports, from the request to the first of four back-to-back response beats, plus 14 cycles in slices 2, 3, 6 and 7 and 17 in the others, and one cycle more for each request that joins the fill.
 The ``workload`` run measures both the occupancy and the memory-port rate (section Verification).
 
 Fill completion
@@ -381,7 +383,7 @@ Read-hit latency and throughput
      - host output register
 
 Latency is counted from the ``clk`` edge at which a request transfers to the edge at which its response transfers, with ``host_rsp_ready`` held at 1.
-A read hit takes 11 cycles, which is the limit, and no register stage can be added to the path without a matching cut elsewhere.
+A read hit that finds no earlier request waiting in its slice takes 11 cycles, alone or in a stream of read hits, which is the limit, and no register stage can be added to the path without a matching cut elsewhere.
 The plan's 9 cycles became 11 when the column register and the registered west grant were added, so that no ready and no wide select crosses the spine in one cycle.
 
 The hit stream figure is the number of responses divided by the number of cycles over a stream of read hits with ``host_req_valid`` and ``host_rsp_ready`` held at 1, as a percentage.
@@ -563,7 +565,7 @@ A command that arrives during a sequence is held until the sequence ends, and a 
 Power loss
 ~~~~~~~~~~
 
-When ``pwr_sw_good`` falls without a power-off command, the clamps close within 4 cycles (4.7 ns) and the slices are held in reset.
+When ``pwr_sw_good`` falls from the end of the power-up's wait for the rail until ``pwr_sw_en`` falls in a power-down, with or without a power-off command, the clamps close within 4 cycles (4.7 ns) and the slices are held in reset.
 That is well inside the warning that the regulator must give (integration notes, section Integration requirements).
 The requests lost are those taken and not yet in the host output stage.
 They are counted in ``LOST_COUNT`` about 3 cycles after the loss, and responses already in the return FIFOs and column stages are dropped and counted with them.
