@@ -6,6 +6,7 @@ The changes that this produced in the slice pipeline and the power sequence were
 The changes made during implementation (table depth, credit depths, the 11-cycle return path, registered resets, the expiry scan, the memory-response rule, the outline) were reviewed once more from the specification alone (rows R3).
 The edge strips for the north and south port nets, added after the first routed sign-off runs of the top, were reviewed in the same way from the specification, the constraints and a placement of the change (rows R4).
 The closing changes after rmc_top_route24 (two RTL changes in the top and the flow fixes of its sign-off classes) were reviewed from that run's reports and the specification (rows R5).
+Rows R6 are four faults of the top's RTL that simulation found after rmc_top_close, with their repairs.
 All fixes below are part of the specification.
 A case is serious when it loses or corrupts data, loses a response, hangs, or misses a limit, and minor otherwise.
 
@@ -264,3 +265,29 @@ A stage named in the last column (routing, IR analysis, the four-state power-dow
      - The ECO's detailed route on the closing top (eco1) redid every net and stopped at its pass limit with 2,618 violations (2,591 on clock nets against the rails on M1 and M2), and the stage wrote the database as if it were clean.
      - The stage counts the router's report and fails, writing the database under a name of its own, when any violation is left (``flow/common/route_violations.tcl``). The cause of the violations is not yet found.
      - ``tests/cases/route_violations.sh`` in CI (a report with two violations fails, an empty one passes, a missing one stops); eco1's report counts 2,618 and fails
+   * - R6-1
+     - serious
+     - With ``clk`` at 1.45 ns and ``rst_n`` released 450 ps after the address phase of a write to ``REGION_EXPIRY[6]``, the write ended with ERROR and still took effect, and the STATUS read behind it ended OKAY with 0x31.
+       At the nominal clocks with 1,176 ps on each crossing wire, STATUS and TIMER reads across 500 core resets ended OKAY with the other register's value.
+       The AHB slave gave up on a request once the core had been seen in reset for four cycles, and the register block, leaving reset, answered that request with an error that the next access took as its own.
+     - The slave lowers a request only on its acknowledge, and the register block answers in reset too, with an error and no strobe, so each acknowledge ends the request that it answers.
+       ``hresetn``, which drops a request at once, also drops a link that the block echoes only from idle, and no request is raised until the echo returns, at least 36 ``hclk`` cycles later.
+       The specification states the clock range (``clk`` period at most eight ``hclk`` periods less 0.6 ns).
+     - ``resets`` (``rst_n`` released in 150 ps steps under four back-to-back accesses, ``clk`` at 1.45 ns), ``crossing`` in ``make bench-probes`` (500 core resets under STATUS and TIMER reads with 1,176 ps on every crossing wire)
+   * - R6-2
+     - serious
+     - A STATUS read answered as ``rst_n`` was asserted ended OKAY with 0 in 40 of 201 cases, because the register block cleared its acknowledge, error flag and read data at once in reset while the request was raised and the acknowledge already in the ``hclk`` synchronizer.
+     - In reset the block keeps a raised acknowledge with its error flag and read data until the request falls, and sets the error flag and clears the data only while no acknowledge is raised.
+     - ``ahb`` (``rst_n`` asserted in 150 ps steps over 12 ``hclk`` cycles under eight back-to-back STATUS reads, held 6 to 12 cycles)
+   * - R6-3
+     - minor
+     - A write that clears ``FILL_ERR_COUNT``, ``WB_ERR_COUNT`` or ``LOST_COUNT`` in the cycle of an event was lost, since the event took precedence: a count of 3 with a failed fill in the clear's cycle read 4.
+     - The clear acts in that cycle, and the event counts after it (1, or the number of requests that the loss dropped). ``EVENTS`` already cleared before setting.
+     - ``mem_errors`` and ``power_loss`` (each clear moved against a failed fill, a failed writeback and a loss in steps of 1 ns and then 150 ps)
+   * - R6-4
+     - serious
+     - ``pwr_sw_en`` came straight from a sequencer flop, which the scan swap makes a scan flop, so during a shift it showed the scan data and the regulator could switch VDD_SW off under the slices' 32 chains.
+     - ``pwr_sw_en`` is the sequencer's flop OR ``test_mode``, after the flop, as the clamp enable is.
+       The placement rule that moves a port's register to its pin (R4-1) follows that gate to the sequencer's flop (``flow/rmc_top/boundary_registers.tcl``).
+       The other rail and port controls were checked: the clamp enable has the same term and the scan outputs an AND with ``test_mode``, while the slice resets, ``host_req_ready`` and ``mem_rsp_ready`` show scan data in a shift, which no document constrains (every slice flop takes its reset through its data input, which a shift bypasses).
+     - the scan shift simulation (``make gates``: ``pwr_sw_en`` is 1 in every shift cycle)

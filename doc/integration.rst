@@ -328,7 +328,7 @@ Each must arrive synchronized to its clock and be held for at least 4 cycles of 
        ``host_req_ready`` and ``mem_rsp_ready`` are 0 from the first reset edge, and ``mem_rsp_ready`` stays 0 in the first cycle after the reset.
        Leases are cleared, and every request in flight is dropped without a response.
        ``pwr_sw_en`` stays 1, so the rail is not cycled, and the power-up sequence runs when the reset ends.
-       AHB accesses to ``clk``-domain registers end with ERROR once the core has been seen in reset, while ``ID`` still reads.
+       AHB accesses to ``clk``-domain registers end with ERROR while the core is in reset, while ``ID`` still reads.
    * - ``hresetn``
      - The AHB slave and its side of the handshake reset.
        An access in flight takes effect whole or not at all, and only its AHB response is lost.
@@ -388,6 +388,7 @@ UPF
 
 The chip's UPF must connect VDD_SW to the regulator's switched output and VDD_AON and VSS to always-on supplies.
 ``clamp_enable`` is the sequencer's clamp flop OR ``test_mode``, so ``test_mode`` at 1 forces the clamps open.
+``pwr_sw_en`` is the sequencer's flop OR ``test_mode`` in the same way, so the rail stays requested while the chains shift.
 
 Test
 ----
@@ -412,7 +413,7 @@ Test
      - 0
      - 1
 
-* ``test_mode`` and ``scan_en`` must be 0 in functional use, and ``test_mode`` must not be 1 while VDD_SW is off, since it opens the clamps.
+* ``test_mode`` and ``scan_en`` must be 0 in functional use, and ``test_mode`` must not be 1 while VDD_SW is off, since it opens the clamps. ``test_mode`` at 1 holds ``pwr_sw_en`` at 1.
 * Every ``scan_out`` bit is 0 while ``test_mode`` is 0.
 * The clock gates take ``scan_en`` on their test enable.
 * Each chain stays within one rail and one clock.

@@ -15,7 +15,7 @@ Conventions
   The controller keeps this rule on ``host_rsp_*`` and ``mem_req_*``, and the bench must keep it on ``host_req_*`` and ``mem_rsp_*``.
 * ``clk`` and ``hclk`` are asynchronous.
   ``rst_n`` is synchronous to ``clk`` and ``hresetn`` to ``hclk``; both are active low and arrive already synchronized.
-* Every output is driven from a register, except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which follow the AHB-Lite timing.
+* Every output is driven from a register, except ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``, which follow the AHB-Lite timing, and ``pwr_sw_en``, which has an OR with ``test_mode`` after its register.
 
 Address map
 -----------
@@ -231,6 +231,12 @@ SEQ transfers are treated like NONSEQ, and a write to a read-only register (``ID
 ``ID`` lives in the ``hclk`` domain.
 Every other register lives in the ``clk`` domain and is reached through a four-phase request and acknowledge handshake, so such an access takes wait states (``ahb_hreadyout`` = 0) until the ``clk`` domain has acted.
 
+* Such an access ends with ERROR if the core is in reset at any time from the arrival of its request in the ``clk`` domain until the ``clk`` domain has acted, and is carried out otherwise.
+  The core is in reset from one ``clk`` cycle after ``rst_n`` is asserted until one cycle after it is released.
+  The request arrives one ``hclk`` cycle, the crossing delay and 2 to 3 ``clk`` cycles after the data phase begins, and the ``clk`` domain acts 3 cycles later, or once the lease unit is free for a write to ``REGION_CTRL``, so an access that begins that close to an edge of ``rst_n`` can end either way.
+* An access that ends OKAY has acted on, or read, the register that it addresses, and one that ends with ERROR leaves no effect.
+* After ``hresetn`` the first such access waits until the slave has linked with the ``clk`` domain again, about 45 ``hclk`` cycles at the nominal clocks.
+
 Registers
 ~~~~~~~~~
 
@@ -268,7 +274,7 @@ Registers
    * - 0x018
      - ``WB_ERR_COUNT``
      - RO, a write clears
-     - [15:0] writebacks acknowledged with ``mem_rsp_err``, saturating
+     - [15:0] writebacks acknowledged with ``mem_rsp_err``, saturating; a clear in the cycle of an event leaves that event counted (so 1, or the loss's count for ``LOST_COUNT``)
    * - 0x01C
      - ``TIMER``
      - RO

@@ -334,6 +334,8 @@ AHB slave
 
 The AHB-Lite slave runs on ``hclk``, and only ``ID`` lives there.
 All other registers are in the ``clk`` domain and are reached through a four-phase request and acknowledge handshake.
+The slave raises a request only after the request and the acknowledge of the access before it have both fallen, and it lowers the request only when it sees the acknowledge, so an acknowledge always ends the request that it answers.
+``hresetn`` is the one exception, and a link between the two sides covers it (below).
 The address, write data and read data are held stable from before the request rises until the acknowledge is seen, so the data crossing needs only the bound given under Clocks.
 An access takes wait states until the acknowledge returns, and the testbench must accept any number.
 
@@ -341,9 +343,19 @@ In the ``clk`` domain the register block takes the word address, write flag and 
 The DECODE cycle lets the lease unit take its operands through registers (section Lease unit), and it makes a core-register access take one ``clk`` cycle more than before.
 A control write to a region waits after the strobe until the lease unit is no longer busy with a grant, and then acknowledges.
 
-* On ``hresetn``, an access whose request has already been raised still completes in the core, and only its AHB response is lost.
-* A core-register access ends in ERROR once the core has been seen in reset for 4 ``hclk`` cycles.
-  The margin lets an access that starts just after ``rst_n`` ends go through.
+* The register block answers in reset too, because its acknowledge follows the request while ``rst_n`` holds the rest of the core.
+  A request not yet answered gets an error acknowledge and no strobe, and an acknowledge already raised keeps its error flag and read data until the request falls.
+  A core-register access therefore ends with ERROR if the core is in reset at any time between the block seeing its request and acknowledging it, and otherwise ends OKAY after its strobe.
+  A region control write whose grant check is cut by the reset ends with ERROR after its strobe, and the reset clears what the strobe changed.
+* On ``hresetn`` the slave lowers its request at once, so an access in flight takes effect whole or not at all, and its response is lost.
+  The slave also lowers ``bridge_link`` and raises no request until the register block has echoed the link again.
+  The link rises once the echo (``bridge_link_ack``) has read 0 for 31 ``hclk`` cycles, and the block raises the echo only after two idle cycles with the link up and the request and acknowledge low.
+  No acknowledge of the dropped request is then still on its way, and the first core-register access after ``hresetn`` waits about 45 ``hclk`` cycles at the nominal clocks.
+  The echo ignores ``rst_n``, so the link also comes up while the core is in reset.
+
+The handshake holds with any crossing delay up to the 1.176 ns bound, at any ``clk`` up to 850 MHz and any ``hclk`` up to 400 MHz, as long as the ``clk`` period is at most eight ``hclk`` periods less 0.6 ns (``clk`` at 52 MHz or more with ``hclk`` at 400 MHz).
+Each side reads held data at least two of its own cycles after the request or acknowledge arrives, which covers the bound for any period above 0.6 ns.
+The ratio comes from the re-link after ``hresetn``: the link stays down for at least 36 ``hclk`` cycles (4 of ``hresetn`` and 32 of the count), and that must cover an echo sent just before the register block saw the link fall, which takes two crossings, three cycles of each clock through the synchronizers and the echo register, and one more of each for metastability.
 
 Power sequencer
 ~~~~~~~~~~~~~~~
@@ -494,8 +506,7 @@ What each reset does alone is specified in the interface specification.
 * ``rst_n`` is registered once in the top, and all units but the sequencer take that copy, so the core logic enters and leaves reset one cycle after the port.
   The sequencer, ``host_req_ready`` and ``mem_rsp_ready`` take the port's ``rst_n`` and hold their reset values from the first reset edge.
   The register of ``core_rst_n`` is kept apart from the ready registers (section Memory egress and responses).
-* After ``hresetn``, the ``hclk`` side raises a new request only when the synchronized acknowledge reads 0. A stale acknowledge then cannot end a new access.
-* A request that the ``clk`` side finds already raised when ``rst_n`` ends is acknowledged with an error and has no effect.
+* The register handshake answers through ``rst_n`` and links again after ``hresetn`` (section AHB slave), so neither reset leaves an acknowledge that can end a later access.
 * The slice reset comes from a sequencer flop in the top, and the slice registers it at its pin (section Input and lookup pipeline).
 
 Modes
@@ -522,6 +533,7 @@ Modes
      - 1
 
 ``test_mode`` is 1 in shift as well, because the slices' scan outputs pass the clamps, which ``test_mode`` forces open.
+``test_mode`` also holds ``pwr_sw_en`` at 1 after the sequencer's flop, which shifts scan data like every other flop, so the slices keep VDD_SW through a scan test.
 Every ``scan_out`` bit of the top is 0 while ``test_mode`` is 0: the slices' chains pass an AND with ``test_mode`` after their clamps, and the top's own chain tails an AND cell placed when the chains are stitched, so that chain tails without a reset show no unknown at the ports after reset.
 
 Power
@@ -780,7 +792,7 @@ Freeze
 ~~~~~~
 
 The RTL was frozen at commit e4a8bfe, whose last change puts every ``scan_out`` bit behind ``test_mode`` for the four-state reset check (section Modes).
-It has changed once since then, for the two worst setup misses of the routed top (run rmc_top_route24): the register block's DECODE cycle with the lease unit's held operands (sections Lease unit and AHB slave), and the own register of ``mem_rsp_ready`` (section Memory egress and responses).
+It has changed twice since then: for the two worst setup misses of the routed top (run rmc_top_route24), the register block's DECODE cycle with the lease unit's held operands (sections Lease unit and AHB slave) and the own register of ``mem_rsp_ready`` (section Memory egress and responses); and for four faults that simulation found (design review, rows R6), the register handshake across both resets (section AHB slave), the counter clears, and ``pwr_sw_en`` held at 1 by ``test_mode`` (section Modes).
 The outlines and the bump map are frozen with it:
 
 * Slice: die 136.188 x 199.26 um, core 134.028 x 197.1 um from (1.08, 1.08) um. Routed, its cells and SRAMs fill 52% of the core (13,840 um\ :sup:`2`, run slice_route_5), the utilization the outline was drawn for.

@@ -86,13 +86,13 @@ reason = "VDD_SW in regulation, from the board regulator without a clock; two-fl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*bridge_req", "*bridge_ack", "*core_alive"]
-reason = "request and acknowledge of the four-phase AHB register handshake, and the core's reset state seen from hclk, each into a two-flop synchronizer"
+from = ["*bridge_req", "*bridge_ack", "*bridge_link", "*bridge_link_ack"]
+reason = "request and acknowledge of the four-phase AHB register handshake, and the AHB slave's link and the register block's echo of it, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["*bridge_word*", "*bridge_write", "*bridge_wdata*", "*bridge_rdata*", "*bridge_error"]
-reason = "held while the request or acknowledge of its phase is raised, and read only after that phase is seen through its synchronizer"
+reason = "loaded in the edge that raises the request or acknowledge of its phase, or earlier, and held while that signal is raised, through either reset; read only after the phase is seen through its synchronizer"
 
 [[crossing]]
 scheme = "other"

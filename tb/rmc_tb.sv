@@ -66,10 +66,26 @@ module rmc_tb;
   end
 
   // The fabric clock starts 0.37 ns late, so its edges never line up with clk.
+  localparam realtime HCLK_START_NS  = 0.37;
+  localparam realtime HCLK_PERIOD_NS = 2.5;
+
   initial begin
-    #0.37;
-    forever #1.25 hclk = ~hclk;
+    #(HCLK_START_NS);
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
   end
+
+  // First rising edge of hclk at or after a time
+  function automatic realtime hclk_edge_after(realtime time_ns);
+    longint first_ps;
+    longint period_ps;
+    longint edges;
+    first_ps  = longint'((HCLK_START_NS + HCLK_PERIOD_NS / 2.0) * 1000.0);
+    period_ps = longint'(HCLK_PERIOD_NS * 1000.0);
+    edges     = (longint'(time_ns * 1000.0) - first_ps + period_ps - 1) / period_ps;
+    if (edges < 0)
+      edges = 0;
+    return realtime'(first_ps + edges * period_ps) / 1000.0;
+  endfunction
 
   // DESIGN PINS
   logic                   rst_n          = 1'b0;
@@ -791,6 +807,82 @@ module rmc_tb;
   endfunction
 `endif
 
+`ifdef RMC_BENCH_PROBES
+  // CROSSING DELAY
+  // +crossing_delay_ps=D delays every wire between the AHB slave and the register block by D, as
+  // transport delay, in both directions (RTL only, through forces on the receiving ports). The
+  // constraints bound these paths by one clk period.
+  typedef struct {
+    realtime     due;
+    logic [44:0] value;
+  } crossing_change_t;
+
+  int               crossing_delay_ps = 0;
+  crossing_change_t to_core[$];
+  crossing_change_t to_fabric[$];
+  logic [44:0]      core_side   = '0;    // {req, link, word, write, wdata} as the register block sees them
+  logic [44:0]      fabric_side = '0;    // {ack, link echo, error, rdata} as the AHB slave sees them
+  longint           crossing_skewed = 0;
+
+  function automatic logic [44:0] fabric_wires();
+    return {dut.u_ahb_slave.bridge_req, dut.u_ahb_slave.bridge_link, dut.u_ahb_slave.bridge_word,
+            dut.u_ahb_slave.bridge_write, dut.u_ahb_slave.bridge_wdata};
+  endfunction
+
+  function automatic logic [44:0] core_wires();
+    return {10'd0, dut.u_registers.bridge_ack, dut.u_registers.bridge_link_ack, dut.u_registers.bridge_error,
+            dut.u_registers.bridge_rdata};
+  endfunction
+
+  always @(dut.u_ahb_slave.bridge_req or dut.u_ahb_slave.bridge_link or dut.u_ahb_slave.bridge_word
+           or dut.u_ahb_slave.bridge_write or dut.u_ahb_slave.bridge_wdata)
+    if (crossing_delay_ps > 0)
+      to_core.push_back('{$realtime + crossing_delay_ps / 1000.0, fabric_wires()});
+
+  always @(dut.u_registers.bridge_ack or dut.u_registers.bridge_link_ack or dut.u_registers.bridge_error
+           or dut.u_registers.bridge_rdata)
+    if (crossing_delay_ps > 0)
+      to_fabric.push_back('{$realtime + crossing_delay_ps / 1000.0, core_wires()});
+
+  initial forever begin
+    wait (to_core.size() > 0);
+    if (to_core[0].due > $realtime)
+      #(to_core[0].due - $realtime);
+    core_side = to_core[0].value;
+    void'(to_core.pop_front());
+  end
+
+  initial forever begin
+    wait (to_fabric.size() > 0);
+    if (to_fabric[0].due > $realtime)
+      #(to_fabric[0].due - $realtime);
+    fabric_side = to_fabric[0].value;
+    void'(to_fabric.pop_front());
+  end
+
+  task automatic crossing_start();
+    if (!$value$plusargs("crossing_delay_ps=%d", crossing_delay_ps) || crossing_delay_ps <= 0)
+      return;
+    core_side   = fabric_wires();
+    fabric_side = core_wires();
+    force dut.u_registers.bridge_req      = core_side[44];
+    force dut.u_registers.bridge_link     = core_side[43];
+    force dut.u_registers.bridge_word     = core_side[42:33];
+    force dut.u_registers.bridge_write    = core_side[32];
+    force dut.u_registers.bridge_wdata    = core_side[31:0];
+    force dut.u_ahb_slave.bridge_ack      = fabric_side[34];
+    force dut.u_ahb_slave.bridge_link_ack = fabric_side[33];
+    force dut.u_ahb_slave.bridge_error    = fabric_side[32];
+    force dut.u_ahb_slave.bridge_rdata    = fabric_side[31:0];
+    note($sformatf("crossing wires delayed by %0d ps", crossing_delay_ps));
+  endtask
+
+  // The forces must show: the request seen by the register block lags the slave's
+  always @(posedge clk)
+    if (crossing_delay_ps > 0 && dut.u_registers.bridge_req !== dut.u_ahb_slave.bridge_req)
+      crossing_skewed++;
+`endif
+
   // REGULATOR
   real regulator_rise_ns = 300.0;
   real regulator_fall_ns = 200.0;
@@ -913,6 +1005,80 @@ module rmc_tb;
     end
   end
 
+  // PIPELINED AHB SEQUENCES
+  // Each address phase overlaps the last cycle of the data phase before it, as a pipelined master
+  // drives the bus. A sequence drives the pins while the master above is idle, and its first address
+  // phase starts at the hclk edge chain_first_ns. The pins change 100 ps after the edge, because the
+  // simulator let the slave's flops at that edge see nonblocking writes made by this process.
+  ahb_job_t    chain_jobs[$];
+  ahb_result_t chain_results[$];
+  realtime     chain_first_ns = 0.0;
+  bit          chain_running  = 1'b0;
+
+  initial forever begin
+    longint accepted[$];
+    wait (chain_running);
+    chain_results.delete();
+    accepted.delete();
+    do
+      @(posedge hclk);
+    while ($realtime < chain_first_ns - 0.0005);
+    #0.1;
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = chain_jobs[0].address;
+    ahb_hwrite = chain_jobs[0].write;
+    ahb_hsize  = chain_jobs[0].size;
+
+    for (int i = 0; i <= chain_jobs.size(); i++) begin
+      ahb_result_t result;
+      bit          first_error;
+      int          waited;
+      first_error = 1'b0;
+      waited      = 0;
+      forever begin
+        @(posedge hclk);
+        if (ahb_hreadyout)
+          break;
+        if (ahb_hresp)
+          first_error = 1'b1;
+        else if (first_error)
+          fail($sformatf("AHB ERROR in access %0d of a sequence is not followed by its second cycle", i - 1));
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("access %0d of a pipelined AHB sequence never completes", i - 1));
+          break;
+        end
+      end
+
+      if (i > 0) begin
+        if (ahb_hresp && !first_error)
+          fail($sformatf("AHB ERROR at 0x%03h ends without its first cycle", chain_jobs[i - 1].address));
+        result.error       = ahb_hresp;
+        result.rdata       = ahb_hrdata;
+        result.aborted     = 1'b0;
+        result.start_cycle = accepted[i - 1];
+        result.end_cycle   = cycle;
+        chain_results.push_back(result);
+      end
+
+      if (i < chain_jobs.size()) begin
+        accepted.push_back(cycle);
+        #0.1;
+        ahb_hwdata = chain_jobs[i].wdata;
+        if (i + 1 < chain_jobs.size()) begin
+          ahb_haddr  = chain_jobs[i + 1].address;
+          ahb_hwrite = chain_jobs[i + 1].write;
+          ahb_hsize  = chain_jobs[i + 1].size;
+        end else begin
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+      end
+    end
+    chain_running = 1'b0;
+  end
+
   // TEST SEQUENCES
   // Test code lives in a class, so its tasks are compiled once each and not expanded at every call.
   class rmc_bench;
@@ -968,6 +1134,42 @@ module rmc_tb;
       if ((data & mask) !== (expected & mask))
         fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data, expected, mask));
     endtask
+
+    // PIPELINED AHB SEQUENCES
+    function ahb_job_t access(bit write, logic [11:0] address, logic [31:0] wdata = 32'h0);
+      ahb_job_t job;
+      job.write         = write;
+      job.address       = address;
+      job.wdata         = wdata;
+      job.size          = 3'd2;
+      job.release_reset = 1'b0;
+      return job;
+    endfunction
+
+    task ahb_chain(input ahb_job_t jobs[$], input realtime start_ns, output ahb_result_t results[$]);
+      if (ahb_jobs.size() != 0 || ahb_done != ahb_issued)
+        fail("pipelined AHB sequence started while the AHB master is busy");
+      chain_jobs     = jobs;
+      chain_first_ns = start_ns;
+      chain_running  = 1'b1;
+      wait (!chain_running);
+      results = chain_results;
+    endtask
+
+    task at_time(realtime time_ns);
+      if (time_ns > $realtime)
+        #(time_ns - $realtime);
+    endtask
+
+    // STATUS with no command and no loss: on with the host port open, or powering up after rst_n.
+    // pwr_sw_en stays 1 through rst_n, so STATUS[4] is always 1.
+    function bit status_plausible(logic [31:0] value);
+      if (value[31:6] != '0 || !value[4])
+        return 1'b0;
+      if (value[5:0] == 6'h3A)
+        return 1'b1;
+      return (int'(value[2:0]) == STATE_POWERING_UP) && !value[3];
+    endfunction
 
     // WAITING
     task wait_cycles(int count);
@@ -1299,6 +1501,24 @@ module rmc_tb;
       end
       core_reset_request = 1'b0;
       @(negedge clk);
+      reset_release_cycle = cycle;
+      model.rebase();
+    endtask
+
+    // A reset whose request time the caller chooses, for the sweeps. The driver applies a change at the
+    // next falling edge of clk.
+    task reset_begin();
+      core_reset_request = 1'b1;
+      void'(drop_requests("rst_n"));
+      model.clear_leases();
+      loss_pending = 1'b0;
+      host_queue.delete();
+      wait (rst_n === 1'b0);
+    endtask
+
+    task reset_end();
+      core_reset_request = 1'b0;
+      wait (rst_n === 1'b1);
       reset_release_cycle = cycle;
       model.rebase();
     endtask
@@ -2334,7 +2554,85 @@ module rmc_tb;
       drain("traffic across hresetn");
       revoke(0);
       finish_region(0, 'h800 * 8, 32, "region after the resets");
+      release_sweep();
       print_figure("cycles", cycle);
+    endtask
+
+    // RST_N RELEASED UNDER AHB ACCESSES
+    // clk runs at 1.45 ns here, slower than its target. Each case holds rst_n, starts four back-to-back
+    // accesses twelve hclk cycles later, and releases rst_n at a point swept in 150 ps steps over 14
+    // hclk cycles from the write's address phase. An access that ends with ERROR must have had no
+    // effect, and one that ends OKAY must have acted on or read its own register.
+    task release_sweep();
+      logic [11:0] expiry_6;
+      logic [31:0] pattern;
+      ahb_job_t    jobs[$];
+      ahb_result_t results[$];
+      real         nominal_ns;
+      int          cases;
+      int          wrong;
+
+      expiry_6 = region_register(6, REGION_EXPIRY);
+      pattern  = 32'h1234_5678;
+      jobs.push_back(access(1'b1, expiry_6, pattern));
+      jobs.push_back(access(1'b0, REG_STATUS));
+      jobs.push_back(access(1'b0, REG_ID));
+      jobs.push_back(access(1'b0, expiry_6));
+      nominal_ns = period_ns;
+      period_ns  = 1.45;
+      wait_cycles(4);
+      cases = 0;
+      wrong = 0;
+
+      for (int step = 0; step * 150 <= 14 * 2500; step++) begin
+        realtime     start_ns;
+        logic [31:0] written;
+        logic [31:0] untouched;
+        logic [31:0] expected;
+        string       problem;
+        string       write_end;
+
+        @(negedge clk);
+        #(period_ns / 4.0);
+        reset_begin();
+        start_ns = hclk_edge_after($realtime + 12.0 * HCLK_PERIOD_NS);
+        fork
+          ahb_chain(jobs, start_ns, results);
+          begin
+            at_time(start_ns + 0.150 * step);
+            reset_end();
+          end
+        join
+        wait_port_open($sformatf("power-up after rst_n released %0d ps after the write", 150 * step));
+        reg_read(expiry_6, written);
+        reg_read(region_register(7, REGION_EXPIRY), untouched);
+
+        problem   = "";
+        write_end = results[0].error ? "with ERROR" : "OKAY";
+        expected  = results[0].error ? untouched : pattern;
+        if (written !== expected)
+          problem = $sformatf("the write ended %s, and REGION_EXPIRY[6] reads 0x%08h after the power-up (0x%08h expected)",
+                              write_end, written, expected);
+        else if (!results[1].error && !status_plausible(results[1].rdata))
+          problem = $sformatf("the STATUS read ended OKAY with 0x%08h", results[1].rdata);
+        else if (results[2].error || results[2].rdata !== ID_VALUE)
+          problem = $sformatf("the ID read ended with error %0d and 0x%08h", results[2].error, results[2].rdata);
+        else if (!results[3].error && results[3].rdata !== expected)
+          problem = $sformatf("the REGION_EXPIRY[6] read ended OKAY with 0x%08h, after a write that ended %s (0x%08h expected)",
+                              results[3].rdata, write_end, expected);
+        if (problem != "") begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("rst_n released %0d ps after the write's address phase, clk at 1.45 ns: %s", 150 * step, problem));
+        end
+        cases++;
+      end
+
+      period_ns = nominal_ns;
+      wait_cycles(4);
+      note($sformatf("rst_n release swept under back-to-back accesses at clk 1.45 ns: %0d cases, %0d wrong", cases, wrong));
+      if (wrong > 0)
+        fail($sformatf("rst_n release sweep: %0d of %0d cases wrong", wrong, cases));
     endtask
 
     // POWER
@@ -2637,6 +2935,13 @@ module rmc_tb;
         finish_region(1, 'hA10 * 8, 32, "region of the held column 0");
       end
 
+      // clears of LOST_COUNT in the cycle of a loss's count
+      reg_write(REG_LOST_COUNT, 0);
+      lost_since_clear  = 0;
+      regulator_rise_ns = 20.0;
+      clear_sweep(CLEAR_LOST);
+      regulator_rise_ns = 300.0;
+
       revoke(0);
       finish_region(0, 'hA00 * 8, 64, "region after the losses");
       print_figure("cycles", cycle);
@@ -2726,9 +3031,247 @@ module rmc_tb;
         read(address('hB05, 40 + i, 1, 0));
       drain("good fills in every entry");
       reg_check(REG_FILL_ERR_COUNT, 32'hFFFF, 32'(6 + TABLE_DEPTH), "FILL_ERR_COUNT after the failed entries");
+
+      // clears in the cycle of a failed fill and of a failed writeback
+      transport.latency_min     = 4;
+      transport.latency_max     = 8;
+      transport.ack_latency_min = 4;
+      transport.ack_latency_max = 8;
+      clear_sweep(CLEAR_FILL);
+      clear_sweep(CLEAR_WRITEBACK);
       revoke(0);
       finish_region(0, 'hB00 * 8, 128, "error region");
       print_figure("cycles", cycle);
+    endtask
+
+    // COUNTER CLEARS THAT MEET AN EVENT
+    // A write to LOST_COUNT, FILL_ERR_COUNT or WB_ERR_COUNT clears it, and an event in the clear's own
+    // cycle may count either way, so the counter then holds 0 or what that event counts. The bench
+    // cannot see the cycle of either, so it moves the event against the clear's address phase: 1 ns
+    // steps until the counter keeps the event, then 150 ps steps over the 1.2 ns before that point.
+    localparam int CLEAR_FILL      = 0;
+    localparam int CLEAR_WRITEBACK = 1;
+    localparam int CLEAR_LOST      = 2;
+
+    int lost_since_clear = 0;
+
+    function string clear_name(int kind);
+      case (kind)
+        CLEAR_FILL:      return "FILL_ERR_COUNT";
+        CLEAR_WRITEBACK: return "WB_ERR_COUNT";
+        default:         return "LOST_COUNT";
+      endcase
+    endfunction
+
+    function logic [11:0] clear_register(int kind);
+      case (kind)
+        CLEAR_FILL:      return REG_FILL_ERR_COUNT;
+        CLEAR_WRITEBACK: return REG_WB_ERR_COUNT;
+        default:         return REG_LOST_COUNT;
+      endcase
+    endfunction
+
+    task wait_until_transport(string what, int limit, int kind, line_t line, int errors_wanted);
+      int waited;
+      waited = 0;
+      forever begin
+        bit ready;
+        if (kind == CLEAR_FILL)
+          ready = transport.line_busy(line);
+        else
+          ready = transport.line_busy(line) && !transport.in_burst && transport.busy_transactions() == 1
+                  && transport.writeback_errors_sent == errors_wanted;
+        if (ready)
+          break;
+        if (waited > limit) begin
+          fail($sformatf("%s: the transport never reached the state for the clear", what));
+          break;
+        end
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
+    // Requests left in flight by host_rsp_ready at 0, for a power loss to drop
+    task requests_in_flight(int count, int first);
+      rsp_ready_mode = READY_LOW;
+      for (int i = first; i < first + count; i++)
+        read(address('hA00 + (i / 64) % 8, (i / 8) % 8, i % 8, i % 4));
+      for (int waited = 0; (host_queue.size() != 0 || offer_valid) && waited < 400; waited++)
+        @(posedge clk);
+      wait_cycles(20);
+    endtask
+
+    task loss_settled(string what);
+      wait_power_state(STATE_LOST, 2000, what);
+      regulator_fault = 1'b0;
+      host_queue.delete();
+      loss_pending   = 1'b1;
+      rsp_ready_mode = READY_ALWAYS;
+      reg_write(REG_POWER_CMD, 1);
+      transport.release_held();
+      wait_port_open($sformatf("power-on after %s", what), 8000);
+      settle_loss();
+    endtask
+
+    // One trial: the counter is brought to a known count, then an event that adds counted is made
+    // offset_ns after the address phase of the clearing write, and the counter is read again.
+    task clear_trial(int kind, realtime offset_ns, output int count_before, output int counted, output int count_after);
+      logic [31:0] value;
+      line_t       lines [4];
+      line_t       held;
+      int          errors_wanted;
+      realtime     start_ns;
+      ahb_job_t    jobs[$];
+      ahb_result_t results[$];
+      string       what;
+
+      what = $sformatf("%s clear with the event %0d ps after its address phase", clear_name(kind), longint'(offset_ns * 1000.0));
+      jobs.push_back(access(1'b1, clear_register(kind), 32'h0));
+
+      // count before the clear
+      case (kind)
+        CLEAR_FILL: begin
+          for (int k = 0; k < 4; k++)
+            lines[k] = make_line('hB0A, 62, 2 * k + 1);
+          reg_write(REG_FILL_ERR_COUNT, 0);
+          for (int k = 0; k < 3; k++) begin
+            transport.fail_fill[lines[k]] = 1'b1;
+            read(make_sector(lines[k], k));
+          end
+          drain(what);
+          wait_memory_idle(what);
+          held = lines[3];
+          transport.fail_fill_every_beat[held] = 1'b1;
+          transport.hold_line[held] = 1'b1;
+          read(make_sector(held, 0));
+          wait_until_transport(what, 400, kind, held, 0);
+          counted = 1;
+        end
+
+        CLEAR_WRITEBACK: begin
+          for (int k = 0; k < 4; k++)
+            lines[k] = make_line('hB20, 9, 2 * k);
+          reg_write(REG_WB_ERR_COUNT, 0);
+          grant(1, 'hB20, 1);
+          for (int k = 0; k < 4; k++)
+            write(make_sector(lines[k], 0));
+          drain(what);
+          wait_memory_idle(what);
+          errors_wanted = transport.writeback_errors_sent + 3;
+          held = lines[3];
+          for (int k = 0; k < 4; k++)
+            transport.fail_writeback[lines[k]] = 1'b1;
+          transport.hold_line[held] = 1'b1;
+          revoke(1);
+          wait_until_transport(what, 2000, kind, held, errors_wanted);
+          counted = 1;
+        end
+
+        default: begin
+          if (lost_since_clear == 0) begin
+            requests_in_flight(15, 0);
+            regulator_fault = 1'b1;
+            transport.hold();
+            loss_settled($sformatf("the loss before the %s", what));
+            lost_since_clear = lost_requests;
+          end
+          requests_in_flight(24, 100);
+        end
+      endcase
+
+      reg_read(clear_register(kind), value);
+      count_before = int'(value[15:0]);
+      if (kind != CLEAR_LOST && count_before != 3)
+        fail($sformatf("%s: %s reads %0d after three failures", what, clear_name(kind), count_before));
+      if (kind == CLEAR_LOST && count_before != lost_since_clear)
+        fail($sformatf("%s: LOST_COUNT reads %0d, %0d requests were dropped since the last clear", what, count_before, lost_since_clear));
+
+      // the clear and the event
+      start_ns = hclk_edge_after($realtime + 12.0);
+      fork
+        ahb_chain(jobs, start_ns, results);
+        begin
+          at_time(start_ns + offset_ns);
+          if (kind == CLEAR_LOST) begin
+            regulator_fault = 1'b1;
+            pwr_sw_good     = 1'b0;
+            transport.hold();
+          end else begin
+            transport.hold_line.delete(held);
+          end
+        end
+      join
+      if (results[0].error)
+        fail($sformatf("%s: the write ended with ERROR", what));
+
+      // count after the clear
+      case (kind)
+        CLEAR_FILL: begin
+          drain(what);
+          wait_memory_idle(what);
+        end
+        CLEAR_WRITEBACK: begin
+          finish_region(1, 'hB20 * 8, 8, what);
+          wait_memory_idle(what);
+        end
+        default: begin
+          loss_settled(what);
+          counted = lost_requests;
+        end
+      endcase
+      reg_read(clear_register(kind), value);
+      count_after = int'(value[15:0]);
+      lost_since_clear = (kind == CLEAR_LOST) ? count_after : lost_since_clear;
+    endtask
+
+    // One clear against its event, counted into trials and wrong; the count read after it is returned.
+    task judged_clear(int kind, realtime offset_ns, inout int trials, inout int wrong, output int count_after);
+      int count_before;
+      int counted;
+
+      clear_trial(kind, offset_ns, count_before, counted, count_after);
+      trials++;
+      if (count_after != 0 && count_after != counted) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s reads %0d after a clear that met an event %0d ps after its address phase (%0d before it, the event counts %0d): 0 or %0d expected",
+                         clear_name(kind), count_after, longint'(offset_ns * 1000.0), count_before, counted, counted));
+      end
+    endtask
+
+    task clear_sweep(int kind);
+      int      count_after;
+      int      trials;
+      int      wrong;
+      bit      kept;
+      realtime kept_ns;
+      realtime offset_ns;
+
+      trials = 0;
+      wrong  = 0;
+      kept   = 1'b0;
+      offset_ns = -3.0;
+      while (!kept && offset_ns <= 40.0) begin
+        judged_clear(kind, offset_ns, trials, wrong, count_after);
+        if (count_after != 0) begin
+          kept    = 1'b1;
+          kept_ns = offset_ns;
+        end
+        offset_ns += 1.0;
+      end
+      if (!kept) begin
+        fail($sformatf("%s: every clear up to 40 ns before its event came after it", clear_name(kind)));
+        return;
+      end
+
+      for (offset_ns = kept_ns - 1.2; offset_ns < kept_ns - 0.001; offset_ns += 0.150) begin
+        judged_clear(kind, offset_ns, trials, wrong, count_after);
+      end
+      note($sformatf("%s clears against events: %0d trials, the event kept from %0d ps, %0d wrong",
+                     clear_name(kind), trials, longint'(kept_ns * 1000.0), wrong));
+      if (wrong > 0)
+        fail($sformatf("%s clear sweep: %0d of %0d trials neither 0 nor the event's count", clear_name(kind), wrong, trials));
     endtask
 
     // AHB
@@ -2801,9 +3344,161 @@ module rmc_tb;
       revoke(3);
       finish_region(3, 'hC00 * 8, 8, "AHB test region");
       reg_check(REG_EVENTS, 32'hF, 32'h0, "EVENTS");
+      assert_sweep();
       print_figure("cycles", cycle);
     endtask
 
+
+    // RST_N ASSERTED UNDER STATUS READS
+    // With the controller on and the host port open, eight back-to-back STATUS reads, and rst_n
+    // requested at a point swept in 150 ps steps over 12 hclk cycles from the first read's address
+    // phase, held 6 to 12 cycles. A read that ends OKAY returns STATUS from before the reset (0x3A) or
+    // from the power-up after it.
+    task assert_sweep();
+      ahb_job_t    jobs[$];
+      ahb_result_t results[$];
+      int          cases;
+      int          wrong;
+
+      for (int i = 0; i < 8; i++)
+        jobs.push_back(access(1'b0, REG_STATUS));
+      cases = 0;
+      wrong = 0;
+
+      for (int step = 0; step * 150 <= 12 * 2500; step++) begin
+        realtime start_ns;
+        int      length;
+        bit      bad;
+        length   = 6 + step % 7;
+        start_ns = hclk_edge_after($realtime + 1.0);
+        fork
+          ahb_chain(jobs, start_ns, results);
+          begin
+            at_time(start_ns + 0.150 * step);
+            reset_begin();
+            repeat (length - 1)
+              @(negedge clk);
+            #(period_ns / 4.0);
+            reset_end();
+          end
+        join
+
+        bad = 1'b0;
+        foreach (results[i]) begin
+          if (!results[i].error && !status_plausible(results[i].rdata)) begin
+            bad = 1'b1;
+            if (wrong < 4)
+              fail($sformatf("rst_n of %0d cycles requested %0d ps after the first address phase: STATUS read %0d ended OKAY with 0x%08h, %0d cycles after its address phase",
+                             length, 150 * step, i, results[i].rdata, results[i].end_cycle - results[i].start_cycle));
+          end
+        end
+        wrong += bad;
+        cases++;
+        wait_port_open($sformatf("power-up after rst_n requested %0d ps after the first STATUS read", 150 * step));
+      end
+
+      note($sformatf("rst_n assertion swept under back-to-back STATUS reads: %0d cases, %0d wrong", cases, wrong));
+      if (wrong > 0)
+        fail($sformatf("rst_n assertion sweep: %0d of %0d cases with a wrong STATUS read", wrong, cases));
+    endtask
+
+`ifdef RMC_BENCH_PROBES
+    // CORE RESETS UNDER STATUS AND TIMER READS
+    // Back-to-back reads of STATUS and TIMER run while rst_n is asserted 500 times, for 4 to 12 cycles
+    // each, 40 to 160 cycles apart. A read that ends OKAY returns its own register: STATUS as
+    // status_plausible allows, and TIMER within the cycles since the reset before it.
+    longint releases[$];
+
+    function bit timer_plausible(logic [31:0] value, longint first, longint last);
+      longint since;
+      for (int i = releases.size() - 1; i >= 0; i--) begin
+        since = (releases[i] <= first) ? first - releases[i] - 12 : 0;
+        if (releases[i] <= last && longint'(value) >= since && longint'(value) <= last - releases[i] + 4)
+          return 1'b1;
+        if (releases[i] <= first)
+          break;
+      end
+      return 1'b0;
+    endfunction
+
+    task test_crossing();
+      ahb_job_t jobs[$];
+      bit       done;
+      int       resets;
+      int       reads;
+      int       wrong;
+      int       zeros;
+      int       swapped;
+      int       errors_seen;
+
+      start_run();
+      grant(0, 'hE00, 1);
+      releases.push_back(reset_release_cycle);
+      jobs.push_back(access(1'b0, REG_STATUS));
+      jobs.push_back(access(1'b0, REG_TIMER));
+      done        = 1'b0;
+      resets      = 0;
+      reads       = 0;
+      wrong       = 0;
+      zeros       = 0;
+      swapped     = 0;
+      errors_seen = 0;
+
+      fork
+        while (!done) begin
+          ahb_result_t results[$];
+          ahb_chain(jobs, hclk_edge_after($realtime + 0.5), results);
+          foreach (results[i]) begin
+            string problem;
+            reads++;
+            problem = "";
+            if (results[i].error)
+              errors_seen++;
+            else if (i == 0 && !status_plausible(results[i].rdata))
+              problem = "STATUS";
+            else if (i == 1 && !timer_plausible(results[i].rdata, results[i].start_cycle, results[i].end_cycle))
+              problem = "TIMER";
+            if (problem != "") begin
+              wrong++;
+              if (results[i].rdata == '0)
+                zeros++;
+              else if (i == 0 ? timer_plausible(results[i].rdata, results[i].start_cycle, results[i].end_cycle)
+                              : status_plausible(results[i].rdata))
+                swapped++;
+              if (wrong <= 4)
+                fail($sformatf("%s read in cycles %0d to %0d, after %0d core resets, ended OKAY with 0x%08h (last release cycle %0d)",
+                               problem, results[i].start_cycle, results[i].end_cycle, resets, results[i].rdata,
+                               releases[releases.size() - 1]));
+            end
+          end
+        end
+        begin
+          for (resets = 0; resets < 500; resets++) begin
+            wait_cycles(random.range(40, 160));
+            @(negedge clk);
+            #(period_ns / 4.0);
+            reset_begin();
+            repeat (random.range(4, 12) - 1)
+              @(negedge clk);
+            #(period_ns / 4.0);
+            reset_end();
+            releases.push_back(reset_release_cycle);
+          end
+          wait_cycles(100);
+          done = 1'b1;
+        end
+      join
+
+      note($sformatf("%0d core resets under %0d STATUS and TIMER reads (%0d with ERROR), crossing wires delayed by %0d ps: %0d wrong, %0d of them 0 and %0d the other register's value",
+                     resets, reads, errors_seen, crossing_delay_ps, wrong, zeros, swapped));
+      if (crossing_delay_ps > 0 && crossing_skewed == 0)
+        fail("the crossing delay never showed at the register block");
+      if (wrong > 0)
+        fail($sformatf("%0d of %0d STATUS and TIMER reads across %0d core resets ended OKAY with another value", wrong, reads, resets));
+      wait_port_open("power-up after the last core reset");
+      print_figure("cycles", cycle);
+    endtask
+`endif
 
     // PROTOCOL MODEL COUNTEREXAMPLES
     task test_model_cases();
@@ -3017,8 +3712,11 @@ module rmc_tb;
     limit = 30000;
     if ($test$plusargs("test=random"))
       limit = 40000;
-    if ($test$plusargs("test=lease") || $test$plusargs("test=power_loss") || $test$plusargs("test=model_cases"))
+    if ($test$plusargs("test=lease") || $test$plusargs("test=power_loss") || $test$plusargs("test=model_cases")
+        || $test$plusargs("test=mem_errors"))
       limit = 80000;
+    if ($test$plusargs("test=resets") || $test$plusargs("test=ahb") || $test$plusargs("test=crossing"))
+      limit = 120000;
     repeat (limit)
       @(posedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, limit));
@@ -3047,6 +3745,9 @@ module rmc_tb;
       quarantine_until[id] = 0;
     end
 
+`ifdef RMC_BENCH_PROBES
+    crossing_start();
+`endif
     case (bench_fault)
       "", "mem_rsp_ready", "host_req_ready": ;
 `ifdef RMC_BENCH_PROBES
@@ -3067,6 +3768,9 @@ module rmc_tb;
       "mem_errors":   bench.test_mem_errors();
       "model_cases":  bench.test_model_cases();
       "ahb":          bench.test_ahb();
+`ifdef RMC_BENCH_PROBES
+      "crossing":     bench.test_crossing();
+`endif
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

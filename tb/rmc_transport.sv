@@ -38,7 +38,9 @@ package rmc_transport_pkg;
     bit hold_responses     = 1'b0;
     bit check_leases       = 1'b1;
     bit fail_fill[line_t];
+    bit fail_fill_every_beat[line_t];      // a failing fill with mem_rsp_err on all four beats
     bit fail_writeback[line_t];
+    bit hold_line[line_t];                 // responses for these lines wait until the entry is deleted
 
     // STATE
     transaction_t outstanding[int];
@@ -111,6 +113,7 @@ package rmc_transport_pkg;
       rsp_valid  = 1'b0;
       rsp        = '{default: 0};
       hold_responses = 1'b0;
+      hold_line.delete();
       for (int s = 0; s < 8; s++)
         fills_outstanding[s] = 0;
     endfunction
@@ -215,10 +218,14 @@ package rmc_transport_pkg;
       longint due;
       int error_beat;
       bit failing;
+      bit every_beat;
 
-      failing = fail_fill.exists(line);
+      failing    = fail_fill.exists(line);
+      every_beat = fail_fill_every_beat.exists(line);
       if (failing)
         fail_fill.delete(line);
+      if (every_beat)
+        fail_fill_every_beat.delete(line);
       error_beat = failing ? random.range(0, 3) : -1;
 
       transaction.write      = 1'b0;
@@ -240,7 +247,7 @@ package rmc_transport_pkg;
         response.id       = id;
         response.beat     = b;
         response.ack      = 1'b0;
-        response.err      = (b == error_beat);
+        response.err      = (b == error_beat) || every_beat;
         response.poisoned = hold_responses;
         response.data     = response.err ? {4{32'hDEAD_F111}} : pool.read(make_sector(line, b));
         response.due      = due + random.range(0, 6);
@@ -281,7 +288,7 @@ package rmc_transport_pkg;
       if (hold_responses)
         return;
       foreach (pending[i])
-        if (pending[i].due <= cycle)
+        if (pending[i].due <= cycle && !(outstanding.exists(pending[i].id) && hold_line.exists(outstanding[pending[i].id].line)))
           candidates.push_back(i);
       if (candidates.size() == 0)
         return;

@@ -8,7 +8,7 @@
 # side, which has the whole cycle, and the port's own budget covers only the pin-to-register stretch.
 # A register that reaches its port through one inverter or buffer moves too, and that cell with it.
 # An output's register may reach it through a chain of up to four, each the only load of the one
-# before but for a scan link: timing-driven placement puts buffers there, and on the first placement
+# before but for a scan link, among them a gate with test_mode: timing-driven placement puts buffers there, and on the first placement
 # of the closing top nine outputs stayed 72 to 244 um from their registers (make top-outputs).
 #
 # Only pins within BOUNDARY_REACH um of a row are served. Host and memory pins stand at the spine's
@@ -30,6 +30,41 @@ proc boundary_is_register {inst} {
 
 proc boundary_is_gate {inst} {
   regexp {^(INV|BUF|HB[0-9])} [[$inst getMaster] getName]
+}
+
+# Whether a net comes from the test_mode port, directly or through inverters and buffers.
+proc boundary_test_net {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "test_mode"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![boundary_is_gate [$driver getInst]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# The input through which a cell of an output's chain leads back to its register: that of an inverter
+# or buffer, or the other input of a two-input AND, OR, NAND or NOR with test_mode (synthesis maps
+# pwr_sw_en to a NAND of the register's QN and test_mode inverted), which holds pwr_sw_en at 1
+# in test mode. Without it the sequencer's register would stay where the placer puts it (R4-1).
+proc boundary_chain_input {inst} {
+  if {[boundary_is_gate $inst]} {
+    return [$inst findITerm A]
+  }
+  if {![regexp {^N?(OR2|AND2)x} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set a [$inst findITerm A]
+  set b [$inst findITerm B]
+  if {[boundary_test_net [$a getNet]]} {
+    return $b
+  }
+  if {[boundary_test_net [$b getNet]]} {
+    return $a
+  }
+  return ""
 }
 
 # The register that a port ties to, directly or through one inverter or buffer, and that cell, or
@@ -62,12 +97,12 @@ proc boundary_register {bterm} {
   if {[boundary_is_register $inst]} {
     return [expr {[llength $iterms] == 1 && [[$driver getMTerm] getName] in {Q QN} ? [list $inst ""] : ""}]
   }
-  if {![boundary_is_gate $inst] || [llength $iterms] > 4} { return "" }
+  if {[boundary_chain_input $inst] eq "" || [llength $iterms] > 4} { return "" }
   set gates {}
-  while {[boundary_is_gate $inst]} {
+  while {[set input [boundary_chain_input $inst]] ne ""} {
     if {[llength $gates] == 4} { return "" }
     lappend gates $inst
-    set input_net [[$inst findITerm A] getNet]
+    set input_net [$input getNet]
     set source [$input_net getFirstOutput]
     if {$source eq "NULL"} { return "" }
     set inst [$source getInst]
@@ -177,5 +212,5 @@ foreach bterm [$block getBTerms] {
 if {$moved == 0} {
   utl::error FLW 260 "Boundary registers: no register ties directly to a port within reach of a row."
 }
-utl::info FLW 261 [format "Boundary registers: %d moved to the row nearest their pin (mean shift %.1f um), %d of them with the inverter or buffer to their port; %d more serve pins beyond %.0f um of a row and stay." \
+utl::info FLW 261 [format "Boundary registers: %d moved to the row nearest their pin (mean shift %.1f um), %d of them with the gates to their port; %d more serve pins beyond %.0f um of a row and stay." \
   $moved [expr {double($total_shift) / $moved / $dbu}] $through_gate $far [expr {double($reach) / $dbu}]]

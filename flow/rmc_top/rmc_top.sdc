@@ -152,8 +152,9 @@ if {$mode ne "shift"} {
 # CLOCK DOMAIN CROSSINGS
 # clk and hclk are asynchronous. Between them run only the AHB four-phase handshake (request and
 # acknowledge into two-flop synchronizers, address, data and read data held stable while a phase is
-# open) and the synchronized core reset. Bound each way to one core period so that held data settles
-# before its synchronized request, and drop the hold checks, which no asynchronous edge can meet.
+# open) and the handshake's link and its echo, also into two-flop synchronizers. Bound each way to
+# one core period so that held data settles before its synchronized request, and drop the hold
+# checks, which no asynchronous edge can meet.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -23,7 +23,8 @@ module rmc_ahb_slave (
   input  logic        bridge_ack,          // clk domain
   input  logic        bridge_error,        // clk domain, held while bridge_ack is 1
   input  logic [31:0] bridge_rdata,        // clk domain, held while bridge_ack is 1
-  input  logic        core_alive           // clk domain
+  output logic        bridge_link,
+  input  logic        bridge_link_ack      // clk domain
 );
 
   localparam logic [31:0] ID_VALUE = 32'h524D_4301;
@@ -40,10 +41,9 @@ module rmc_ahb_slave (
   } phase_t;
 
   // SYNCHRONIZERS
-  // Both stay out of hresetn, so that a request left raised by that reset still sees its
-  // acknowledgement and the state of the core.
+  // Both stay out of hresetn, so that the acknowledge and the link echo are seen as they are.
   logic ack_seen;
-  logic alive_seen;
+  logic link_seen;
 
   rmc_sync u_ack_sync (
     .clk      (hclk),
@@ -52,12 +52,36 @@ module rmc_ahb_slave (
     .sync_out (ack_seen)
   );
 
-  rmc_sync u_alive_sync (
+  rmc_sync u_link_sync (
     .clk      (hclk),
     .rst_n    (1'b1),
-    .async_in (core_alive),
-    .sync_out (alive_seen)
+    .async_in (bridge_link_ack),
+    .sync_out (link_seen)
   );
+
+  // LINK
+  // hresetn drops a raised request without waiting for its acknowledge, and drops bridge_link with
+  // it. The link rises again only after its echo has read 0 for 31 cycles, which lets anything that
+  // the register block sent before it saw the link fall arrive here first (for clk down to 52 MHz at
+  // 400 MHz of hclk). The block echoes the link only after two idle cycles with the request and the
+  // acknowledge low, so no request is raised while an acknowledge of the dropped one is on its way.
+  logic [4:0] settle_count;
+  logic       linked;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settle_count <= '0;
+      bridge_link  <= 1'b0;
+      linked       <= 1'b0;
+    end else begin
+      if (link_seen)
+        settle_count <= '0;
+      else if (settle_count != '1)
+        settle_count <= settle_count + 1'b1;
+      bridge_link <= bridge_link || (settle_count == '1);
+      linked      <= linked || (bridge_link && link_seen);
+    end
+  end
 
   // ADDRESS PHASE DECODE
   logic       address_phase;
@@ -71,20 +95,19 @@ module rmc_ahb_slave (
   assign address_bad    = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !address_mapped;
 
   // DATA PHASE
-  // An access to a core register ends with an error once the core has been seen in reset for
-  // four cycles. The margin lets an access that starts just after rst_n ends go through.
+  // A core access waits until the handshake before it has ended on both sides and the link is up,
+  // and then waits for its acknowledge, which the core sends in reset too.
   phase_t      phase;
   phase_t      next_phase;
-  logic [1:0]  dead_count;
-  logic        core_dead;
   logic        phase_done;
+  logic        raise;
   logic [9:0]  word;
   logic        write;
   logic [31:0] read_data;
 
-  assign core_dead  = !alive_seen && (dead_count == 2'd3);
   assign phase_done = (phase == NO_PHASE) || (phase == ID_READ) || (phase == IGNORED)
                       || (phase == CORE_DONE) || (phase == ERROR_SECOND);
+  assign raise      = (phase == CORE_START) && linked && !bridge_req && !ack_seen;
 
   always_comb begin
     if (!address_phase)
@@ -100,24 +123,13 @@ module rmc_ahb_slave (
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       phase      <= NO_PHASE;
-      dead_count <= '0;
-      bridge_req <= bridge_req && !ack_seen && alive_seen;
+      bridge_req <= 1'b0;
     end else begin
-      if ((phase == CORE_START) || (phase == CORE_WAIT))
-        dead_count <= (alive_seen || core_dead) ? 2'd0 : dead_count + 1'b1;
-      else
-        dead_count <= '0;
-
       case (phase)
         CORE_START: begin
-          if (core_dead) begin
-            bridge_req <= 1'b0;
-            phase      <= ERROR_FIRST;
-          end else if (!bridge_req && !ack_seen) begin
+          if (raise) begin
             bridge_req <= 1'b1;
             phase      <= CORE_WAIT;
-          end else begin
-            bridge_req <= bridge_req && !ack_seen && alive_seen;
           end
         end
 
@@ -125,9 +137,6 @@ module rmc_ahb_slave (
           if (ack_seen) begin
             bridge_req <= 1'b0;
             phase      <= bridge_error ? ERROR_FIRST : CORE_DONE;
-          end else if (core_dead) begin
-            bridge_req <= 1'b0;
-            phase      <= ERROR_FIRST;
           end
         end
 
@@ -136,7 +145,6 @@ module rmc_ahb_slave (
         end
 
         default: begin
-          bridge_req <= bridge_req && !ack_seen && alive_seen;
           if (phase_done && ahb_hready)
             phase <= next_phase;
           else if (phase_done)
@@ -155,7 +163,7 @@ module rmc_ahb_slave (
   end
 
   always_ff @(posedge hclk) begin
-    if ((phase == CORE_START) && !core_dead && !bridge_req && !ack_seen) begin
+    if (raise) begin
       bridge_word  <= word;
       bridge_write <= write;
       bridge_wdata <= ahb_hwdata;

@@ -13,7 +13,8 @@ module rmc_registers
   output logic                   bridge_ack,
   output logic                   bridge_error,
   output logic [31:0]            bridge_rdata,
-  output logic                   core_alive,
+  input  logic                   bridge_link,       // hclk domain
+  output logic                   bridge_link_ack,
 
   // POWER SEQUENCER
   output logic                   power_on,
@@ -49,17 +50,10 @@ module rmc_registers
   localparam logic [9:0] WB_ERR_COUNT   = 10'h006;
   localparam logic [9:0] TIMER          = 10'h007;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      core_alive <= 1'b0;
-    else
-      core_alive <= 1'b1;
-  end
-
-  // REQUEST SYNCHRONIZER
-  // Not reset, so that a request still raised when rst_n ends is seen as such and answered
-  // with an error instead of being served.
+  // SYNCHRONIZERS
+  // Not reset, so that a request is answered and the link echoed while the core is in reset.
   logic request_seen;
+  logic link_seen;
 
   rmc_sync u_request_sync (
     .clk      (clk),
@@ -68,19 +62,27 @@ module rmc_registers
     .sync_out (request_seen)
   );
 
+  rmc_sync u_link_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (bridge_link),
+    .sync_out (link_seen)
+  );
+
   // HANDSHAKE
   // The word address is loaded a cycle ahead of the access (DECODE), so that the lease unit can take
   // the selected region's operands through registers and decide the access from them.
-  typedef enum logic [2:0] {
+  // In reset the acknowledge still follows the request: a request not yet answered gets an error
+  // and no access, and an answer already raised keeps its error flag and read data, which the AHB
+  // slave may be about to read, until the request falls.
+  typedef enum logic [1:0] {
     IDLE,
     DECODE,
     ACCESS,
-    LEASE_WAIT,
-    ANSWER
+    LEASE_WAIT
   } phase_t;
 
   phase_t      phase;
-  logic        armed;
   logic [9:0]  word;
   logic        write;
   logic [31:0] wdata;
@@ -91,23 +93,19 @@ module rmc_registers
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase        <= IDLE;
-      armed        <= 1'b0;
-      bridge_ack   <= 1'b0;
-      bridge_error <= 1'b0;
-      bridge_rdata <= '0;
+      phase      <= IDLE;
+      bridge_ack <= request_seen;
+      if (!bridge_ack) begin
+        bridge_error <= 1'b1;
+        bridge_rdata <= '0;
+      end
     end else begin
       case (phase)
         IDLE: begin
-          if (!request_seen) begin
-            armed <= 1'b1;
-          end else if (!armed) begin
-            bridge_error <= 1'b1;
-            bridge_ack   <= 1'b1;
-            phase        <= ANSWER;
-          end else begin
+          if (!request_seen)
+            bridge_ack <= 1'b0;
+          else if (!bridge_ack)
             phase <= DECODE;
-          end
         end
 
         DECODE: begin
@@ -121,25 +119,29 @@ module rmc_registers
             phase <= LEASE_WAIT;
           end else begin
             bridge_ack <= 1'b1;
-            phase      <= ANSWER;
+            phase      <= IDLE;
           end
         end
 
         LEASE_WAIT: begin
           if (!lease_busy) begin
             bridge_ack <= 1'b1;
-            phase      <= ANSWER;
-          end
-        end
-
-        default: begin
-          if (!request_seen) begin
-            bridge_ack <= 1'b0;
             phase      <= IDLE;
           end
         end
       endcase
     end
+  end
+
+  // LINK ECHO
+  // The echo rises only after two idle cycles with the link up and the request and acknowledge low,
+  // so that the AHB slave sees every acknowledge of a request dropped by hresetn before it raises
+  // another. It follows the link alone and ignores rst_n.
+  logic [1:0] quiet_history;
+
+  always_ff @(posedge clk) begin
+    quiet_history   <= {quiet_history[0], link_seen && (phase == IDLE) && !request_seen && !bridge_ack};
+    bridge_link_ack <= link_seen && (bridge_link_ack || (&quiet_history));
   end
 
   always_ff @(posedge clk) begin
@@ -162,14 +164,20 @@ module rmc_registers
   assign lease_wdata  = wdata;
 
   // EVENTS AND COUNTERS
-  // A new event wins over a clear in the same cycle, so that none is lost.
+  // A clear acts in the cycle of an event, and that event counts after it.
   logic [3:0]  events;
   logic [15:0] lost_total;
   logic [15:0] fill_errors;
   logic [15:0] writeback_errors;
   logic [16:0] lost_sum;
+  logic        lost_clear;
+  logic        fill_clear;
+  logic        writeback_clear;
 
-  assign lost_sum = {1'b0, lost_total} + 17'(lost_count);
+  assign lost_sum        = {1'b0, lost_total} + 17'(lost_count);
+  assign lost_clear      = write_strobe && (word == LOST_COUNT);
+  assign fill_clear      = write_strobe && (word == FILL_ERR_COUNT);
+  assign writeback_clear = write_strobe && (word == WB_ERR_COUNT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -181,19 +189,25 @@ module rmc_registers
       events <= (events & ~((write_strobe && (word == EVENTS)) ? wdata[3:0] : 4'd0))
                 | {grant_refused, writeback_error, fill_error, power_lost};
 
-      if (lost_valid)
+      if (lost_valid && lost_clear)
+        lost_total <= 16'(lost_count);
+      else if (lost_valid)
         lost_total <= lost_sum[16] ? '1 : lost_sum[15:0];
-      else if (write_strobe && (word == LOST_COUNT))
+      else if (lost_clear)
         lost_total <= '0;
 
-      if (fill_error)
+      if (fill_error && fill_clear)
+        fill_errors <= 16'd1;
+      else if (fill_error)
         fill_errors <= (fill_errors == '1) ? fill_errors : fill_errors + 1'b1;
-      else if (write_strobe && (word == FILL_ERR_COUNT))
+      else if (fill_clear)
         fill_errors <= '0;
 
-      if (writeback_error)
+      if (writeback_error && writeback_clear)
+        writeback_errors <= 16'd1;
+      else if (writeback_error)
         writeback_errors <= (writeback_errors == '1) ? writeback_errors : writeback_errors + 1'b1;
-      else if (write_strobe && (word == WB_ERR_COUNT))
+      else if (writeback_clear)
         writeback_errors <= '0;
     end
   end

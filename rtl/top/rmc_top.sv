@@ -85,6 +85,7 @@ module rmc_top
   end
 
   // POWER SEQUENCER
+  logic       switch_enable;
   logic       clamp_open;
   logic       clamp_enable;
   logic       slice_run;
@@ -109,7 +110,7 @@ module rmc_top
   rmc_power_seq u_power_seq (
     .clk               (clk),
     .rst_n             (rst_n),
-    .pwr_sw_en         (pwr_sw_en),
+    .pwr_sw_en         (switch_enable),
     .pwr_sw_good       (pwr_sw_good),
     .good              (good_seen),
     .power_on          (power_on),
@@ -131,6 +132,9 @@ module rmc_top
     .lost_count        (lost_count)
   );
 
+  // The sequencer's flops shift scan data in test mode, and the slices' chains need VDD_SW, so
+  // test_mode holds the rail request at 1 after its flop, as it holds the clamps open.
+  assign pwr_sw_en    = switch_enable || test_mode;
   assign clamp_enable = clamp_open || test_mode;
 
   // The slice resets and the top's state for the slices follow slice_run on the same edge.
@@ -558,29 +562,31 @@ module rmc_top
   logic        bridge_ack;
   logic        bridge_error;
   logic [31:0] bridge_rdata;
-  logic        core_alive;
+  logic        bridge_link;
+  logic        bridge_link_ack;
 
   rmc_ahb_slave u_ahb_slave (
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .bridge_req    (bridge_req),
-    .bridge_word   (bridge_word),
-    .bridge_write  (bridge_write),
-    .bridge_wdata  (bridge_wdata),
-    .bridge_ack    (bridge_ack),
-    .bridge_error  (bridge_error),
-    .bridge_rdata  (bridge_rdata),
-    .core_alive    (core_alive)
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_hrdata      (ahb_hrdata),
+    .bridge_req      (bridge_req),
+    .bridge_word     (bridge_word),
+    .bridge_write    (bridge_write),
+    .bridge_wdata    (bridge_wdata),
+    .bridge_ack      (bridge_ack),
+    .bridge_error    (bridge_error),
+    .bridge_rdata    (bridge_rdata),
+    .bridge_link     (bridge_link),
+    .bridge_link_ack (bridge_link_ack)
   );
 
   rmc_registers u_registers (
@@ -593,12 +599,13 @@ module rmc_top
     .bridge_ack       (bridge_ack),
     .bridge_error     (bridge_error),
     .bridge_rdata     (bridge_rdata),
-    .core_alive       (core_alive),
+    .bridge_link      (bridge_link),
+    .bridge_link_ack  (bridge_link_ack),
     .power_on         (power_on),
     .power_off        (power_off),
     .power_state      (power_state),
     .port_open        (port_open),
-    .pwr_sw_en        (pwr_sw_en),
+    .pwr_sw_en        (switch_enable),
     .pwr_sw_good_seen (good_seen),
     .power_lost       (power_lost),
     .lost_valid       (lost_valid),

@@ -70,6 +70,10 @@ good lease +test=lease
 good ahb +test=ahb
 good resets +test=resets
 
+# Core resets under STATUS and TIMER reads with one clk period of delay on every wire of the register
+# handshake, the bound that the constraints give those paths.
+good crossing +test=crossing +crossing_delay_ps=1176
+
 bad held_base "held_base" +test=ahb +bench_fault=held_base +bench_fault_strobe=3
 bad held_last "held_last" +test=ahb +bench_fault=held_last +bench_fault_strobe=5
 bad held_size "held_size" +test=ahb +bench_fault=held_size +bench_fault_strobe=7

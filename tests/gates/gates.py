@@ -558,12 +558,15 @@ def judge_scan(arguments):
     with open(arguments.expected) as handle:
         expected = json.load(handle)
     measured = {}
+    enable = None
     if os.path.isfile(arguments.measured):
         with open(arguments.measured) as handle:
             for line in handle:
                 fields = line.split()
                 if fields and fields[0] == "CHAIN":
                     measured[int(fields[1])] = (int(fields[2]), fields[3])
+                elif fields and fields[0] == "PWR_SW_EN":
+                    enable = [int(field) for field in fields[1:4]]
     failures = 0
     print(f"{'chain':>5}  {'clock':5}  {'expected':>8}  {'measured':>8}  {'polarity':9}  result")
     for result in expected["chains"]:
@@ -590,6 +593,19 @@ def judge_scan(arguments):
     if summary["slice_scan_flops"] == 0 or summary["top_scan_flops"] == 0:
         print("FAIL: a netlist without scan flops")
         failures += 1
+
+    # pwr_sw_en must read 1 in every shift cycle, since test_mode is 1 throughout.
+    if enable is None:
+        print("FAIL: pwr_sw_en not checked")
+        failures += 1
+    elif enable[0] == 0:
+        print("FAIL: pwr_sw_en checked in no shift cycle")
+        failures += 1
+    elif enable[1] != 0:
+        print(f"FAIL: pwr_sw_en not 1 in {enable[1]} of {enable[0]} shift cycles, first in cycle {enable[2]}")
+        failures += 1
+    else:
+        print(f"pwr_sw_en 1 in all {enable[0]} shift cycles")
     return failures
 
 

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 here=tests/gates
-build=build/gates
+build=${GATES_BUILD:-build/gates}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 threads=${GATES_THREADS:-4}
 slice_netlist=${SLICE_NETLIST:-build/rmc_slice/results/asap7/rmc_slice/base/6_final.v}
@@ -40,6 +40,14 @@ need() {
     fi
   done
   return "$missing"
+}
+
+# A path as seen from another folder: absolute paths stay, others are taken from the root given.
+full() {
+  case $2 in
+    /*) echo "$2" ;;
+    *) echo "$1/$2" ;;
+  esac
 }
 
 # Binaries are rebuilt only when a netlist, a bench or a model has changed.
@@ -88,9 +96,9 @@ scan_build() {
   (cd "$dir" && timed build.log verilator --binary --timing --hierarchical -j "$threads" --build-jobs "$threads" \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    --top-module gates_scan_tb -o scan_sim "$OLDPWD/$here/scan.vlt" \
-    "$OLDPWD/$here/scan_tb.sv" "$OLDPWD/$top_netlist" "$OLDPWD/$slice" \
-    $(for model in $models; do echo "$OLDPWD/$model"; done) "$OLDPWD/$build/cells/asap7_cells_functional.v") \
+    --top-module gates_scan_tb -o scan_sim "$(full "$OLDPWD" $here/scan.vlt)" \
+    "$(full "$OLDPWD" $here/scan_tb.sv)" "$(full "$OLDPWD" "$top_netlist")" "$(full "$OLDPWD" "$slice")" \
+    $(for model in $models; do full "$OLDPWD" "$model"; done) "$(full "$OLDPWD" $build/cells/asap7_cells_functional.v)") \
     || { tail -20 "$dir/build.log"; return 1; }
   echo "$stamp" > "$dir/stamp"
 }

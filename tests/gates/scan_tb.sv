@@ -7,6 +7,7 @@ module gates_scan_tb;
   logic              clk     = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
+  wire               pwr_sw_en;
 
   rmc_top dut (
     .clk               (clk),
@@ -50,7 +51,7 @@ module gates_scan_tb;
     .ahb_hreadyout     (),
     .ahb_hresp         (),
     .ahb_hrdata        (),
-    .pwr_sw_en         (),
+    .pwr_sw_en         (pwr_sw_en),
     .pwr_sw_good       (1'b1),
     .scan_en           (1'b1),
     .test_mode         (1'b1),
@@ -60,6 +61,21 @@ module gates_scan_tb;
 
   // Both clock ports shift at 10 ns, so one waveform drives them.
   always #5 clk = ~clk;
+
+  // RAIL REQUEST
+  // pwr_sw_en must stay 1 while test_mode is 1, so it is read in the middle of every shift cycle.
+  int unsigned enable_cycles = 0;
+  int unsigned enable_low    = 0;
+  int unsigned enable_first  = 0;
+
+  always @(negedge clk) begin
+    enable_cycles++;
+    if (pwr_sw_en !== 1'b1) begin
+      if (enable_low == 0)
+        enable_first = enable_cycles;
+      enable_low++;
+    end
+  end
 
   // PATTERN
   int unsigned flush_cycles;
@@ -132,6 +148,7 @@ module gates_scan_tb;
       end
       $display("CHAIN %0d %0d %s", chain, length, polarity);
     end
+    $display("PWR_SW_EN %0d %0d %0d", enable_cycles, enable_low, enable_first);
     $display("SCAN BENCH DONE");
     $finish;
   end
