@@ -100,7 +100,7 @@ run make slice-final-again slice-views SLICE_THREADS=4
 stage top-place 11 43  # top_synth, top_floorplan24, top_place, top_cts24, top_grt_23, top_grt_26's hold repair
 after $top_start
 source $top_make flow/rmc_top/*.tcl flow/rmc_top/*.sdc flow/rmc_top/bumps.csv
-source !flow/rmc_top/eco_ports.tcl !flow/rmc_top/eco_clock.tcl !flow/rmc_top/grid_eco.tcl !flow/rmc_top/pre_final_report.tcl
+source !flow/rmc_top/eco_ports.tcl !flow/rmc_top/grid_eco.tcl !flow/rmc_top/pre_final_report.tcl
 source !flow/rmc_top/check_floorplan.tcl !flow/rmc_top/check_upf.tcl !flow/rmc_top/output_drivers.tcl
 source !flow/rmc_top/placed_timing.tcl !flow/rmc_top/grid_probe.tcl
 source flow/common/synth_check.tcl flow/common/synth_report.tcl flow/common/cell_mix.tcl flow/common/scan_swap.tcl
@@ -118,28 +118,14 @@ source $top_make
 output $top/5_3_fillcell.odb $top/5_route.sdc
 run make top-drt-again TOP_THREADS=15 $top_early
 
-# The last repairs are an ECO timed on sign-off's extraction of the routed top. It reads the
-# router's own database, which no stage writes again, so that it can run again.
-stage top-extraction 10 18  # top_final24b, rmc_top_route24's parasitics
-after top-place top-route slice-final
-source $top_make flow/rmc_top/pre_final_report.tcl
-source signoff/rmc_top.toml signoff/rmc_top.limits.toml designs/rmc_top.json flow/rmc_top/rmc_top.sdc
-output $out/rmc_top_extraction/parasitics/SS.spef $out/rmc_top_extraction/parasitics/FF.spef
-run make top-slice-same $top_final
-run cp $top/5_3_fillcell.odb $top/5_route.odb
-run make top-final-again TOP_THREADS=10 $top_final
-run signoff run signoff/rmc_top.toml --only parasitics -j 10 --out $out/rmc_top_extraction
-
-stage top-eco 10 145  # eco1: edits and repairs in 6 min; its detailed route redoes every net (about 2 h an attempt at 12 threads)
-after top-route top-extraction slice-final
-source $top_make flow/common/eco.tcl flow/common/route_violations.tcl flow/rmc_top/eco_ports.tcl flow/rmc_top/eco_clock.tcl flow/rmc_top/port_buffers.tcl flow/rmc_top/rmc_top.sdc
-output $top/5_route.odb
-run ECO_IN=5_3_fillcell.odb make top-eco TOP_THREADS=10 $top_final TOP_ECO_SPEF=$PWD/$out/rmc_top_extraction/parasitics
-
+# The clock edits and the setup repair are made at the global route (post_global_route.tcl). The ECO
+# on the routed top (make top-eco) is left out, since its detailed route redoes every net (eco1).
 stage top-final 10 4  # top_final24b
-after top-route top-eco slice-final
+after top-route slice-final
 source $top_make flow/rmc_top/pre_final_report.tcl
 output $top/6_final.odb $top/6_final.v $top/6_final.sdc $top/6_final.gds
+run make top-slice-same $top_final
+run cp $top/5_3_fillcell.odb $top/5_route.odb
 run make top-final-again TOP_THREADS=10 $top_final
 
 # HAND-OFF VIEWS

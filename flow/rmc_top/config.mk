@@ -119,6 +119,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Hold is repaired again once the nets have a global route (post_global_route.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export GRT_HOLD_MAX_PASSES  ?= 5000
+# Before it, the clock edits of eco_clock.tcl, slew repair, and setup repair in the func mode. In
+# rmc_top_close the host response registers' gate arrived 116.6 ps early at SS and the worst setup
+# paths (-55.2 ps) started at one late launch; the ECO's edits mended both (eco1), but its detailed
+# route could not settle.
+export GRT_CLOCK_EDIT_TCL   ?= $(TOP_FLOW)/eco_clock.tcl
+export GRT_REPAIR_DESIGN    ?= 1
+export GRT_SETUP_MAX_PASSES ?= 500
+export GRT_SETUP_MARGIN     ?= 10
 # The repair after global route worked on all 7,449 setup endpoints at a pass every few seconds (run
 # top_route_7: 430 passes in 17 minutes, the worst at -72 ps on the pwr_sw_good input path, which
 # cells can't shorten). The last repairs are left to the scripted ECO stage on the routed database.

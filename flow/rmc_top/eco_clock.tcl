@@ -1,7 +1,7 @@
 # ECO EDITS OF THE TOP: CLOCK DELAY ON AN EARLY CLOCK GATE, AND AN EARLIER CLOCK FOR A LATE LAUNCH
 #
-# Sourced by flow/common/eco.tcl (ECO_TIMING_TCL) once the session times the routed top with the
-# extracted parasitics. The tree stage's clock balance (clock_balance.tcl) moves each clock gate's
+# Sourced by the global-route stage (post_global_route.tcl, GRT_CLOCK_EDIT_TCL) on global-route
+# parasitics, or by flow/common/eco.tcl (ECO_TIMING_TCL) on extracted parasitics. The tree stage's clock balance (clock_balance.tcl) moves each clock gate's
 # clock pin onto the tree net whose arrival puts the registers behind it nearest the median, but only
 # among nets driven within 60 um of the gate. The host response registers' gate
 # (u_return_arbiter.u_output_gate) stands at the west edge, where no such net came later than 401.9 ps
@@ -14,7 +14,7 @@
 # (ps, default 15) below the mean of all registers of the clock at the slow corner, or
 # ECO_CLOCK_MAX_CELLS (default 10) buffers stand. Each step is reported with the arrivals at both
 # corners. Means come from the clock-arrival measure that the SDC sources (the same one that sets the
-# port budgets). The new cells and the nets on their pins are placed and routed by the ECO's own
+# port budgets). The new cells and the nets on their pins are placed and routed by the calling stage's
 # legalisation and incremental routes.
 
 namespace eval eco_clock {
@@ -138,8 +138,8 @@ proc eco_clock::run {} {
 # of eco1 in runs/top_closing.rst). The register's own input had +81.0 ps of setup slack and its
 # outputs +43.9 ps of hold at FF. Each register in ECO_CLOCK_EARLY has its clock pin moved to the
 # tree net within ECO_CLOCK_REACH um (default 50) whose driver's arrival is nearest its own less
-# ECO_CLOCK_EARLY_BY ps at the slow corner (default 50); both nets lose their wires and are routed
-# again by the ECO. The repairs that follow see the new launch in setup and hold.
+# ECO_CLOCK_EARLY_BY ps at the slow corner (default 50); both nets are routed again by the calling
+# stage. The repairs that follow see the new launch in setup and hold.
 
 # Nets of the ungated tree, from the clock port through repeaters.
 proc eco_clock::tree_nets {} {

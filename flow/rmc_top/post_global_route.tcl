@@ -9,6 +9,53 @@
 # then the guides are written again for the detailed router.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# CLOCK EDITS, SLEW AND SETUP ON GLOBAL-ROUTE PARASITICS
+# The edits of the built tree that the ECO made on the routed top (GRT_CLOCK_EDIT_TCL) are made here,
+# so that the router lays their nets with all the others: the ECO's detailed route of eco1 redid every
+# net and left 2,618 violations. They and the setup repair time the func mode, as sign-off does, with
+# the port budgets counted from the mean clock arrival on these parasitics. Setup is repaired to
+# GRT_SETUP_MARGIN ps in at most GRT_SETUP_MAX_PASSES passes, and the port buffers stay, as in the
+# ECO. Hold is then repaired in the flow's own mode.
+proc grt_constraints {mode} {
+  set ::clock_tree_built 1
+  set ::env(SIGNOFF_MODE) $mode
+  source $::env(FLOW_SDC)
+  unset ::env(SIGNOFF_MODE)
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  estimate_parasitics -global_routing
+}
+
+set grt_setup_passes [expr {[info exists ::env(GRT_SETUP_MAX_PASSES)] ? $::env(GRT_SETUP_MAX_PASSES) : 0}]
+set grt_clock_edit [expr {[info exists ::env(GRT_CLOCK_EDIT_TCL)] ? $::env(GRT_CLOCK_EDIT_TCL) : ""}]
+if {$grt_clock_edit ne "" || $grt_setup_passes > 0} {
+  grt_constraints func
+  puts "Setup before the edits on global-route parasitics (func):"
+  report_worst_slack -max -digits 4
+  report_tns -digits 4
+  if {$grt_clock_edit ne ""} {
+    source $grt_clock_edit
+    estimate_parasitics -global_routing
+  }
+  if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
+    repair_design_helper
+  }
+  if {$grt_setup_passes > 0} {
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -max_passes $grt_setup_passes \
+      -skip_buffer_removal -verbose
+  }
+  puts "Setup after the edits and repair on global-route parasitics (func):"
+  report_worst_slack -max -digits 4
+  report_tns -digits 4
+  grt_constraints flow
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -global_routing
+}
+
 puts "Hold before repair on global-route parasitics:"
 report_worst_slack -min -digits 4
 report_tns -min -digits 4

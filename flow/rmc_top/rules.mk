@@ -109,10 +109,10 @@ TOP_ECO_MAX_PASSES ?= 2000
 # could not settle in the session (top_eco_23).
 TOP_ECO_HOLD_MARGIN ?= 5
 # Repairs estimate changed nets from their placement: read from global routes, the repair stopped on a
-# routed net of rmc_top_close (RSZ-0074). eco_clock.tcl delays the host response registers' clock gate
-# to the registers' mean arrival (port skew 116.6 ps at SS in rmc_top_close against 58.8).
+# routed net of rmc_top_close (RSZ-0074). TOP_ECO_TIMING_TCL names edits that need the extracted
+# timing (eco1 took flow/rmc_top/eco_clock.tcl, which the global-route stage now makes).
 TOP_ECO_ESTIMATE ?= placement
-TOP_ECO_TIMING_TCL ?= $(CURDIR)/flow/rmc_top/eco_clock.tcl
+TOP_ECO_TIMING_TCL ?=
 top-eco:
 	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
 	ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) ECO_TIMING_TCL=$(TOP_ECO_TIMING_TCL) \
