@@ -141,6 +141,40 @@ proc eco_clock::run {} {
 # ECO_CLOCK_EARLY_BY ps at the slow corner (default 50); both nets are routed again by the calling
 # stage. The repairs that follow see the new launch in setup and hold.
 
+# The SI pins that a register drives, through buffers and inverters (the tree stage puts hold buffers
+# on scan links).
+proc eco_clock::scan_links {inst} {
+  set links {}
+  set frontier {}
+  foreach output {Q QN} {
+    set iterm [$inst findITerm $output]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[[$load getMTerm] getName] eq "SI"} {
+          lappend links $load
+        } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+          set out [[[$load getInst] findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $links
+}
+
 # Nets of the ungated tree, from the clock port through repeaters.
 proc eco_clock::tree_nets {} {
   variable clock
@@ -245,6 +279,40 @@ proc eco_clock::early {} {
     utl::info FLW 261 [format "ECO clock: %s moved from %s to %s (driver at %.1f ps, %.1f um away); clock at %s %.1f to %.1f ps, at fast %.1f to %.1f ps" \
       $name [$current getName] [$net getName] $at $distance $corner [dict get $now $corner] [dict get $after $corner] \
       [dict get $now fast] [dict get $after fast]]
+
+    # SCAN LINK HOLD
+    # The register's scan link loses the hold margin that its clock gains at the fast corner, and
+    # the hold repair does not give it back on a setup-critical launch: on the repaired RTL's global
+    # route it stayed at -40.0 ps on flush_region_seen[15]/SI for 560 passes (run top_grt_r6a). Each
+    # SI pin that the register drives gets one delay buffer (ECO_CLOCK_CELL) for every
+    # ECO_CLOCK_HOLD_STEP ps (default 10) of that gain. The shift runs at 10 ns, so the delay costs
+    # no setup there.
+    set step [env ECO_CLOCK_HOLD_STEP 10.0]
+    set gain [expr {[dict get $now fast] - [dict get $after fast]}]
+    set count [expr {max(0, int(ceil($gain / $step)))}]
+    regsub -all {[^A-Za-z0-9_]} $name _ stem
+    # The move leaves the estimates out of step with the netlist (EST-0104 at insert_buffer), so the
+    # calling stage's estimate (ECO_CLOCK_ESTIMATE: placement or global_routing) is made again first.
+    set estimate [env ECO_CLOCK_ESTIMATE ""]
+    if {$estimate ne ""} {
+      estimate_parasitics -$estimate
+    }
+    set links [scan_links $inst]
+    if {[llength $links] == 0} {
+      utl::warn FLW 265 "ECO clock: no scan link found behind $name."
+    }
+    set link 0
+    foreach load $links {
+      set pin "[[$load getInst] getName]/SI"
+      lassign [[$load getInst] getLocation] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      for {set added 0} {$added < $count} {incr added} {
+        insert_buffer -buffer_cell [env ECO_CLOCK_CELL BUFx2_ASAP7_75t_L] -load_pins [sta::find_pin $pin] -location $location \
+          -buffer_name eco_clock_link_${stem}_${link}_$added -net_name eco_clock_link_${stem}_${link}_net_$added
+      }
+      utl::info FLW 264 [format "ECO clock: %d delay buffers on the scan link into %s (clock %.1f ps earlier at fast)" $count $pin $gain]
+      incr link
+    }
   }
 }
 

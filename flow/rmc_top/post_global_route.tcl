@@ -38,6 +38,7 @@ if {$grt_clock_edit ne "" || $grt_setup_passes > 0} {
   report_worst_slack -max -digits 4
   report_tns -digits 4
   if {$grt_clock_edit ne ""} {
+    set ::env(ECO_CLOCK_ESTIMATE) global_routing
     source $grt_clock_edit
     estimate_parasitics -global_routing
   }
