@@ -167,3 +167,11 @@ rmc_top_eco_timing,rmc_top,"signoff run --only parasitics,slack,clocks,electrica
 top_clocks_eco1,rmc_top,"make top-clocks on top_final_eco1 with rmc_top_eco_timing's SS extraction: insertion 342.8 to 705.7 ps late at SS (mean 621.7), flop skew 144.5 ps; clock-pin slew 133.9 ps at SS, 50 of 19120 sinks over 60 ps",slice_tag_12 final,,,,,,,,fc79e42
 gates_eco1,rmc_top,"make gates on top_final_eco1 netlist with slice_tag_12: scan shift 37 of 37 chains (longest 4701 flops) PASS, four-state reset PASS, power-down PASS (0 failures)",slice_tag_12 final,,,,,,,,fc79e42
 flat_eco1,rmc_top,"make flat-timing on rmc_top_eco_timing (eco1) with rmc_slice_close: setup -62.0 ps slow (TNS -175.0), hold -5.8 slow, -18.7 fast; boundary setup +84.5, boundary hold -0.1 ps fast",slice_tag_12 final,,-0.0620,-0.175,-0.0187,,,,f506d69
+bench_issue26,rmc_top,"signoff run --only lock,design,bench on the repaired RTL: 16 of 16 bench items pass, with the sweeps of rows R6-1 to R6-3 (resets 0 of 234 wrong, ahb 0 of 201, counter clears 0 of 18 / 19 / 14); the runs take 43 s in all",,,,,,,,,9b62d0b
+top_grt_trial,rmc_top,"global route of the RTL before the repairs (1a4aa33) on the committed slice views, with the clock edits, slew and setup repair at the global route: func SS setup -48.4 ps (TNS -0.970 ns) before; 6 delay buffers bring the host response gate's 138 registers from -118.9 to -8.8 ps of the mean at SS; read pointer 651.5 to 605.2 ps at SS; 220 slew buffers on 132 nets; 15 setup buffers and 25 resizes; setup +10.1 ps after; stopped during the hold repair (3 threads)",views/rmc_slice,,0.0101,0,,0,,,ef66774
+top_synth_r6,rmc_top,"synthesis of the repaired RTL on the committed slice views: 49986 cells, 44196 without buffers and ties, 18911 registers, 162 clock gates; LVT 38.9%, RVT 51.8%, SLVT 9.3%",views/rmc_slice,44196,,,,,,,9b62d0b
+top_place_r6,rmc_top,"placement: 452 boundary registers moved, 312 with the gates to their port (pwr_sw_en's NAND with test_mode among them); 496 port buffers",views/rmc_slice,,,,,,,,9b62d0b
+top_cts_r6,rmc_top,"clock tree: 40 gate copies, 184 leaves split with 312 buffers, 2987 hold buffers (8 threads)",views/rmc_slice,,,,,,,,9b62d0b
+gates_place_r6,rmc_top,"tests/gates/run.sh scan, reset and power on top_place_r6's and slice_route_13's placed netlists: scan 37 of 37 chains with pwr_sw_en 1 in all 9931 shift cycles, reset PASS, power-down PASS (runs/gates/place_r6_*.txt); the same scan check on the RTL before the repairs fails (pwr_sw_en not 1 in 2677 of 9929 cycles, runs/gates/place_pre_r6_scan.txt)",views/rmc_slice,,,,,,,,9b62d0b
+top_grt_r6a,rmc_top,"global route of top_cts_r6 (11 threads): no overflow, 1277104 um; func SS setup -79.9 ps (TNS -0.208 ns) before the edits; 1 delay buffer brings the gate's 146 registers from -20.0 to +0.1 ps of the mean at SS; read pointer 643.0 to 568.7 ps at SS (412.4 to 359.0 at fast); 150 slew buffers on 102 nets; setup +11.9 ps after; hold -62.3 ps (TNS -1.244 ns) before its repair, which held at -40.0 ps on flush_region_seen[15]/SI (the read pointer's scan link) for 560 passes; stopped",views/rmc_slice,,0.0119,0,-0.0400,0,,,ef66774
+top_grt_r6b,rmc_top,"global route of top_cts_r6 with the scan-link delay (11 threads, 39 min): no overflow, 1277104 um; func SS setup -79.9 ps (TNS -0.208 ns) before the edits, +11.9 ps after (gate 1 delay buffer, 146 registers -20.0 to +0.1 ps of the mean at SS; read pointer 643.0 to 568.7 ps at SS; 6 delay buffers on its scan link into flush_region_seen[15]/SI; 150 slew buffers on 102 nets); hold -29.9 ps (TNS -1.195 ns) before its repair, +10.0 ps after 1245 hold buffers in 810 passes (1296 s; u_ingress.spine_wdata[68]/SI held at -4.3 ps from pass 110 to 800); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns), func not measured; 0 antenna",views/rmc_slice,,-0.0461,-0.121,0.0100,0,,,d1ddc01

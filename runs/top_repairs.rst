@@ -1,0 +1,101 @@
+Top RTL repairs and the clock edits at global route
+==================================================
+
+Four faults of the top's RTL were found in simulation after rmc_top_close (design review, rows R6-1 to R6-4), and the repaired RTL (commit 9b62d0b) is laid out again from synthesis.
+The post-route ECO of the closing top (eco1) left 2,618 routing violations, so its clock edits now run at the global route instead (``post_global_route.tcl``, commit ef66774).
+The build folder did not survive a change of machine, so the slice is rebuilt from its committed files (slice_route_13), and the top is placed and routed on the committed slice views (``views/rmc_slice``, those of slice_tag_12) until the rebuilt slice has its own.
+
+RTL repairs
+-----------
+
+Each repair has a test that fails on the RTL before it (commit 1a4aa33) and passes after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - before
+     - after
+   * - a stale acknowledge ends an AHB access after ``rst_n`` (R6-1)
+     - ``resets``: ``rst_n`` released in 150 ps steps under four back-to-back accesses at ``clk`` 1.45 ns
+     - 4 of 234 wrong (a write that ended with ERROR took effect)
+     - 0 of 234
+   * - the same with 1,176 ps on each crossing wire
+     - ``crossing`` in ``make bench-probes``: 500 core resets under STATUS and TIMER reads
+     - 73 of 2,492 reads wrong
+     - 0 of 2,482
+   * - a read answered as ``rst_n`` is asserted returns OKAY with 0 (R6-2)
+     - ``ahb``: ``rst_n`` asserted in 150 ps steps under eight STATUS reads
+     - 41 of 201
+     - 0 of 201
+   * - a counter clear in the cycle of an event is lost (R6-3)
+     - ``mem_errors`` and ``power_loss``: each clear moved against its event
+     - FILL_ERR 4 of 18, WB_ERR 8 of 19, LOST 6 of 14
+     - 0 of each
+   * - ``pwr_sw_en`` follows the scan data in a shift (R6-4)
+     - gate-level scan shift, ``pwr_sw_en`` sampled every shift cycle
+     - not 1 in 2,677 of 9,929 cycles (``runs/gates/place_pre_r6_scan.txt``)
+     - 1 in all 9,931 cycles, 37 of 37 chains (``runs/gates/place_r6_scan.txt``)
+
+The gate-level runs are on placed netlists (3_place.odb written as Verilog) with the slice's placed netlist of slice_route_13, since no routed netlist of the repaired top exists yet.
+The lock, design and bench groups pass 16 of 16 on the repaired RTL (run bench_issue26), and coverage and mutants pass; the surviving mutants (4, 6 and 100) lie in units that the repairs do not touch.
+The bench's runs now take 43 s in all, over the 40 s that sign-off notes as making gatesim and mutants slow.
+
+Clock edits at global route
+---------------------------
+
+eco1 made two clock edits on the routed top: delay buffers in front of the host response gate's clock pin (port skew 116.6 ps at SS in rmc_top_close) and the ingress read pointer on an earlier leaf (the launch of the worst setup paths).
+The router then redid every net and stopped with 2,618 violations.
+The global-route stage now times ``func`` on global-route parasitics, makes the same edits, repairs slew and then setup to a 10 ps margin, and only then repairs hold in the flow's mode, so that the detailed route starts from a placement that needs no edit.
+
+A trial of the previous RTL on the committed slice views (top_grt_trial, 3 threads, stopped during its hold repair) showed the edits at work:
+
+::
+
+   Setup before the edits on global-route parasitics (func):
+   worst slack max -48.4230
+   [INFO FLW-0252] u_return_arbiter.u_output_gate.u_icg, 138 registers, 6 buffers; slow: all registers 630.5 ps, behind the gate 621.8 ps (-8.8)
+   [INFO FLW-0261] ECO clock: u_ingress.buffer_read_pointer$_SDFF_PN0_ moved from clknet_leaf_22_clk_regs to clknet_leaf_157_clk_regs (driver at 605.2 ps, 22.4 um away)
+   [INFO RSZ-0038] Inserted 220 buffers in 132 nets.
+   Setup after the edits and repair on global-route parasitics (func):
+   worst slack max 10.1334
+
+On the repaired RTL (top_grt_r6a) the hold repair after the edits stopped improving at -40.0 ps on ``flush_region_seen[15]`` SI for 560 passes, and the run was stopped.
+That pin is the scan link from the read pointer, whose clock the edit had made 53.4 ps earlier at the fast corner (74.3 ps at SS).
+The hold repair did not put a buffer on the link of that setup-critical launch, so the edit now gives each SI pin that the moved register drives one BUFx2 for every 10 ps of that gain (six here).
+The shift runs at 10 ns, so the delay costs no setup there.
+
+Stages of the repaired top
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - figures
+   * - top_synth_r6
+     - synthesis
+     - 49,986 cells, 44,196 without buffers and ties, 18,911 registers, 162 clock gates; LVT 38.9%, RVT 51.8%, SLVT 9.3%
+   * - top_place_r6
+     - placement
+     - 452 boundary registers moved, 312 with the gates to their port (``pwr_sw_en``'s NAND with ``test_mode`` among them); 496 port buffers
+   * - top_cts_r6
+     - clock tree
+     - 40 gate copies; 184 leaves split with 312 buffers; 2,987 hold buffers
+   * - top_grt_r6a
+     - global route
+     - no overflow, 1,277,104 um; ``func`` setup at SS -79.9 ps (TNS -0.208 ns) before the edits, +11.9 ps after them (1 delay buffer brings the gate's 146 registers from -20.0 to +0.1 ps of the mean at SS; the read pointer from 643.0 to 568.7 ps at SS; 150 slew buffers on 102 nets); hold -62.3 ps (TNS -1.244 ns) before its repair, held at -40.0 ps, stopped
+   * - top_grt_r6b
+     - global route, again with the scan-link delay
+     - no overflow, 1,277,104 um, 39 min at 11 threads; ``func`` setup at SS -79.9 ps before the edits and +11.9 ps after them, as in top_grt_r6a, with six delay buffers on the read pointer's scan link; hold -29.9 ps (TNS -1.195 ns) before its repair and +10.0 ps after 1,245 hold buffers in 810 passes (``u_ingress.spine_wdata[68]`` SI stayed at -4.3 ps from pass 110 to 800 and then met); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns); 0 antenna violations
+
+What is open
+------------
+
+* ``func`` timing after the hold repair was not measured in the stage, which reports the flow's mode there (setup -46.1 ps).
+  Two timings of the written database outside the stage (from its guides, and from a fresh global route without the stage's routing set-up) did not reproduce the stage's own figures and are not used.
+* The repaired top has not been routed: detailed route, final stage, extraction, sign-off, clock reports, flat timing and the gate-level checks on the routed netlists are to run.
+* The hold repair keeps working on a scan link whose launch is setup-critical: it took 700 passes to clear ``u_ingress.spine_wdata[68]`` SI.
+* ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output path has not been timed on a routed top.

@@ -13,7 +13,10 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 ## Status
 
 The design is not signed off.
-The slice is signed off (SIGNOFF PASS, rmc_slice_close), and the top is not yet signed off (SIGNOFF FAIL, rmc_top_close). Figures are from the runs and commits named (this text as of the commit that carries it; the latest runs are rmc_top_close, eco1 and rmc_top_eco_timing).
+The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top has been laid out up to its global route (runs `top_*_r6`, record `runs/top_repairs.rst`); it has not been routed or signed off.
+The routed tops on record (rmc_top_close, eco1) and their figures below are of the RTL before that change.
+The slice's RTL is unchanged and it is signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12); it is being rebuilt from the committed files (slice_route_13).
+Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
 
 ## Targets and results
@@ -25,7 +28,8 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) | rmc_slice_close | 7d74b2a |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass (drc, ir, lvs, routing, rebuilt among them), slack and clocks fail, electrical open | rmc_top_close | aa6e9a2 |
+| top sign-off | SIGNOFF PASS | not run on the repaired RTL; on the RTL before it SIGNOFF FAIL: 27 checks pass (drc, ir, lvs, routing, rebuilt among them), slack and clocks fail, electrical open | rmc_top_close | aa6e9a2 |
+| repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
 | slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps | rmc_slice_tag12 | 943d997 |
 | slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps | rmc_slice_tag12 | 943d997 |
 | top setup, SS / TT / FF | at least 0 | -55.2 ps (37 endpoints, -0.538 ns) / +141.1 / +214.5 ps; `mem_rsp_ready` met | rmc_top_close | aa6e9a2 |
@@ -47,8 +51,8 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
 | flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
-| scan shift, four-state reset and power-down | pass | pass, 37 of 37 chains, on top_route_close's and slice_tag_12's netlists, and on the netlist of the top after its ECO | gates_close; gates_eco1 (`make gates`, `runs/gates/eco1_*.txt`) | aa6e9a2; fc79e42 |
-| bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items); `make bench-probes` passes | rmc_top_close | aa6e9a2 |
+| scan shift, four-state reset and power-down | pass | repaired RTL, placed netlists only: pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 9b62d0b; aa6e9a2; fc79e42 |
+| bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on ef66774 | 9b62d0b |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
 | protocol models | no error, each within five minutes | pass | `make model` | 0db37e3 |
@@ -64,13 +68,18 @@ Closed:
 - the closing top (RTL with `mem_rsp_ready`'s own register and the lease unit's held operands, runs `top_*_close`), routed clean and through a full sign-off run (rmc_top_close): DRC, IR, LVS, clock slew and output setup now pass (record `runs/top_closing.rst`)
 - the gate-level checks on the closing netlists, and the hand-off views of both levels (`make handoff`, committed under `views/`)
 - the outline, the bump map and the RTL freeze (specification, section Freeze)
+- the four repairs of the top's RTL (rows R6-1 to R6-4), each with a test that fails on the RTL before it and passes after it, and the documents' rules that the interface had left open
+- the clock edits of the ECO (delay buffers on the host response gate, the ingress read pointer on an earlier leaf, and now delay on that register's scan link) made at the global route, where the router lays them with every other net
 
-Open, largest first (rmc_top_close; the list with figures is `signoff/pending`):
+Open, largest first (the list with figures is `signoff/pending`):
 
+- The repaired top (runs `top_*_r6`) has not been routed: detailed route (about 2 h), final stage, sign-off of both levels, the gate-level checks on the routed netlists and flat timing are to run. It is placed on the committed slice views (those of slice_tag_12), since the slice is being rebuilt (slice_route_13).
+- The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
+- The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Next: route that placement clean, repair the seven endpoints, and sign off in full.
 - The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
 - Flat timing on the top after its ECO misses: setup -62.0 ps at slow and hold -18.7 ps at fast inside the hierarchy, and boundary hold -0.1 ps at fast (flat_eco1); where the worst internal paths lie was not read. The clock report with extracted parasitics ran on it (`runs/top_clocks_eco1.txt`).
-- `make signoff` plans 9 h 24 min (`SIGNOFF_DRY_RUN=1`) with the top's ECO at its measured cost, over the 6 h target, and has not run from end to end; the release has not been made.
+- `make signoff` plans 7 h 07 min (`SIGNOFF_DRY_RUN=1`; 6 h 41 min with `SIGNOFF_TOP_VIEWS=route`) now that the clock edits are made at the global route and the ECO stage is out of the plan, over the 6 h target, and has not run from end to end; the release has not been made.
 - The sensor's place and connections in the keep-out (integration notes, section Open items).
 
 ## Building
@@ -84,7 +93,7 @@ Results go to `build/`, which is not committed.
 | `make signoff` | both levels from this checkout to GDS, ECOs included, `signoff run` on the slice and then the top, and the project's own checks; it takes hours and runs outside CI |
 | `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | the slice through placement, its clock tree, routing or GDS |
 | `make slice-abstract`, `slice-cts-views`, `slice-views` | the slice's views for the top: placed, after its tree, or from the extracted parasitics (one corner a run) |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through placement, its clock tree, global route, routing or GDS, on the newest slice views |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through placement, its clock tree, global route (with the clock edits of `eco_clock.tcl`, slew and setup repair in `func`, then hold repair), routing or GDS, on the newest slice views or those that `TOP_SLICE_VIEWS` names |
 | `make handoff` | the hand-off views of each level into `build/handoff/<level>/` (`make handoff-slice` and `handoff-top` build one; each first empties its folder, and `HANDOFF=build/<folder>` writes elsewhere): GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF a corner, SDC for `func`, `shift` and `capture`, UPF, and a manifest with checksums, the commit and whether tracked files were modified. Each level needs a sign-off run of its current final database: `HANDOFF_SLICE_SPEF` and `HANDOFF_TOP_SPEF` name that run's `parasitics` folder, whose `report.json` must list the database's checksum. A top built in another work folder is named by its absolute path (`TOP_WORK=$PWD/build/rmc_top_close`), and the top's models read the slice views that `TOP_SLICE_VIEWS` names, which must be those its sign-off read. It takes about 6 min, two sessions of `HANDOFF_THREADS` (default 2) at a time. The three SPEF files hold the one extraction that sign-off makes, under each corner's name. LEF, Liberty, SDC, UPF and the manifest are committed under `views/` (`make handoff-views`) |
 | `make handoff-check`, `handoff-cases` | the views read back in OpenROAD, KLayout and sta (the top's SS model against its `func` SDC), and the damaged views that must fail that check |
 | `make gates`, `gates-cases` | scan shift through all 37 chains, the four-state reset and power-down simulations on the final netlists, and the cases that must fail them |
@@ -98,7 +107,7 @@ Stages on a routed database and checks:
 
 | command | what it does |
 |---|---|
-| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (on the top, `eco_clock.tcl`: delay buffers on an early clock gate, an earlier leaf for a late launch), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (the router redoes every net, about 2 h on the top); `slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_TIMING_TCL`, none by default, since the top's clock edits of `eco_clock.tcl` are now made at the global route), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (the router redoes every net, about 2 h on the top); `slice-final-again` or `top-final-again` then finishes from it |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
 | `make top-grid-eco`, `top-grid-cases` | the bump grid of the current flow (M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it, and the bad inputs that must stop it |
