@@ -32,17 +32,21 @@ proc boundary_is_gate {inst} {
   regexp {^(INV|BUF|HB[0-9])} [[$inst getMaster] getName]
 }
 
-# Whether a net comes from the test_mode port, directly or through inverters and buffers.
-proc boundary_test_net {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+# The input port that a net comes from, directly or through up to DEPTH inverters and buffers, or "".
+proc boundary_input_port {net depth} {
+  for {set level 0} {$level < $depth && $net ne "NULL"} {incr level} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "test_mode"} { return 1 }
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![boundary_is_gate [$driver getInst]]} { return 0 }
+    if {$driver eq "NULL" || ![boundary_is_gate [$driver getInst]]} { return "" }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return 0
+  return ""
+}
+
+proc boundary_test_net {net} {
+  expr {[boundary_input_port $net 8] eq "test_mode"}
 }
 
 # The input through which a cell of an output's chain leads back to its register: that of an inverter
@@ -120,16 +124,7 @@ proc boundary_register {bterm} {
 # A register between two ports stays where the placer puts it, between its pins: mem_rsp_ready's,
 # moved to the east edge, took rst_n from the west edge and missed setup by 6.8 ps on the tree.
 proc boundary_from_input {register} {
-  set net [[$register findITerm D] getNet]
-  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![boundary_is_gate [$driver getInst]]} { return 0 }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
+  expr {[boundary_input_port [[$register findITerm D] getNet] 6] ne ""}
 }
 
 # Row boxes, as {xMin yMin xMax yMax}; spine rows cross the die's centre line
