@@ -1017,4 +1017,5 @@ Not yet run:
 
 * Flat timing on the closing top.
 * A top signed off with the DECODE cycle, the held operands and the own ``mem_rsp_ready`` register: the closing top has them and was routed and run through sign-off in full (runs top_route_close and rmc_top_close, SIGNOFF FAIL); the gate-level simulations pass on its netlist.
+* The top with the repairs of rows R6: laid out to its global route (runs ``top_*_r6``), not routed; the gate-level simulations pass on its placed netlist.
 * ``make signoff`` from a clean checkout to the end.

@@ -91,6 +91,8 @@ Stages of the repaired top
      - global route, again with the scan-link delay
      - no overflow, 1,277,104 um, 39 min at 11 threads; ``func`` setup at SS -79.9 ps before the edits and +11.9 ps after them, as in top_grt_r6a, with six delay buffers on the read pointer's scan link; hold -29.9 ps (TNS -1.195 ns) before its repair and +10.0 ps after 1,245 hold buffers in 810 passes (``u_ingress.spine_wdata[68]`` SI stayed at -4.3 ps from pass 110 to 800 and then met); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns); 0 antenna violations
 
+The placement of top_place_r6 is pictured in ``runs/top_place.png`` (``make top-picture``).
+
 What is open
 ------------
 
