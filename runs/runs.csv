@@ -176,3 +176,4 @@ gates_place_r6,rmc_top,"tests/gates/run.sh scan, reset and power on top_place_r6
 top_grt_r6a,rmc_top,"global route of top_cts_r6 (11 threads): no overflow, 1277104 um; func SS setup -79.9 ps (TNS -0.208 ns) before the edits; 1 delay buffer brings the gate's 146 registers from -20.0 to +0.1 ps of the mean at SS; read pointer 643.0 to 568.7 ps at SS (412.4 to 359.0 at fast); 150 slew buffers on 102 nets; setup +11.9 ps after; hold -62.3 ps (TNS -1.244 ns) before its repair, which held at -40.0 ps on flush_region_seen[15]/SI (the read pointer's scan link) for 560 passes; stopped",views/rmc_slice,,0.0119,0,-0.0400,0,,,ef66774
 top_grt_r6b,rmc_top,"global route of top_cts_r6 with the scan-link delay (11 threads, 39 min): no overflow, 1277104 um; func SS setup -79.9 ps (TNS -0.208 ns) before the edits, +11.9 ps after (gate 1 delay buffer, 146 registers -20.0 to +0.1 ps of the mean at SS; read pointer 643.0 to 568.7 ps at SS; 6 delay buffers on its scan link into flush_region_seen[15]/SI; 150 slew buffers on 102 nets); hold -29.9 ps (TNS -1.195 ns) before its repair, +10.0 ps after 1245 hold buffers in 810 passes (1296 s; u_ingress.spine_wdata[68]/SI held at -4.3 ps from pass 110 to 800); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns), func not measured; 0 antenna",views/rmc_slice,,-0.0461,-0.121,0.0100,0,,,d1ddc01
 slice_route_13,rmc_slice,"the slice rebuilt from committed files on a new machine (stages of make signoff, place and route at 12 threads beside other runs): 117 clock leaves split with 240 buffers, 3169 hold buffers; detailed route 0 violations after eight passes (17129 / 3134 / 2306 / 81 / 13 / 8 / 8 / 0), 526017 um, 692449 vias, 3 h 25 min, 25.3 GB; threshold swap on its sign-off extraction: setup -29.0 to +12.6 ps at SS with 249 cells; its LEF differs from the committed views' only in the implant and threshold-layer obstruction extents",,,0.0126,0,,,0,,1a4aa33
+rmc_slice_r13,rmc_slice,"signoff run in full on slice_route_13 (SIGNOFF FAIL: 26 checks pass, drc 0, lvs, routing, gatesim, mutants, ir 0.301% among them; setup SS +12.6 ps, TT +129.7, FF +186.3; hold SS +22.9, TT +14.3, FF +4.3 ps; fails electrical: 23 pins over 0.32 ns at SS, 25 at FF, worst _69409_/B1 0.3876 ns at SS; clocks: clock slew 66.5 ps at TT at 2 of 8022 pins (u_memif.beat_data[27]); rebuilt stopped, no hand-off views built; 47.96 mW; 28 min at -j 10; excerpt runs/signoff_slice_r13.txt)",,,0.0126,0,0.0043,,0,,b7f1720

@@ -91,6 +91,19 @@ Stages of the repaired top
      - global route, again with the scan-link delay
      - no overflow, 1,277,104 um, 39 min at 11 threads; ``func`` setup at SS -79.9 ps before the edits and +11.9 ps after them, as in top_grt_r6a, with six delay buffers on the read pointer's scan link; hold -29.9 ps (TNS -1.195 ns) before its repair and +10.0 ps after 1,245 hold buffers in 810 passes (``u_ingress.spine_wdata[68]`` SI stayed at -4.3 ps from pass 110 to 800 and then met); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns); 0 antenna violations
 
+The rebuilt slice
+-----------------
+
+The slice was placed and routed again from the committed files (slice_route_13), at 12 threads beside the other runs where slice_tag_12's stages ran at 15, so its result is not slice_tag_12's.
+It routes clean after eight passes (526,017 um, 692,449 vias, 3 h 25 min), and its threshold-voltage swap took setup at SS from -29.0 to +12.6 ps with 249 cells.
+Its full sign-off run (rmc_slice_r13, excerpt ``runs/signoff_slice_r13.txt``) passes 26 checks and fails three:
+
+* electrical: 23 pins over the 0.32 ns slew limit at SS and 25 at FF, worst ``_69409_/B1`` at 0.3876 ns (SS); slice_tag_12 had none.
+* clocks: clock slew 66.5 ps at TT at 2 of 8,022 clock pins (``u_memif.beat_data[27]``), against 60 ps; slice_tag_12 read 54.8 ps.
+* rebuilt: the run found no hand-off views, since ``make handoff-slice`` had not run on this slice.
+
+Both misses are in ``signoff/pending``; their cause has not been read.
+
 The placement of top_place_r6 is pictured in ``runs/top_place.png`` (``make top-picture``).
 
 What is open

@@ -15,7 +15,7 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 The design is not signed off.
 The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top has been laid out up to its global route (runs `top_*_r6`, record `runs/top_repairs.rst`); it has not been routed or signed off.
 The routed tops on record (rmc_top_close, eco1) and their figures below are of the RTL before that change.
-The slice's RTL is unchanged and it is signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12); it is being rebuilt from the committed files (slice_route_13).
+The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) routes clean and meets setup and hold, and fails sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) in run rmc_slice_r13.
 Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
 
@@ -27,7 +27,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) | rmc_slice_close | 7d74b2a |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT), and its rebuilt check stopped without hand-off views | rmc_slice_close; rmc_slice_r13 | 7d74b2a; b7f1720 |
 | top sign-off | SIGNOFF PASS | not run on the repaired RTL; on the RTL before it SIGNOFF FAIL: 27 checks pass (drc, ir, lvs, routing, rebuilt among them), slack and clocks fail, electrical open | rmc_top_close | aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
 | slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps | rmc_slice_tag12 | 943d997 |
@@ -73,7 +73,8 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
-- The repaired top (runs `top_*_r6`) has not been routed: detailed route (about 2 h), final stage, sign-off of both levels, the gate-level checks on the routed netlists and flat timing are to run. It is placed on the committed slice views (those of slice_tag_12), since the slice is being rebuilt (slice_route_13).
+- The repaired top (runs `top_*_r6`) has not been routed: detailed route (about 2 h), final stage, sign-off of both levels, the gate-level checks on the routed netlists and flat timing are to run. It is placed on the committed slice views (those of slice_tag_12), whose LEF differs from the rebuilt slice's only in the implant and threshold-layer obstructions.
+- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built before that run, so its rebuilt check stopped. The cause has not been read.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Next: route that placement clean, repair the seven endpoints, and sign off in full.
