@@ -74,10 +74,11 @@ Closed:
 Open, largest first (the list with figures is `signoff/pending`):
 
 - The repaired top (runs `top_*_r6`) has not been routed: detailed route (about 2 h), final stage, sign-off of both levels, the gate-level checks on the routed netlists and flat timing are to run. It is placed on the committed slice views (those of slice_tag_12), whose LEF differs from the rebuilt slice's only in the implant and threshold-layer obstructions.
+- At the repaired top's global route the hold repair's 1,245 buffers leave setup at -46.1 ps in the flow's mode; `func` after them was not measured, and the new gate on `pwr_sw_en`'s output path has not been timed on a routed top.
 - The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built before that run, so its rebuilt check stopped. The cause has not been read.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
-- The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Next: route that placement clean, repair the seven endpoints, and sign off in full.
+- The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
 - The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
 - Flat timing on the top after its ECO misses: setup -62.0 ps at slow and hold -18.7 ps at fast inside the hierarchy, and boundary hold -0.1 ps at fast (flat_eco1); where the worst internal paths lie was not read. The clock report with extracted parasitics ran on it (`runs/top_clocks_eco1.txt`).
 - `make signoff` plans 7 h 07 min (`SIGNOFF_DRY_RUN=1`; 6 h 41 min with `SIGNOFF_TOP_VIEWS=route`) now that the clock edits are made at the global route and the ECO stage is out of the plan, over the 6 h target, and has not run from end to end; the release has not been made.
