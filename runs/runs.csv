@@ -177,3 +177,8 @@ top_grt_r6a,rmc_top,"global route of top_cts_r6 (11 threads): no overflow, 12771
 top_grt_r6b,rmc_top,"global route of top_cts_r6 with the scan-link delay (11 threads, 39 min): no overflow, 1277104 um; func SS setup -79.9 ps (TNS -0.208 ns) before the edits, +11.9 ps after (gate 1 delay buffer, 146 registers -20.0 to +0.1 ps of the mean at SS; read pointer 643.0 to 568.7 ps at SS; 6 delay buffers on its scan link into flush_region_seen[15]/SI; 150 slew buffers on 102 nets); hold -29.9 ps (TNS -1.195 ns) before its repair, +10.0 ps after 1245 hold buffers in 810 passes (1296 s; u_ingress.spine_wdata[68]/SI held at -4.3 ps from pass 110 to 800); setup in the flow's mode after the hold repair -46.1 ps (TNS -0.121 ns), func not measured; 0 antenna",views/rmc_slice,,-0.0461,-0.121,0.0100,0,,,d1ddc01
 slice_route_13,rmc_slice,"the slice rebuilt from committed files on a new machine (stages of make signoff, place and route at 12 threads beside other runs): 117 clock leaves split with 240 buffers, 3169 hold buffers; detailed route 0 violations after eight passes (17129 / 3134 / 2306 / 81 / 13 / 8 / 8 / 0), 526017 um, 692449 vias, 3 h 25 min, 25.3 GB; threshold swap on its sign-off extraction: setup -29.0 to +12.6 ps at SS with 249 cells; its LEF differs from the committed views' only in the implant and threshold-layer obstruction extents",,,0.0126,0,,,0,,1a4aa33
 rmc_slice_r13,rmc_slice,"signoff run in full on slice_route_13 (SIGNOFF FAIL: 26 checks pass, drc 0, lvs, routing, gatesim, mutants, ir 0.301% among them; setup SS +12.6 ps, TT +129.7, FF +186.3; hold SS +22.9, TT +14.3, FF +4.3 ps; fails electrical: 23 pins over 0.32 ns at SS, 25 at FF, worst _69409_/B1 0.3876 ns at SS; clocks: clock slew 66.5 ps at TT at 2 of 8022 pins (u_memif.beat_data[27]); rebuilt stopped, no hand-off views built; 47.96 mW; 28 min at -j 10; excerpt runs/signoff_slice_r13.txt)",,,0.0126,0,0.0043,,0,,b7f1720
+top_route_r6,rmc_top,"detailed route of top_grt_r6b (make top-drt-again, 11 threads): 0 violations after nine passes (30684 / 4019 / 2733 / 84 / 14 / 13 / 11 / 11 / 0), 1138938 um, 863648 vias, 3 h 50 min, 22.2 GB; final stage with slice_route_13's GDS",views/rmc_slice,,,,,,0,,61629ca
+rmc_top_r6,rmc_top,"signoff run in full on top_route_r6 with slice_route_13's views (-j 10; SIGNOFF FAIL): setup SS -30.4 ps at 5 endpoints (TNS -0.071 ns) u_ingress.buffer_read_pointer to check_error; output pwr_sw_en -3.8 ps at SS; hold FF -6.8 ps at 10 endpoints (TNS -0.026 ns), scan link mrsp_rdata[41] to mrsp_rdata[40]/SI; port skew 91.2 ps SS at 4 of 876; slew 3 pins at TT and FF (fanout_tree_0_1_49/A 0.4426 ns TT); capacitance 1 pin at TT and FF (_58448_/Y 23.21 fF TT); VSS drop 2.0144%; macros: slice LEF differs in 12 implant and threshold-layer obstructions; lvs, routing, gatesim, mutants pass; excerpt runs/signoff_top_r6.txt",build/rmc_slice (slice_route_13),,-0.0304,-0.071,-0.0068,,,,61629ca
+gates_route_r6,rmc_top,"tests/gates/run.sh scan and reset on top_route_r6's and slice_route_13's 6_final.v: scan 37 of 37 chains with pwr_sw_en 1 in all 9931 shift cycles, reset PASS (runs/gates/route_r6_*.txt)",build/rmc_slice (slice_route_13),,,,,,,,61629ca
+slice_eco_13a,rmc_slice,"make slice-eco-electrical on slice_route_13 with rmc_slice_r13's extraction (4 threads): 2 clock leaf drivers BUFx12 to BUFx16f, 1 slew buffer, 100 hold buffers, 103 cells changed, 105 nets unwired; the router laid every net again (22794 violations after its first pass, 70 min); stopped",,,,,,,,,uncommitted
+slice_eco_13b,rmc_slice,"slice_eco_13a's edits with ECO_ROUTE_TOUCHED=1 (guides taken off 55495 untouched routed nets): the router routed 1603 vias and 878 um with 0 violations after two passes (one DRT-1231 retry), then the stage stopped on design_is_routed (unrouted nets not read); no database",,,,,,,,,uncommitted

@@ -106,11 +106,41 @@ Both misses are in ``signoff/pending``; their cause has not been read.
 
 The placement of top_place_r6 is pictured in ``runs/top_place.png`` (``make top-picture``).
 
+The routed top
+--------------
+
+top_route_r6 is the detailed route of top_grt_r6b's database (``make top-drt-again`` at 11 threads, flow of 61629ca): 0 violations after nine passes (30,684 / 4,019 / 2,733 / 84 / 14 / 13 / 11 / 11 / 0), 1,138,938 um, 863,648 vias, 3 h 50 min, 22.2 GB at its peak.
+Its final stage (``make top-final-again``) merged slice_route_13's GDS.
+The layout was synthesized, placed and routed on the committed slice views (slice_tag_12's), and signed off with slice_route_13's views, which are the slice whose GDS it holds.
+
+Sign-off of the routed top (rmc_top_r6, ``signoff run signoff/rmc_top.toml -j 10``, excerpt ``runs/signoff_top_r6.txt``) fails on these checks, each listed in ``signoff/pending``:
+
+* slack: setup -30.4 ps at SS in ``func`` and ``capture`` at 5 endpoints (TNS -0.071 ns), ``u_ingress.buffer_read_pointer`` to ``u_ingress.check_error``, the path that the clock edits at the global route had brought to +11.9 ps before the hold repair; the output ``pwr_sw_en`` -3.8 ps at SS, through the NAND with ``test_mode`` after its register; hold -6.8 ps at FF at 10 endpoints (TNS -0.026 ns), worst the scan link ``mrsp_rdata[41]`` to ``mrsp_rdata[40]`` SI.
+* clocks: port-register skew 91.2 ps at SS (83.4 at TT, 79.7 at FF) at 4 of 876 port registers, worst ``u_power_seq.in_flight[2]``; rmc_top_close read 116.6 ps at 138.
+* electrical: slew over 0.32 ns at 3 pins at TT and FF, worst ``fanout_tree_0_1_49/A`` (0.4426 ns at TT); capacitance at 1 pin at TT and FF, ``_58448_/Y`` (23.21 fF at TT, against 23.04).
+* ir: VSS 2.0144% against 2% at ``slice_clock_east``.
+* macros: the slice LEF that sign-off reads (slice_route_13's) differs from the one the layout was made with in 12 implant and threshold-layer obstructions.
+
+The causes of the slew, capacitance, hold and port-skew misses have not been read.
+It passes lock, size, placement, design, structure, bench, equiv, crossings, coverage, grid, parasitics, corners, gatesim, power, rtl, mutants, lvs, exceptions, constrained, sdc and routing; the remaining checks are in the excerpt.
+
+Gate-level checks on the routed netlists (top_route_r6's and slice_route_13's 6_final.v, ``tests/gates/run.sh``): scan shift passes through 37 of 37 chains, with ``pwr_sw_en`` at 1 in all 9,931 shift cycles (``runs/gates/route_r6_scan.txt``); reset and power-down as in ``runs/gates/route_r6_reset.txt`` and ``route_r6_power.txt``.
+
+The slice's electrical ECO
+--------------------------
+
+``make slice-eco-electrical`` (``flow/rmc_slice/eco_electrical.tcl`` through ``flow/common/eco.tcl``) works on slice_route_13 with rmc_slice_r13's extraction: clock leaves whose clock pins read over 78 ps at SS get the next larger buffer (two leaves here, BUFx12 to BUFx16f, ``clkbuf_leaf_225_clk_regs`` and ``clkbuf_leaf_226_clk_regs``), then slew repair with a 10% margin (one buffer, on the net of ``_69409_/B1``), then hold repair to the flow's 10 ps (100 buffers); 103 cells changed and 105 nets lost their wires.
+
+* slice_eco_13a: the router laid every net of the slice again (22,794 violations after its first pass, 70 min at 4 threads), because the routed database carries a guide on every net. Stopped.
+* slice_eco_13b: with ``ECO_ROUTE_TOUCHED=1`` the nets that keep their wires lose their guides first (55,495 nets), and the router routed only the touched ones: 1,603 vias, 878 um, 0 violations after two passes (one retry for DRT-1231 on ``u_table.g_entry[0].g_sector[3].sector_data[8]`` SE). The stage then stopped on its own check ``design_is_routed`` ("the design has unrouted nets") and wrote no database; which nets that check found unrouted has not been read.
+
+So the slice that the top holds is still slice_route_13, with the misses of rmc_slice_r13, and the ECO is not in ``make signoff``.
+
 What is open
 ------------
 
 * ``func`` timing after the hold repair was not measured in the stage, which reports the flow's mode there (setup -46.1 ps).
   Two timings of the written database outside the stage (from its guides, and from a fresh global route without the stage's routing set-up) did not reproduce the stage's own figures and are not used.
-* The repaired top has not been routed: detailed route, final stage, extraction, sign-off, clock reports, flat timing and the gate-level checks on the routed netlists are to run.
+* The routed top fails sign-off on setup, hold, port skew, slew, capacitance, VSS drop and the slice LEF (above); flat timing and the clock reports have not run on it.
 * The hold repair keeps working on a scan link whose launch is setup-critical: it took 700 passes to clear ``u_ingress.spine_wdata[68]`` SI.
-* ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output path has not been timed on a routed top.
+* ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output misses setup by 3.8 ps at SS on the routed top (rmc_top_r6).

@@ -188,6 +188,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ECO_ROUTE_TOUCHED=1: the nets that keep their wires lose their guides, so that the router has only
+# the touched nets to route. The routed database carries a guide for every net, and with them the
+# router laid the whole slice again (slice_eco_13a: 22,794 violations after its first pass, which took
+# 70 min at 4 threads).
+if {[info exists ::env(ECO_ROUTE_TOUCHED)] && $::env(ECO_ROUTE_TOUCHED)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  utl::info FLW 246 "ECO: guides taken off $cleared routed nets that the ECO did not touch."
+}
+
 # ECO_DRY=1 stops here, before routing, and writes nothing.
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   exit

@@ -84,8 +84,10 @@ handoff-top-sdc-%:
 
 # COMMITTED VIEWS
 # The small views and the manifest of the last make handoff, copied into views/ for committing.
+# HANDOFF_VIEW_LEVELS=rmc_slice copies one level's views.
+HANDOFF_VIEW_LEVELS ?= rmc_slice rmc_top
 handoff-views:
-	for level in rmc_slice rmc_top; do \
+	for level in $(HANDOFF_VIEW_LEVELS); do \
 		test -s $(HANDOFF)/$$level/manifest.tsv || { echo "handoff-views: run make handoff first"; exit 1; }; \
 		rm -rf views/$$level; mkdir -p views/$$level; \
 		cp $(HANDOFF)/$$level/*.lef $(HANDOFF)/$$level/*.lib $(HANDOFF)/$$level/*.sdc $(HANDOFF)/$$level/*.upf \

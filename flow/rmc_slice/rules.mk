@@ -16,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-eco-electrical slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
 .PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-route-picture slice-early slice-clean
 
@@ -58,6 +58,14 @@ slice-final-again:
 # nets again; then slice-final-again finishes from it.
 slice-eco:
 	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Electrical ECO on the routed slice (flow/rmc_slice/eco_electrical.tcl through flow/common/eco.tcl):
+# clock leaves whose sinks' slew is high get a larger driver, signal nets a slew repair, and hold a
+# repair, all timed on sign-off's extraction (SLICE_ECO_PARASITICS); then slice-final-again.
+SLICE_ECO_PARASITICS ?= $(CURDIR)/build/signoff/rmc_slice/parasitics
+slice-eco-electrical:
+	ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS) ECO_ESTIMATE=placement ECO_ROUTE_TOUCHED=1 ECO_REPAIR=0 ECO_TIMING_TCL=$(CURDIR)/flow/rmc_slice/eco_electrical.tcl \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
 
 # Threshold-voltage swap on the routed slice (flow/common/vt_swap.tcl), timed with sign-off's
 # extraction of the routed layout (SLICE_SWAP_PARASITICS, from a `signoff run` on the slice); the

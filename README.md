@@ -13,8 +13,8 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 ## Status
 
 The design is not signed off.
-The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top has been laid out up to its global route (runs `top_*_r6`, record `runs/top_repairs.rst`); it has not been routed or signed off.
-The routed tops on record (rmc_top_close, eco1) and their figures below are of the RTL before that change.
+The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top is routed clean (top_route_r6, 0 violations) and fails sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF; record `runs/top_repairs.rst`).
+The rows marked "before the repairs" are of the RTL before that change (rmc_top_close, eco1).
 The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) routes clean and meets setup and hold, and fails sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) in run rmc_slice_r13.
 Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
@@ -28,21 +28,21 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT), and its rebuilt check stopped without hand-off views | rmc_slice_close; rmc_slice_r13 | 7d74b2a; b7f1720 |
-| top sign-off | SIGNOFF PASS | not run on the repaired RTL; on the RTL before it SIGNOFF FAIL: 27 checks pass (drc, ir, lvs, routing, rebuilt among them), slack and clocks fail, electrical open | rmc_top_close | aa6e9a2 |
+| top sign-off | SIGNOFF PASS | repaired RTL: SIGNOFF FAIL on slack, clocks, electrical, ir and macros (lvs, routing, gatesim, mutants among the passes; `runs/signoff_top_r6.txt`); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
 | slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps | rmc_slice_tag12 | 943d997 |
 | slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps | rmc_slice_tag12 | 943d997 |
-| top setup, SS / TT / FF | at least 0 | -55.2 ps (37 endpoints, -0.538 ns) / +141.1 / +214.5 ps; `mem_rsp_ready` met | rmc_top_close | aa6e9a2 |
-| top hold, SS / TT / FF | at least 0 | +9.1 / +6.9 / -4.6 ps (5 endpoints at FF) | rmc_top_close | aa6e9a2 |
+| top setup at SS | at least 0 | repaired RTL: -30.4 ps (5 endpoints, -0.071 ns), output `pwr_sw_en` -3.8 ps; TT and FF met; before the repairs: -55.2 ps (37 endpoints) | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
+| top hold at FF | at least 0 | repaired RTL: -6.8 ps (10 endpoints, -0.026 ns), SS and TT met; before the repairs: -4.6 ps (5 endpoints) | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
 | top after its ECO, timing groups only (not DRC clean) | at least 0; port skew 58.8 ps | setup -12.2 ps at SS (7 endpoints), +121.1 / +190.7 ps at TT / FF; hold +9.2 / +9.6 / +1.2 ps; port skew 57.7 ps at SS; no slew over 0.32 ns | rmc_top_eco_timing (eco1) | fc79e42 |
 | DRC, slice and top | clean | slice 0 (56 of 280 windows); top 0 judged markers (579 of 2,891 windows) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | LVS, slice and top | clean | traced clean (the kit has no LVS deck) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
-| slew, slice and top | 0.32 ns | slice no pin over; top 6 pins at SS, worst 0.3315 ns, none at TT and FF | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
+| slew, slice and top | 0.32 ns | slice no pin over (slice_tag_12), 23 pins at SS on slice_route_13; repaired top 3 pins at TT and FF, worst 0.4426 ns at TT, none at SS, and 1 pin over the capacitance limit | rmc_slice_close; rmc_slice_r13; rmc_top_r6 | 7d74b2a; b7f1720; 61629ca |
 | clock slew at TT, slice and top | 60 ps | slice 54.8 ps; top 46.8 ps | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
 | slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
-| port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps; top 116.6 ps at 138 of 876 registers | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
+| port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps; repaired top 91.2 ps at 4 of 876 registers (116.6 ps at 138 before the repairs) | rmc_slice_tag12; rmc_top_r6; rmc_top_close | 943d997; 61629ca; aa6e9a2 |
 | static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% | rmc_slice_close | 7d74b2a |
-| static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% | rmc_top_close, rmc_slice_close | aa6e9a2 |
+| static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | repaired top: VSS 2.0144%, VDD_AON and VDD_SW met (rmc_top_r6, 61629ca); before the repairs: VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% | rmc_top_close, rmc_slice_close | aa6e9a2 |
 | power at the workload, TT | recorded | slice 47.95 mW, top 397.2 mW with its slices | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | slice utilization | 52% | 52.4% | rmc_slice_tag12 | 943d997 |
 | synthesized cells (size check) | slice 72,000, top 48,000 | slice 45,789, top 46,293 | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
@@ -51,7 +51,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
 | flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
-| scan shift, four-state reset and power-down | pass | repaired RTL, placed netlists only: pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 9b62d0b; aa6e9a2; fc79e42 |
+| scan shift, four-state reset and power-down | pass | repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
 | bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on 09dd500 | 9b62d0b |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
@@ -73,12 +73,11 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
-- The repaired top (runs `top_*_r6`) has not been routed: detailed route (about 2 h), final stage, sign-off of both levels, the gate-level checks on the routed netlists and flat timing are to run. It is placed on the committed slice views (those of slice_tag_12), whose LEF differs from the rebuilt slice's only in the implant and threshold-layer obstructions.
-- At the repaired top's global route the hold repair's 1,245 buffers leave setup at -46.1 ps in the flow's mode; `func` after them was not measured, and the new gate on `pwr_sw_en`'s output path has not been timed on a routed top.
-- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built before that run, so its rebuilt check stopped. The cause has not been read.
+- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. The causes of the slew, capacitance, hold and skew misses have not been read. Flat timing and the clock reports have not run on it, and no ECO has run on it.
+- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`, one net of 54 loads), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins on leaf `clkbuf_leaf_225_clk_regs`, which also drives two tag SRAM clocks (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built, so its rebuilt check stopped. The electrical ECO for it (`make slice-eco-electrical`: larger clock leaf drivers, a slew buffer, hold buffers) routed its 105 nets with 0 violations in slice_eco_13b and then stopped on its own unrouted-net check, which nets it found has not been read; it is not in `make signoff`.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
-- The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route. Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
+- The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
 - The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
 - Flat timing on the top after its ECO misses: setup -62.0 ps at slow and hold -18.7 ps at fast inside the hierarchy, and boundary hold -0.1 ps at fast (flat_eco1); where the worst internal paths lie was not read. The clock report with extracted parasitics ran on it (`runs/top_clocks_eco1.txt`).
 - `make signoff` plans 7 h 07 min (`SIGNOFF_DRY_RUN=1`; 6 h 41 min with `SIGNOFF_TOP_VIEWS=route`) now that the clock edits are made at the global route and the ECO stage is out of the plan, over the 6 h target, and has not run from end to end; the release has not been made.
@@ -110,6 +109,7 @@ Stages on a routed database and checks:
 | command | what it does |
 |---|---|
 | `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_TIMING_TCL`, none by default, since the top's clock edits of `eco_clock.tcl` are now made at the global route), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (the router redoes every net, about 2 h on the top); `slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; it stopped on its unrouted-net check in slice_eco_13b (see Open) |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
 | `make top-grid-eco`, `top-grid-cases` | the bump grid of the current flow (M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it, and the bad inputs that must stop it |
