@@ -179,6 +179,6 @@ slice_route_13,rmc_slice,"the slice rebuilt from committed files on a new machin
 rmc_slice_r13,rmc_slice,"signoff run in full on slice_route_13 (SIGNOFF FAIL: 26 checks pass, drc 0, lvs, routing, gatesim, mutants, ir 0.301% among them; setup SS +12.6 ps, TT +129.7, FF +186.3; hold SS +22.9, TT +14.3, FF +4.3 ps; fails electrical: 23 pins over 0.32 ns at SS, 25 at FF, worst _69409_/B1 0.3876 ns at SS; clocks: clock slew 66.5 ps at TT at 2 of 8022 pins (u_memif.beat_data[27]); rebuilt stopped, no hand-off views built; 47.96 mW; 28 min at -j 10; excerpt runs/signoff_slice_r13.txt)",,,0.0126,0,0.0043,,0,,b7f1720
 top_route_r6,rmc_top,"detailed route of top_grt_r6b (make top-drt-again, 11 threads): 0 violations after nine passes (30684 / 4019 / 2733 / 84 / 14 / 13 / 11 / 11 / 0), 1138938 um, 863648 vias, 3 h 50 min, 22.2 GB; final stage with slice_route_13's GDS",views/rmc_slice,,,,,,0,,61629ca
 rmc_top_r6,rmc_top,"signoff run in full on top_route_r6 with slice_route_13's views (-j 10; SIGNOFF FAIL): setup SS -30.4 ps at 5 endpoints (TNS -0.071 ns) u_ingress.buffer_read_pointer to check_error; output pwr_sw_en -3.8 ps at SS; hold FF -6.8 ps at 10 endpoints (TNS -0.026 ns), scan link mrsp_rdata[41] to mrsp_rdata[40]/SI; port skew 91.2 ps SS at 4 of 876; slew 3 pins at TT and FF (fanout_tree_0_1_49/A 0.4426 ns TT); capacitance 1 pin at TT and FF (_58448_/Y 23.21 fF TT); VSS drop 2.0144%; macros: slice LEF differs in 12 implant and threshold-layer obstructions; lvs, routing, gatesim, mutants pass; excerpt runs/signoff_top_r6.txt",build/rmc_slice (slice_route_13),,-0.0304,-0.071,-0.0068,,,,61629ca
-gates_route_r6,rmc_top,"tests/gates/run.sh scan and reset on top_route_r6's and slice_route_13's 6_final.v: scan 37 of 37 chains with pwr_sw_en 1 in all 9931 shift cycles, reset PASS (runs/gates/route_r6_*.txt)",build/rmc_slice (slice_route_13),,,,,,,,61629ca
+gates_route_r6,rmc_top,"tests/gates/run.sh scan, reset and power on top_route_r6's and slice_route_13's 6_final.v: scan 37 of 37 chains with pwr_sw_en 1 in all 9931 shift cycles, reset PASS, power-down PASS (runs/gates/route_r6_*.txt)",build/rmc_slice (slice_route_13),,,,,,,,61629ca
 slice_eco_13a,rmc_slice,"make slice-eco-electrical on slice_route_13 with rmc_slice_r13's extraction (4 threads): 2 clock leaf drivers BUFx12 to BUFx16f, 1 slew buffer, 100 hold buffers, 103 cells changed, 105 nets unwired; the router laid every net again (22794 violations after its first pass, 70 min); stopped",,,,,,,,,uncommitted
 slice_eco_13b,rmc_slice,"slice_eco_13a's edits with ECO_ROUTE_TOUCHED=1 (guides taken off 55495 untouched routed nets): the router routed 1603 vias and 878 um with 0 violations after two passes (one DRT-1231 retry), then the stage stopped on design_is_routed (unrouted nets not read); no database",,,,,,,,,uncommitted

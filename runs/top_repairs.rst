@@ -121,10 +121,12 @@ Sign-off of the routed top (rmc_top_r6, ``signoff run signoff/rmc_top.toml -j 10
 * ir: VSS 2.0144% against 2% at ``slice_clock_east``.
 * macros: the slice LEF that sign-off reads (slice_route_13's) differs from the one the layout was made with in 12 implant and threshold-layer obstructions.
 
-The causes of the slew, capacitance, hold and port-skew misses have not been read.
-It passes lock, size, placement, design, structure, bench, equiv, crossings, coverage, grid, parasitics, corners, gatesim, power, rtl, mutants, lvs, exceptions, constrained, sdc and routing; the remaining checks are in the excerpt.
+* rebuilt: no hand-off views of this top were built; levels: the slice's run (rmc_slice_r13) fails; record: 627 excepted endpoints against the 621 recorded.
 
-Gate-level checks on the routed netlists (top_route_r6's and slice_route_13's 6_final.v, ``tests/gates/run.sh``): scan shift passes through 37 of 37 chains, with ``pwr_sw_en`` at 1 in all 9,931 shift cycles (``runs/gates/route_r6_scan.txt``); reset and power-down as in ``runs/gates/route_r6_reset.txt`` and ``route_r6_power.txt``.
+The causes of the slew, capacitance, hold and port-skew misses have not been read.
+It passes 23 checks, drc among them (0 judged markers, 98 min), with lvs, routing, gatesim and mutants.
+
+Gate-level checks on the routed netlists (top_route_r6's and slice_route_13's 6_final.v, ``tests/gates/run.sh``): scan shift passes through 37 of 37 chains, with ``pwr_sw_en`` at 1 in all 9,931 shift cycles (``runs/gates/route_r6_scan.txt``); the four-state reset and power-down pass (``runs/gates/route_r6_reset.txt``, ``route_r6_power.txt``).
 
 The slice's electrical ECO
 --------------------------

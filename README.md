@@ -28,7 +28,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT), and its rebuilt check stopped without hand-off views | rmc_slice_close; rmc_slice_r13 | 7d74b2a; b7f1720 |
-| top sign-off | SIGNOFF PASS | repaired RTL: SIGNOFF FAIL on slack, clocks, electrical, ir and macros (lvs, routing, gatesim, mutants among the passes; `runs/signoff_top_r6.txt`); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
+| top sign-off | SIGNOFF PASS | repaired RTL: SIGNOFF FAIL, 23 checks pass (drc 0, lvs, routing, gatesim, mutants among them); fails slack, clocks, electrical, ir, macros, rebuilt (no hand-off views of this top), levels (the slice's run fails) and record (627 excepted endpoints against 621 recorded) (`runs/signoff_top_r6.txt`); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
 | slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps | rmc_slice_tag12 | 943d997 |
 | slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps | rmc_slice_tag12 | 943d997 |
@@ -51,7 +51,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
 | flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
-| scan shift, four-state reset and power-down | pass | repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
+| scan shift, four-state reset and power-down | pass | repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift, reset and power-down pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
 | bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on 09dd500 | 9b62d0b |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
