@@ -151,11 +151,10 @@ The buffer is written through per-sector clock gates.
 * A writeback entry keeps its address until ``mem_rsp_write_ack``, so that later requests to the line stall on it.
 
 Each entry allows one line miss in flight for each round trip to the pool, so a slice has at most 8 line misses in flight.
-The fill data of one line takes four cycles of the memory response port.
-Eight slices with 8 entries each keep that port busy for round trips up to 256 cycles (301 ns), and one slice missing alone keeps it busy up to 32 cycles (38 ns).
-A round trip is the time an entry is in use.
-It is the pool's latency at the ports, from the request to the first of four back-to-back response beats, plus 14 cycles in slices 2, 3, 6 and 7 and 17 in the others, and one cycle more for each request that joins the fill.
-The ``workload`` run measures both the occupancy and the memory-port rate (section Verification).
+A round trip runs from an entry's allocation to its next allocation: the pool's latency at the ports, from the request to the first of four back-to-back response beats, plus the slice's own cycles for the request, the fill completion and the next miss's allocation.
+The fill data of one line takes four cycles of the memory response port, so eight slices with 8 entries each can keep that port busy only for round trips up to 256 cycles (301 ns), and one slice missing alone only up to 32 cycles (38 ns); the pool's latency must be shorter than these by the slice's own cycles.
+At the ports, misses to the eight slices in turn kept the memory response port 98% busy at a pool latency of 40 to 80 cycles (``workload`` run in run rmc_top_r6, ``mem_beats_per_100_cycles``); the port rate of one slice missing alone has not been measured.
+The ``workload`` run also measures the table occupancy (section Verification).
 
 Fill completion
 ~~~~~~~~~~~~~~~
@@ -987,7 +986,7 @@ The self-checking top-level testbench checks each response against a reference m
    * - ``make model``
      - the three checked configurations pass, and the six reduced ones fail with their expected counterexamples
 
-Figures of the ``workload`` run:
+Figures of the ``workload`` run (in run rmc_top_r6, on the RTL of 9b62d0b):
 
 .. list-table::
    :header-rows: 1
@@ -1008,7 +1007,7 @@ Figures of the ``workload`` run:
      - 8
      - ``TABLE_DEPTH``
    * - ``mem_beats_per_100_cycles``
-     - 97
+     - 98
      -
 
 Both levels have since been routed and run through sign-off in full (runs rmc_slice_tag12 and rmc_top_route24), and the scan shift, four-state reset and power-down simulations pass on top_route_23's final netlist (``runs/gates/final23_*.txt``).
@@ -1017,5 +1016,5 @@ Not yet run:
 
 * Flat timing on the closing top.
 * A top signed off with the DECODE cycle, the held operands and the own ``mem_rsp_ready`` register: the closing top has them and was routed and run through sign-off in full (runs top_route_close and rmc_top_close, SIGNOFF FAIL); the gate-level simulations pass on its netlist.
-* The top with the repairs of rows R6: laid out to its global route (runs ``top_*_r6``), not routed; the gate-level simulations pass on its placed netlist.
+* A top signed off with the repairs of rows R6: it is routed with 0 violations (run top_route_r6) and fails sign-off (run rmc_top_r6); the gate-level simulations pass on its routed netlist.
 * ``make signoff`` from a clean checkout to the end.
