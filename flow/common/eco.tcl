@@ -39,14 +39,16 @@ proc eco_cells {block} {
 remove_fillers
 set before [eco_cells $block]
 
-# ECO_DESIGN_TCL: the design's own edits ahead of the global route and the repairs. It may name nets
-# whose wires it took off, to be routed again, in ::eco_nets, and nets that the repairs must leave
-# alone in ::eco_keep_nets. The global route below routes every net without wires, so new cells'
-# nets and those taken off here get guides there.
+# ECO_DESIGN_TCL: the design's own edits ahead of the global route and the repairs (one or more
+# files, sourced in order). They may name nets whose wires they took off, to be routed again, in
+# ::eco_nets, and nets that the repairs must leave alone in ::eco_keep_nets. The global route below
+# routes every net without wires, so new cells' nets and those taken off here get guides there.
 set ::eco_nets {}
 set ::eco_keep_nets {}
-if {[info exists ::env(ECO_DESIGN_TCL)] && $::env(ECO_DESIGN_TCL) ne ""} {
-  source $::env(ECO_DESIGN_TCL)
+if {[info exists ::env(ECO_DESIGN_TCL)]} {
+  foreach file $::env(ECO_DESIGN_TCL) {
+    source $file
+  }
 }
 
 # Global routes for this session's parasitics (the guides can't give them); the routed nets keep
@@ -81,9 +83,12 @@ report_worst_slack -min
 report_tns
 
 # ECO_TIMING_TCL: the design's own edits that need this session's timing (the extracted parasitics),
-# ahead of the repairs. Its new cells are placed and routed with the repairs' cells.
-if {[info exists ::env(ECO_TIMING_TCL)] && $::env(ECO_TIMING_TCL) ne ""} {
-  source $::env(ECO_TIMING_TCL)
+# ahead of the repairs (one or more files, sourced in order). Their new cells are placed and routed
+# with the repairs' cells.
+if {[info exists ::env(ECO_TIMING_TCL)] && [llength $::env(ECO_TIMING_TCL)] > 0} {
+  foreach file $::env(ECO_TIMING_TCL) {
+    source $file
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -268,8 +273,11 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   global_route -end_incremental
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets."
+# The router's check names each net that it left without wires; the database then goes to a file of
+# its own, for reading, and the stage fails.
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/[file rootname $eco_out]_unrouted.odb
+  error "ECO: the design has unrouted nets (named above); the database is [file rootname $eco_out]_unrouted.odb"
 }
 # A route that ends at the router's pass limit leaves its violations in the report (2,618 in eco1 on
 # rmc_top_close, written out as if clean): the database then goes to a file of its own, and the stage

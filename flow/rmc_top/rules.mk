@@ -113,9 +113,18 @@ TOP_ECO_HOLD_MARGIN ?= 5
 # timing (eco1 took flow/rmc_top/eco_clock.tcl, which the global-route stage now makes).
 TOP_ECO_ESTIMATE ?= placement
 TOP_ECO_TIMING_TCL ?=
+# TOP_ECO_DESIGN_TCL adds design edits after eco_ports.tcl: eco_slice_master.tcl gives the slices the
+# master of TOP_ECO_SLICE_LEF (default the slice views' LEF). TOP_ECO_ROUTE_TOUCHED=1 routes only the
+# nets that the ECO touched (flow/common/eco.tcl, ECO_ROUTE_TOUCHED). ECO_CLOCK_LEAF_MOVES, for
+# eco_clock_leaf.tcl, passes through the environment.
+TOP_ECO_DESIGN_TCL ?=
+TOP_ECO_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/rmc_slice.lef
+TOP_ECO_ROUTE_TOUCHED ?= 0
 top-eco:
-	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) ECO_DESIGN_TCL=$(CURDIR)/flow/rmc_top/eco_ports.tcl \
-	ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) ECO_TIMING_TCL=$(TOP_ECO_TIMING_TCL) \
+	SIGNOFF_MODE=func ECO_SPEF_DIR=$(TOP_ECO_SPEF) \
+	ECO_DESIGN_TCL="$(CURDIR)/flow/rmc_top/eco_ports.tcl $(TOP_ECO_DESIGN_TCL)" ECO_SLICE_LEF=$(TOP_ECO_SLICE_LEF) \
+	ECO_ROUTE_TOUCHED=$(TOP_ECO_ROUTE_TOUCHED) \
+	ECO_ESTIMATE=$(TOP_ECO_ESTIMATE) ECO_TIMING_TCL="$(TOP_ECO_TIMING_TCL)" \
 	ECO_PORT_WIDE=$(TOP_ECO_PORT_WIDE) ECO_PORT_BUFFERS=$(TOP_ECO_PORT_BUFFERS) ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	ECO_MAX_PASSES=$(TOP_ECO_MAX_PASSES) ECO_SETUP_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN)
