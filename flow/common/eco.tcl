@@ -45,6 +45,22 @@ set before [eco_cells $block]
 # routes every net without wires, so new cells' nets and those taken off here get guides there.
 set ::eco_nets {}
 set ::eco_keep_nets {}
+# ECO_UNROUTE_NETS: routed nets that lose their wires here and are routed again with the touched
+# nets, so that the global route below gives them guides (the nets of pins that an earlier attempt's
+# router found without an access point; see DRT-1231 below).
+if {[info exists ::env(ECO_UNROUTE_NETS)]} {
+  foreach name $::env(ECO_UNROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: no net $name to route again"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::eco_nets $name
+  }
+  utl::info FLW 247 "ECO: [llength $::env(ECO_UNROUTE_NETS)] nets to route again from the start: $::env(ECO_UNROUTE_NETS)"
+}
 if {[info exists ::env(ECO_DESIGN_TCL)]} {
   foreach file $::env(ECO_DESIGN_TCL) {
     source $file
@@ -224,7 +240,11 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router can stop with DRT-1231 on a pin that its neighbours' kept wires leave without an access
 # point, on a net that the ECO did not touch (top_eco_13, ten minutes into its first pass). That net
 # then loses its wires too, gets a global route, and the router starts again, at most
-# ECO_ROUTE_ATTEMPTS times (default 4).
+# ECO_ROUTE_ATTEMPTS times (default 4). With ECO_ROUTE_TOUCHED=1 a router that stopped has left the
+# untouched nets without wires (slice_eco_13c: 55,501 of 55,707 nets unrouted after the second
+# attempt), so the session stops instead: the net goes into ECO_UNROUTE_FILE (default
+# eco_unroute_nets.txt among the reports), for a new session that takes it in ECO_UNROUTE_NETS
+# (flow/common/eco_attempts.sh).
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete -force $drc_report
@@ -260,6 +280,14 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
     error "ECO: the router stopped on $pin, which is not in the design: $message"
   }
   set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {[info exists ::env(ECO_ROUTE_TOUCHED)] && $::env(ECO_ROUTE_TOUCHED)} {
+    set file [expr {[info exists ::env(ECO_UNROUTE_FILE)] ? $::env(ECO_UNROUTE_FILE) :
+      "$::env(REPORTS_DIR)/eco_unroute_nets.txt"}]
+    set channel [open $file a]
+    puts $channel [$net getName]
+    close $channel
+    error "ECO: no access point on $pin; its net [$net getName] is written to $file, to lose its wires from the start of a new session (ECO_UNROUTE_NETS)"
+  }
   utl::warn FLW 245 "ECO: no access point on $pin; net [$net getName] is routed again (attempt $attempt)."
   global_route -start_incremental
   if {[$net getWire] ne "NULL"} {

@@ -63,8 +63,10 @@ slice-eco:
 # clock leaves whose sinks' slew is high get a larger driver, signal nets a slew repair, and hold a
 # repair, all timed on sign-off's extraction (SLICE_ECO_PARASITICS); then slice-final-again.
 SLICE_ECO_PARASITICS ?= $(CURDIR)/build/signoff/rmc_slice/parasitics
+# A router that stops on a pin without an access point starts a new session (flow/common/eco_attempts.sh).
 slice-eco-electrical:
 	ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS) ECO_ESTIMATE=placement ECO_ROUTE_TOUCHED=1 ECO_REPAIR=0 ECO_TIMING_TCL=$(CURDIR)/flow/rmc_slice/eco_electrical.tcl \
+		sh flow/common/eco_attempts.sh $(SLICE_REPORTS)/eco_unroute_nets.txt 4 \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
 
 # Threshold-voltage swap on the routed slice (flow/common/vt_swap.tcl), timed with sign-off's
