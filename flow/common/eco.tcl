@@ -311,7 +311,13 @@ if {![design_is_routed -verbose]} {
 # rmc_top_close, written out as if clean): the database then goes to a file of its own, and the stage
 # fails.
 source [file join [file dirname [info script]] route_violations.tcl]
-set violations [route_violations $drc_report]
+# With no touched net the router does not run (an edit of masters alone), and there is no report.
+set violations 0
+if {[dict size $nets] > 0} {
+  set violations [route_violations $drc_report]
+} else {
+  utl::info FLW 248 "ECO: no net was touched, so the router did not run."
+}
 if {$violations > 0} {
   orfs_write_db $::env(RESULTS_DIR)/[file rootname $eco_out]_violations.odb
   error "ECO: the router left $violations violations ($drc_report); the database is [file rootname $eco_out]_violations.odb"
