@@ -134,15 +134,37 @@ The slice's electrical ECO
 ``make slice-eco-electrical`` (``flow/rmc_slice/eco_electrical.tcl`` through ``flow/common/eco.tcl``) works on slice_route_13 with rmc_slice_r13's extraction: clock leaves whose clock pins read over 78 ps at SS get the next larger buffer (two leaves here, BUFx12 to BUFx16f, ``clkbuf_leaf_225_clk_regs`` and ``clkbuf_leaf_226_clk_regs``), then slew repair with a 10% margin (one buffer, on the net of ``_69409_/B1``), then hold repair to the flow's 10 ps (100 buffers); 103 cells changed and 105 nets lost their wires.
 
 * slice_eco_13a: the router laid every net of the slice again (22,794 violations after its first pass, 70 min at 4 threads), because the routed database carries a guide on every net. Stopped.
-* slice_eco_13b: with ``ECO_ROUTE_TOUCHED=1`` the nets that keep their wires lose their guides first (55,495 nets), and the router routed only the touched ones: 1,603 vias, 878 um, 0 violations after two passes (one retry for DRT-1231 on ``u_table.g_entry[0].g_sector[3].sector_data[8]`` SE). The stage then stopped on its own check ``design_is_routed`` ("the design has unrouted nets") and wrote no database; which nets that check found unrouted has not been read.
+* slice_eco_13b: with ``ECO_ROUTE_TOUCHED=1`` the nets that keep their wires lose their guides first (55,495 nets), and the router routed only the touched ones: 1,603 vias, 878 um, 0 violations after two passes (one retry for DRT-1231 on ``u_table.g_entry[0].g_sector[3].sector_data[8]`` SE). The stage then stopped on its own check ``design_is_routed``.
+* slice_eco_13c, the same with the check made verbose (flow of a04c740): the same DRT-1231 stop and retry, then 1,001 nets named unrouted, and the database that the stage now writes on that stop (``5_route_unrouted.odb``) holds wires on 206 nets and none on the other 55,501. The router that stopped on the pin had left the untouched nets without wires, and the second attempt, which saw them with neither wires nor guides, routed only the touched nets; so the 0 violations of 13b and 13c were those of a slice without its other wires. With ``ECO_ROUTE_TOUCHED=1`` the stage now stops at such a pin and writes its net to a file, and ``flow/common/eco_attempts.sh`` starts a new session that takes that net off its wires from the start (``ECO_UNROUTE_NETS``; commit d732963).
+* slice_eco_13d (``ECO_UNROUTE_NETS=net10050``, 4 threads): pin access passed, and the router, now routing beside the other nets' wires, took 38 min for 60% of its first pass (611 violations at that point, against 5 min for the whole pass in 13c); at 23.5 GB it was stopped by the kernel for want of memory while the top's ECO route ran beside it (about 20 GB) and a CI check was starting.
 
 So the slice that the top holds is still slice_route_13, with the misses of rmc_slice_r13, and the ECO is not in ``make signoff``.
+An ECO route of the slice needs the machine to itself at 4 threads (about 23 GB), and more than an hour for its first pass.
+
+The top's ECO
+-------------
+
+``make top-eco`` on top_route_r6 with rmc_top_r6's extraction (flow of a04c740 and d732963, 8 threads, ``TOP_ECO_ROUTE_TOUCHED=1``), with these edits for the misses of rmc_top_r6:
+
+* macros: the slices take the master of the slice LEF that sign-off reads (``eco_slice_master.tcl``); the swap keeps the pins and the outline, and the routing stands.
+* ir: ``slice_clock_east`` (BUFx12, the slices' tree) and ``clkbuf_1_1_1_clk`` (BUFx8, the register tree) sat where the rows at y = 244.08 um end against a slice, at x = 368 um. sign-off's VSS voltage file shows the rail's drop rising from 3.8 mV at x = 358 um to 14.1 mV under them, with no via to the grid in between. Both buffers lie between their loads on that row, and move to x = 352 um (``eco_cell_moves.tcl``; legalised at 352.026 um in a trial of the placement step).
+* clocks: the leaf ``clkbuf_leaf_19_clk_regs`` (x = 231 um) hung on ``clknet_4_15__leaf_clk_regs``, whose driver stands at x = 351 um; the leaf's six registers, the four port registers over the skew limit among them, read their clock 677.6 ps at SS against a mean of 586.6 ps. Its input moves to ``clknet_4_2__leaf_clk_regs``, whose driver stands 36 um away (``eco_clock_leaf.tcl``): 544.5 ps at SS and 342.0 ps at FF afterwards (means 586.0 and 375.8), on placement estimates of the two moved nets and the extraction of the rest.
+* slack and electrical: repair on the session's timing, with the moved leaf's earlier clock in it (setup -50.7 ps, hold -35.6 ps after the move, against -30.4 and -6.8 before it): 41 slew and capacitance buffers (33 slew and 4 capacitance violations at a 20% margin), 43 cells resized for setup (42 of them to another threshold voltage), 145 hold buffers; the session then read setup +10.0 ps and hold +5.1 ps.
+
+232 cells were new, resized or moved, 433 nets lost their wires or are new, and the router was left with only those (the guides of 65,610 untouched nets taken off).
+Two dry runs stopped before the route (top_eco_dry and top_eco_dry2, about 8 min each) gave the same figures.
+The route (top_eco_r7) passed pin access without a DRT-1231 stop; its first pass took 76 min and left 4,436 violations (1,107 M1 and 1,307 M2 metal spacing, 987 shorts, the rest end-of-line and cut spacing), with 1,139,153 um and 868,258 vias in all.
+That is about the time of a full route's first pass on this top (57 min at 11 threads in top_route_r6): the router works through the whole die beside the kept wires.
+Its second pass was under way when the session's runs ended (3,942 violations at 20% of it, 15 min in, at 18:41), so no database came of it, and the edits stand unmeasured by sign-off.
 
 What is open
 ------------
 
 * ``func`` timing after the hold repair was not measured in the stage, which reports the flow's mode there (setup -46.1 ps).
   Two timings of the written database outside the stage (from its guides, and from a fresh global route without the stage's routing set-up) did not reproduce the stage's own figures and are not used.
-* The routed top fails sign-off on setup, hold, port skew, slew, capacitance, VSS drop and the slice LEF (above); flat timing and the clock reports have not run on it.
+* The routed top fails sign-off on setup, hold, port skew, slew, capacitance, VSS drop and the slice LEF (above); its ECO (top_eco_r7) did not finish its route, so none of its edits has been measured by sign-off. Flat timing has not run on it.
+  The clock report on it with rmc_top_r6's extraction (``make top-clocks``, ``runs/top_clocks_r6.txt``): ``clk`` at SS, insertion 340.2 to 724.6 ps (mean 624.0), skew 169.1 ps among flops; ``hclk`` 6.5 ps.
+* The ECO's route works through the whole die even for a few hundred nets (76 min for the top's first pass at 8 threads), so each ECO costs a route pass or more; cells that only change threshold voltage keep their footprint and pins, yet their nets are routed again (42 of the 232 cells in top_eco_r7).
+* The slice's ECO needs about 23 GB at 4 threads, so it can't run beside the top's route on this machine.
 * The hold repair keeps working on a scan link whose launch is setup-critical: it took 700 passes to clear ``u_ingress.spine_wdata[68]`` SI.
 * ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output misses setup by 3.8 ps at SS on the routed top (rmc_top_r6).

@@ -16,6 +16,7 @@ The design is not signed off.
 The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top is routed clean (top_route_r6, 0 violations) and fails sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF; record `runs/top_repairs.rst`).
 The rows marked "before the repairs" are of the RTL before that change (rmc_top_close, eco1).
 The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) routes clean and meets setup and hold, and fails sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) in run rmc_slice_r13.
+ECOs with edits for the misses of both levels ran on the routed databases (top_eco_r7, slice_eco_13d); neither finished its route, so neither is measured by sign-off (`runs/top_repairs.rst`).
 Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
 
@@ -41,6 +42,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | clock slew at TT, slice and top | 60 ps | slice 54.8 ps; top 46.8 ps | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
 | slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
 | port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps; repaired top 91.2 ps at 4 of 876 registers (116.6 ps at 138 before the repairs) | rmc_slice_tag12; rmc_top_r6; rmc_top_close | 943d997; 61629ca; aa6e9a2 |
+| top clock tree at SS (own report, extracted) | recorded | repaired top: insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock-pin slew 80.2 ps at SS (`runs/top_clocks_r6.txt`) | top_clocks_r6 (`make top-clocks` on top_route_r6 with rmc_top_r6's extraction) | fda2b4f |
 | static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% | rmc_slice_close | 7d74b2a |
 | static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | repaired top: VSS 2.0144%, VDD_AON and VDD_SW met (rmc_top_r6, 61629ca); before the repairs: VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% | rmc_top_close, rmc_slice_close | aa6e9a2 |
 | power at the workload, TT | recorded | slice 47.95 mW, top 397.2 mW with its slices | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
@@ -73,8 +75,8 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
-- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. The causes of the slew, capacitance, hold and skew misses have not been read. Flat timing and the clock reports have not run on it, and no ECO has run on it.
-- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`, one net of 54 loads), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins on leaf `clkbuf_leaf_225_clk_regs`, which also drives two tag SRAM clocks (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built, so its rebuilt check stopped. The electrical ECO for it (`make slice-eco-electrical`: larger clock leaf drivers, a slew buffer, hold buffers) routed its 105 nets with 0 violations in slice_eco_13b and then stopped on its own unrouted-net check, which nets it found has not been read; it is not in `make signoff`.
+- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. Causes read: the four late port registers hang on a leaf 120 um from its tree driver, and the VSS peak lies at a row's end under two clock buffers, 10 um from the rail's last via. The top's ECO (top_eco_r7: the slices on the present LEF, the two buffers moved, the leaf on a nearer tree net, slew, setup and hold repair) read setup +10.0 ps and hold +5.1 ps on its own parasitics before the route, and did not finish its route (4,436 violations after a first pass of 76 min at 8 threads); the route of a few hundred nets works through the whole die. Flat timing has not run on it.
+- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`, one net of 54 loads), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins on leaf `clkbuf_leaf_225_clk_regs`, which also drives two tag SRAM clocks (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built, so its rebuilt check stopped. The electrical ECO for it (`make slice-eco-electrical`: larger clock leaf drivers, a slew buffer, hold buffers) has not finished a route: its 0-violation routes in slice_eco_13b and 13c were made after the stopped router had taken the other nets' wires off (read in 13c), which the stage now prevents by starting a new session (`flow/common/eco_attempts.sh`); slice_eco_13d, with the other wires kept, was stopped for want of memory (23.5 GB at 4 threads beside the top's route). It is not in `make signoff`.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
@@ -108,8 +110,8 @@ Stages on a routed database and checks:
 
 | command | what it does |
 |---|---|
-| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_TIMING_TCL`, none by default, since the top's clock edits of `eco_clock.tcl` are now made at the global route), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (the router redoes every net, about 2 h on the top); `slice-final-again` or `top-final-again` then finishes from it |
-| `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; it stopped on its unrouted-net check in slice_eco_13b (see Open) |
+| `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_DESIGN_TCL` after `eco_ports.tcl`, such as `eco_slice_master.tcl` and `eco_cell_moves.tcl`; `TOP_ECO_TIMING_TCL`, such as `eco_clock_leaf.tcl`), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (with `TOP_ECO_ROUTE_TOUCHED=1` only those, else every net); a router stopped on a pin without an access point starts a new session with that pin's net off its wires (`flow/common/eco_attempts.sh`); `slice-final-again` or `top-final-again` then finishes from it |
+| `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; it has not finished a route (see Open) |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
 | `make top-grid-eco`, `top-grid-cases` | the bump grid of the current flow (M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it, and the bad inputs that must stop it |
