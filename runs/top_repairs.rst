@@ -140,6 +140,7 @@ The slice's electrical ECO
 
 So the slice that the top holds is still slice_route_13, with the misses of rmc_slice_r13, and the ECO is not in ``make signoff``.
 An ECO route of the slice needs the machine to itself at 4 threads (about 23 GB), and more than an hour for its first pass.
+A change that keeps every footprint, and so needs no route, does not close either miss: in a timer session on rmc_slice_r13's extraction (slice_vt_probe, ``runs/probes/slice_vt_probe.tcl``), the two clock leaves at SLVT read 62.4 ps at TT (66.5 at LVT, limit 60), and the driver of the slew net (``place8533``, BUFx10) is SLVT already; the next larger buffers are wider cells (BUFx12 0.864 um, BUFx12f 0.972, BUFx16f 1.188).
 
 The top's ECO
 -------------
