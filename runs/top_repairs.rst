@@ -150,6 +150,7 @@ The top's ECO
 * macros: the slices take the master of the slice LEF that sign-off reads (``eco_slice_master.tcl``); the swap keeps the pins and the outline, and the routing stands.
 * ir: ``slice_clock_east`` (BUFx12, the slices' tree) and ``clkbuf_1_1_1_clk`` (BUFx8, the register tree) sat where the rows at y = 244.08 um end against a slice, at x = 368 um. sign-off's VSS voltage file shows the rail's drop rising from 3.8 mV at x = 358 um to 14.1 mV under them, with no via to the grid in between. Both buffers lie between their loads on that row, and move to x = 352 um (``eco_cell_moves.tcl``; legalised at 352.026 um in a trial of the placement step).
 * clocks: the leaf ``clkbuf_leaf_19_clk_regs`` (x = 231 um) hung on ``clknet_4_15__leaf_clk_regs``, whose driver stands at x = 351 um; the leaf's six registers, the four port registers over the skew limit among them, read their clock 677.6 ps at SS against a mean of 586.6 ps. Its input moves to ``clknet_4_2__leaf_clk_regs``, whose driver stands 36 um away (``eco_clock_leaf.tcl``): 544.5 ps at SS and 342.0 ps at FF afterwards (means 586.0 and 375.8), on placement estimates of the two moved nets and the extraction of the rest.
+* Read but left to the repairs: the slew pins are loads of a test fanout tree net (``fanout_tree_0_2_3_net``, a BUFx16f driving 28 BUFx4 over about 40 um); the register that launches ``pwr_sw_en`` hangs on leaf ``clkbuf_leaf_64_clk_regs``, 78 um from its tree driver, with no other tree driver nearer.
 * slack and electrical: repair on the session's timing, with the moved leaf's earlier clock in it (setup -50.7 ps, hold -35.6 ps after the move, against -30.4 and -6.8 before it): 41 slew and capacitance buffers (33 slew and 4 capacitance violations at a 20% margin), 43 cells resized for setup (42 of them to another threshold voltage), 145 hold buffers; the session then read setup +10.0 ps and hold +5.1 ps.
 
 232 cells were new, resized or moved, 433 nets lost their wires or are new, and the router was left with only those (the guides of 65,610 untouched nets taken off).
