@@ -157,7 +157,8 @@ The top's ECO
 Two dry runs stopped before the route (top_eco_dry and top_eco_dry2, about 8 min each) gave the same figures.
 The route (top_eco_r7) passed pin access without a DRT-1231 stop; its first pass took 76 min and left 4,436 violations (1,107 M1 and 1,307 M2 metal spacing, 987 shorts, the rest end-of-line and cut spacing), with 1,139,153 um and 868,258 vias in all.
 That is about the time of a full route's first pass on this top (57 min at 11 threads in top_route_r6): the router works through the whole die beside the kept wires.
-Its second pass was under way when the session's runs ended (3,942 violations at 20% of it, 15 min in, at 18:41), so no database came of it, and the edits stand unmeasured by sign-off.
+Its second pass took 88 min and left 2,495 violations: the shorts fell from 987 to 46, but the metal spacing on M1 and M2 stayed (1,107 to 1,105 on M1, 1,307 to 1,263 on M2), which a router that may move only the touched nets may not be able to clear; where those markers lie was not read, since the router writes its report only at its end.
+The third pass was under way when the session's runs ended, so no database came of it, and the edits stand unmeasured by sign-off.
 
 What is open
 ------------

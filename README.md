@@ -75,7 +75,7 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
-- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. Causes read: the four late port registers hang on a leaf 120 um from its tree driver, and the VSS peak lies at a row's end under two clock buffers, 10 um from the rail's last via. The top's ECO (top_eco_r7: the slices on the present LEF, the two buffers moved, the leaf on a nearer tree net, slew, setup and hold repair) read setup +10.0 ps and hold +5.1 ps on its own parasitics before the route, and did not finish its route (4,436 violations after a first pass of 76 min at 8 threads); the route of a few hundred nets works through the whole die. Flat timing has not run on it.
+- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. Causes read: the four late port registers hang on a leaf 120 um from its tree driver, and the VSS peak lies at a row's end under two clock buffers, 10 um from the rail's last via. The top's ECO (top_eco_r7: the slices on the present LEF, the two buffers moved, the leaf on a nearer tree net, slew, setup and hold repair) read setup +10.0 ps and hold +5.1 ps on its own parasitics before the route, and did not finish its route (4,436 violations after a first pass of 76 min at 8 threads, 2,495 after the second, with the M1 and M2 spacing markers nearly unchanged); the route of a few hundred nets works through the whole die. Flat timing has not run on it.
 - The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`, one net of 54 loads), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins on leaf `clkbuf_leaf_225_clk_regs`, which also drives two tag SRAM clocks (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built, so its rebuilt check stopped. The electrical ECO for it (`make slice-eco-electrical`: larger clock leaf drivers, a slew buffer, hold buffers) has not finished a route: its 0-violation routes in slice_eco_13b and 13c were made after the stopped router had taken the other nets' wires off (read in 13c), which the stage now prevents by starting a new session (`flow/common/eco_attempts.sh`); slice_eco_13d, with the other wires kept, was stopped for want of memory (23.5 GB at 4 threads beside the top's route). It is not in `make signoff`.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
