@@ -54,7 +54,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
 | flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
 | scan shift, four-state reset and power-down | pass | repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift, reset and power-down pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
-| bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on 09dd500 | 9b62d0b |
+| bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on 09dd500 and on 1a8c70d (a clean clone, empty HOME) | 9b62d0b; 1a8c70d |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
 | protocol models | no error, each within five minutes | pass | `make model` | 0db37e3 |
