@@ -186,6 +186,6 @@ slice_eco_13c,rmc_slice,"slice_eco_13b's edits with design_is_routed -verbose (4
 slice_eco_13d,rmc_slice,"slice_eco_13c's edits with ECO_UNROUTE_NETS=net10050 (4 threads): pin access passed; first pass at 60% after 38 min with 611 violations, routing beside the other nets' wires; stopped by the kernel for want of memory at 23.5 GB while top_eco_r7 routed beside it",,,,,,,,,d732963
 top_eco_dry,rmc_top,"make top-eco with ECO_DRY=1 on top_route_r6 and rmc_top_r6's extraction (8 threads, slice master and leaf move edits): leaf clkbuf_leaf_19 sinks 677.6 to 544.5 ps at SS (mean 586.0); setup -30.35 then -50.72 after the move then +10.00 ps, hold -6.76 then -35.61 then +5.14 ps on the session's parasitics; 41 slew buffers, 43 resized, 145 hold buffers; 8 min",build/rmc_slice (slice_route_13),,0.0100,0,0.0051,,,,a04c740
 top_eco_dry2,rmc_top,"top_eco_dry with the two clock buffers moved off the rail end (eco_cell_moves.tcl): same timing figures; 232 cells new, resized or moved, 433 nets; 8 min",build/rmc_slice (slice_route_13),,0.0100,0,0.0051,,,,a04c740
-top_eco_r7,rmc_top,"top_eco_dry2's edits routed (make top-eco, 8 threads, ECO_ROUTE_TOUCHED=1): pin access without a DRT-1231 stop; first pass 76 min, 4436 violations (1107 M1 and 1307 M2 metal spacing, 987 shorts), 1139153 um, 868258 vias; second pass 88 min, 2495 violations (M1 1105 and M2 1263 metal spacing, nearly as after the first pass; shorts 987 to 46); third pass under way when the session's runs ended; no database",build/rmc_slice (slice_route_13),,,,,,,,d732963
+top_eco_r7,rmc_top,"top_eco_dry2's edits routed (make top-eco, 8 threads, ECO_ROUTE_TOUCHED=1): pin access without a DRT-1231 stop; first pass 76 min, 4436 violations (1107 M1 and 1307 M2 metal spacing, 987 shorts), 1139153 um, 868258 vias; second pass 88 min, 2495 violations (M1 1105 and M2 1263 metal spacing, nearly as after the first pass; shorts 987 to 46); DRT-1231 stop in the third pass on u_lease.g_written[9].last_value[22]/SE (net fanout_tree_0_0_319_net); eco_attempts.sh's second session with that net off its wires was in its first pass when the session's runs ended; no database",build/rmc_slice (slice_route_13),,,,,,,,d732963
 top_clocks_r6,rmc_top,"make top-clocks on top_route_r6 with rmc_top_r6's SS extraction: clk insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock pin slew worst 80.2 ps at SS (21 of 19122 sinks over 60 ps); runs/top_clocks_r6.txt",build/rmc_slice (slice_route_13),,,,,,,,fda2b4f
 slice_vt_probe,rmc_slice,"timer session on slice_route_13 with rmc_slice_r13's extraction (runs/probes/slice_vt_probe.tcl, not a flow stage): clkbuf_leaf_225 and 226 swapped to BUFx12 SLVT in memory: worst clock pin slew 66.5 to 62.4 ps at TT and 87.9 to 79.1 ps at SS; the slew net's driver place8533 is BUFx10 SLVT already (393.5 ps at TT, 387.6 ps at SS, 23 pins over 320)",,,,,,,,,fda2b4f

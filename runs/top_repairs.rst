@@ -158,7 +158,8 @@ Two dry runs stopped before the route (top_eco_dry and top_eco_dry2, about 8 min
 The route (top_eco_r7) passed pin access without a DRT-1231 stop; its first pass took 76 min and left 4,436 violations (1,107 M1 and 1,307 M2 metal spacing, 987 shorts, the rest end-of-line and cut spacing), with 1,139,153 um and 868,258 vias in all.
 That is about the time of a full route's first pass on this top (57 min at 11 threads in top_route_r6): the router works through the whole die beside the kept wires.
 Its second pass took 88 min and left 2,495 violations: the shorts fell from 987 to 46, but the metal spacing on M1 and M2 stayed (1,107 to 1,105 on M1, 1,307 to 1,263 on M2), which a router that may move only the touched nets may not be able to clear; where those markers lie was not read, since the router writes its report only at its end.
-The third pass was under way when the session's runs ended, so no database came of it, and the edits stand unmeasured by sign-off.
+In its third pass the router stopped with DRT-1231 on ``u_lease.g_written[9].last_value[22]`` SE (net ``fanout_tree_0_0_319_net``), a pin that pin access had passed; the stage wrote the net out, and ``eco_attempts.sh`` started a second session with it off its wires, which was in its first pass when the session's runs ended.
+So no database came of it, and the edits stand unmeasured by sign-off.
 
 What is open
 ------------
