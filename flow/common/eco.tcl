@@ -224,6 +224,27 @@ if {[info exists ::env(ECO_ROUTE_TOUCHED)] && $::env(ECO_ROUTE_TOUCHED)} {
   utl::info FLW 246 "ECO: guides taken off $cleared routed nets that the ECO did not touch."
 }
 
+# ECO_HELD_ROUTE=1: the router runs in a session of its own (flow/common/eco_route.py), with every
+# routed net that the ECO did not touch held as fixed metal. This session writes the database with the
+# touched nets' global routes ([file rootname ECO_OUT]_placed.odb), the touched nets
+# (eco_route_nets.txt) and the new, resized or moved cells (eco_route_cells.txt) among the reports.
+set held_route [expr {[info exists ::env(ECO_HELD_ROUTE)] && $::env(ECO_HELD_ROUTE)}]
+if {$held_route && [info exists ::env(ECO_ROUTE_TOUCHED)] && $::env(ECO_ROUTE_TOUCHED)} {
+  error "ECO: ECO_HELD_ROUTE needs the kept nets' global routes, which ECO_ROUTE_TOUCHED takes off"
+}
+if {$held_route && !([info exists ::env(ECO_DRY)] && $::env(ECO_DRY))} {
+  foreach {file names} [list eco_route_nets.txt [dict keys $nets] eco_route_cells.txt $touched] {
+    set channel [open $::env(REPORTS_DIR)/$file w]
+    foreach name $names {
+      puts $channel $name
+    }
+    close $channel
+  }
+  orfs_write_db $::env(RESULTS_DIR)/[file rootname $eco_out]_placed.odb
+  utl::info FLW 254 "ECO: [dict size $nets] nets and [llength $touched] cells for the held-wire route; wrote [file rootname $eco_out]_placed.odb"
+  exit
+}
+
 # ECO_DRY=1 stops here, before routing, and writes nothing.
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   exit

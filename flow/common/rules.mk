@@ -8,3 +8,20 @@ define vt_swap
 	$(1) SWAP_STEP=setup LIBS="$(2)" SPEF=$(4)/SS.spef $(5) flow/common/vt_swap.tcl
 	$(1) SWAP_STEP=hold LIBS="$(3)" SPEF=$(4)/FF.spef $(5) flow/common/vt_swap.tcl
 endef
+
+# Held-wire route of an ECO (flow/common/eco_route.py) after eco.tcl ran with ECO_HELD_ROUTE=1: the
+# routed database is kept as 5_route_pre_eco.odb, and 5_route.odb is written only when the route is
+# complete and clean. $(call eco_held_route,RESULTS,REPORTS,LOGS,THREADS,ENVIRONMENT)
+define eco_held_route
+	cp $(1)/5_route.odb $(1)/5_route_pre_eco.odb
+	$(5) ECO_ROUTE_THREADS=$(4) ECO_ROUTE_IN=$(1)/5_route_placed.odb ECO_ROUTE_OUT=$(1)/5_route.odb \
+		ECO_ROUTE_NETS=$(2)/eco_route_nets.txt ECO_ROUTE_CELLS=$(2)/eco_route_cells.txt REPORTS_DIR=$(2) \
+		openroad -python -no_splash -exit -threads $(4) $(CURDIR)/flow/common/eco_route.py > $(3)/5_4_eco_route.log 2>&1 \
+		|| { tail -20 $(3)/5_4_eco_route.log; exit 1; }
+	tail -8 $(3)/5_4_eco_route.log
+endef
+
+# The held-wire route's own checks on bad inputs (on the routed slice; outside CI, which routes nothing).
+.PHONY: eco-route-cases
+eco-route-cases:
+	sh tests/cases/eco_route.sh

@@ -64,10 +64,19 @@ slice-eco:
 # repair, all timed on sign-off's extraction (SLICE_ECO_PARASITICS); then slice-final-again.
 SLICE_ECO_PARASITICS ?= $(CURDIR)/build/signoff/rmc_slice/parasitics
 # A router that stops on a pin without an access point starts a new session (flow/common/eco_attempts.sh).
+# SLICE_ECO_HELD_ROUTE=1 routes in a session of its own with every untouched routed net held
+# (flow/common/eco_route.py).
+SLICE_ECO_HELD_ROUTE ?= 0
 slice-eco-electrical:
+ifeq ($(SLICE_ECO_HELD_ROUTE),1)
+	ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS) ECO_ESTIMATE=placement ECO_HELD_ROUTE=1 ECO_REPAIR=0 ECO_TIMING_TCL=$(CURDIR)/flow/rmc_slice/eco_electrical.tcl \
+		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
+	$(call eco_held_route,$(SLICE_RESULTS),$(SLICE_REPORTS),$(SLICE_WORK)/logs/asap7/rmc_slice/base,$(SLICE_THREADS),)
+else
 	ECO_SPEF_DIR=$(SLICE_ECO_PARASITICS) ECO_ESTIMATE=placement ECO_ROUTE_TOUCHED=1 ECO_REPAIR=0 ECO_TIMING_TCL=$(CURDIR)/flow/rmc_slice/eco_electrical.tcl \
 		sh flow/common/eco_attempts.sh $(SLICE_REPORTS)/eco_unroute_nets.txt 4 \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
+endif
 
 # Threshold-voltage swap on the routed slice (flow/common/vt_swap.tcl), timed with sign-off's
 # extraction of the routed layout (SLICE_SWAP_PARASITICS, from a `signoff run` on the slice); the
