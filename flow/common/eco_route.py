@@ -9,7 +9,7 @@
 # its own shapes, so that the router treats it as fixed metal and routes only the touched nets. A held
 # net whose M1, V1, M2 or V2 shapes lie within ECO_ROUTE_BLOAT um (default 0.2) of a new, resized or
 # moved cell is not held but routed again, since such a wire may leave the cell's pins without
-# access. After the route, a held net named in a marker of the router's report is routed again in the
+# access, and so is a net on a port of the block. After the route, a held net named in a marker of the router's report is routed again in the
 # next round (at most ECO_ROUTE_ROUNDS rounds, default 3). At the end each held net loses its special
 # wires and is a signal net again, and its own wires are counted shape by shape against the count
 # taken before the route: the stage fails on any difference.
@@ -22,8 +22,8 @@
 #   REPORTS_DIR      where the router's reports go (5_eco_drc.rpt, round by round)
 #   ECO_ROUTE_THREADS the router's threads (openroad -python takes no -threads)
 #   ECO_ROUTE_ARGS, OR_SEED, OR_K, VIA_IN_PIN_MIN_LAYER, VIA_IN_PIN_MAX_LAYER: as in eco.tcl
-#   ECO_ROUTE_CASE   held_changed: one held net loses its wires while it is held, as a router that
-#                    touched it would leave it (tests/cases/eco_route.sh, which also runs ECO_ROUTE_ROUNDS=0)
+#   ECO_ROUTE_CASE   held_changed: two held nets swap their wires while they are held, as a router
+#                    that touched them might leave them (tests/cases/eco_route.sh, which also runs ECO_ROUTE_ROUNDS=0)
 # The stage fails, and writes no ECO_ROUTE_OUT, on a missing input, an unrouted net, a changed held
 # wire or a violation left in the router's report (the database then goes to *_violations.odb).
 
@@ -119,11 +119,12 @@ def hold(net, shapes):
               for guide in net.getGuides()]
     net.clearGuides()
     iterms = list(net.getITerms())
-    bterms = list(net.getBTerms())
     for iterm in iterms:
         iterm.disconnect()
-    for bterm in bterms:
-        bterm.disconnect()
+    # The router's write-back takes the wires off every net it read, held ones too (slice_eco_15c lost
+    # them all), so the wire leaves the net while it is held.
+    wire = net.getWire()
+    wire.detach()
     swire = odb.dbSWire_create(net, "ROUTED")
     for shape in shapes:
         if shape[0] == "via":
@@ -143,17 +144,18 @@ def hold(net, shapes):
                 x2 += 1
         odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "STRIPE", direction)
     net.setSpecial()
-    return guides, iterms, bterms
+    return guides, iterms, wire
 
 
 def release(net, kept):
-    guides, iterms, bterms = kept
+    guides, iterms, wire = kept
     net.destroySWires()
     net.clearSpecial()
     for iterm in iterms:
         iterm.connect(net)
-    for bterm in bterms:
-        bterm.connect(net)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire.attach(net)
     for layer, via_layer, box, congested in guides:
         odb.dbGuide.create(net, layer, via_layer, box, congested)
 
@@ -236,16 +238,19 @@ def main():
                 unrouted.append(name)
             continue
         shapes = wire_shapes(wire)
-        if any(shape_layers(shape) & near_layers and grid.hits(shape[-1]) for shape in shapes):
+        # A net on a port is routed again too: the router crashed on a port whose net had left it
+        # (TopLayerBTermHandler, in the second slice run), and a port left on a special net is untried.
+        if net.getBTermCount() > 0 or any(shape_layers(shape) & near_layers and grid.hits(shape[-1])
+                                          for shape in shapes):
             if not net.getGuides():
-                sys.exit(f"eco_route: net {name} lies by a touched cell but has no global route")
+                sys.exit(f"eco_route: net {name} is to be routed again but has no global route")
             odb.dbWire_destroy(wire)
             near.append(name)
             continue
         held[name] = (len(shapes), hold(net, shapes))
     if unrouted:
         sys.exit(f"eco_route: {len(unrouted)} nets without wires that the ECO did not touch, e.g. {unrouted[:5]}")
-    log(f"{len(touched_nets)} touched nets; {len(near)} nets by {len(touched_cells)} touched cells routed again; "
+    log(f"{len(touched_nets)} touched nets; {len(near)} nets on ports or by {len(touched_cells)} touched cells routed again; "
         f"{len(held)} nets held ({time.time() - started:.0f} s)")
 
     args = []
@@ -258,9 +263,14 @@ def main():
     report = os.path.join(reports, "5_eco_drc.rpt")
     count = None
     if os.environ.get("ECO_ROUTE_CASE", "") == "held_changed":
-        name = sorted(held)[0]
-        odb.dbWire_destroy(block.findNet(name).getWire())
-        log(f"case held_changed: wires of held net {name} taken off")
+        # Two held nets of different shape counts swap their kept wires.
+        names = sorted(held)
+        first = names[0]
+        second = next(name for name in names if held[name][0] != held[first][0])
+        (count1, (guides1, iterms1, wire1)), (count2, (guides2, iterms2, wire2)) = held[first], held[second]
+        held[first] = (count1, (guides1, iterms1, wire2))
+        held[second] = (count2, (guides2, iterms2, wire1))
+        log(f"case held_changed: held nets {first} and {second} swap their wires")
     elif os.environ.get("ECO_ROUTE_CASE", "") != "":
         sys.exit(f"eco_route: no case {os.environ['ECO_ROUTE_CASE']}")
     if not touched_nets and not near:
@@ -290,7 +300,7 @@ def main():
     for name, (before, kept) in held.items():
         net = block.findNet(name)
         release(net, kept)
-        if net.getITermCount() != len(kept[1]) or net.getBTermCount() != len(kept[2]):
+        if net.getITermCount() != len(kept[1]):
             sys.exit(f"eco_route: held net {name} did not get its pins back")
         wire = net.getWire()
         after = len(wire_shapes(wire)) if wire is not None else 0
