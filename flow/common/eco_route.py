@@ -217,6 +217,16 @@ def main():
         if block.findNet(name) is None:
             sys.exit(f"eco_route: no net {name} in {source}")
 
+    if not touched_nets and not touched_cells:
+        # An ECO of masters alone (eco_slice_master.tcl) leaves the router nothing to do, and nets on
+        # ports need not be routed again.
+        routed = tcl(design, "design_is_routed -verbose")
+        if routed.strip() not in ("1", "true"):
+            sys.exit(f"eco_route: the design has unrouted nets (design_is_routed: {routed!r})")
+        design.writeDb(target)
+        log(f"no net or cell touched; the router did not run; wrote {target}")
+        return
+
     # Held nets, routed nets and the shape counts that the held nets must keep.
     started = time.time()
     held = {}
@@ -274,7 +284,6 @@ def main():
     elif os.environ.get("ECO_ROUTE_CASE", "") != "":
         sys.exit(f"eco_route: no case {os.environ['ECO_ROUTE_CASE']}")
     if not touched_nets and not near:
-        # An ECO of masters alone (eco_slice_master.tcl) leaves the router nothing to do.
         log("no net to route; the router does not run")
         count = 0
         rounds = 0

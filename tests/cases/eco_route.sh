@@ -56,7 +56,7 @@ run() {
 rm -f "$work/out.odb" "$work/5_eco_drc.rpt"
 run touched_net_routed "$work/routed_net.txt" "$work/none.txt" 0 "" "still has wires"
 run touched_cell_missing "$work/none.txt" "$work/missing_cell.txt" 0 "" "no cell no_such_cell_here"
-run held_changed "$work/none.txt" "$work/none.txt" 0 held_changed "held nets changed their wires"
+run held_changed "$work/none.txt" "$work/first_cell.txt" 0 held_changed "held nets changed their wires"
 run not_routed "$work/none.txt" "$work/first_cell.txt" 0 "" "the design has unrouted nets"
 [ $status = 0 ] && echo "eco route cases: all four cases failed as expected"
 exit $status
