@@ -189,3 +189,9 @@ top_eco_dry2,rmc_top,"top_eco_dry with the two clock buffers moved off the rail 
 top_eco_r7,rmc_top,"top_eco_dry2's edits routed (make top-eco, 8 threads, ECO_ROUTE_TOUCHED=1): pin access without a DRT-1231 stop; first pass 76 min, 4436 violations (1107 M1 and 1307 M2 metal spacing, 987 shorts), 1139153 um, 868258 vias; second pass 88 min, 2495 violations (M1 1105 and M2 1263 metal spacing, nearly as after the first pass; shorts 987 to 46); DRT-1231 stop in the third pass on u_lease.g_written[9].last_value[22]/SE (net fanout_tree_0_0_319_net); eco_attempts.sh's second session with that net off its wires was in its first pass when the session's runs ended; no database",build/rmc_slice (slice_route_13),,,,,,,,d732963
 top_clocks_r6,rmc_top,"make top-clocks on top_route_r6 with rmc_top_r6's SS extraction: clk insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock pin slew worst 80.2 ps at SS (21 of 19122 sinks over 60 ps); runs/top_clocks_r6.txt",build/rmc_slice (slice_route_13),,,,,,,,fda2b4f
 slice_vt_probe,rmc_slice,"timer session on slice_route_13 with rmc_slice_r13's extraction (runs/probes/slice_vt_probe.tcl, not a flow stage): clkbuf_leaf_225 and 226 swapped to BUFx12 SLVT in memory: worst clock pin slew 66.5 to 62.4 ps at TT and 87.9 to 79.1 ps at SS; the slew net's driver place8533 is BUFx10 SLVT already (393.5 ps at TT, 387.6 ps at SS, 23 pins over 320)",,,,,,,,,fda2b4f
+slice_eco_15a,rmc_slice,"held-wire route (flow/common/eco_route.py, commit 5c804a2, 6 threads) of slice_eco_13d's edits (103 cells, 206 nets) on slice_route_13 with rmc_slice_r13's extraction; 916 nets by the touched cells routed again, 54579 held with their pins on: 4108, 390, 258, 17, 4, 4, 0 violations in 39 min; the router crashed writing access points back (dbITerm::setAccessPoint); no database",build/rmc_slice (slice_route_13),,,,,,,,5c804a2
+slice_eco_15c,rmc_slice,"slice_eco_15a with the held nets' pins off and nets on ports routed again (1562 routed again, 53933 held): 5589, 818, 483, 19, 4, 4, 0 violations in 41 min at 6 threads; the write-back ran, but the stage's own count found every held net without its wires (the router's write-back takes the wires off every net it read); the stage failed and wrote nothing",build/rmc_slice (slice_route_13),,,,,,,,5c804a2
+slice_eco_15d,rmc_slice,"slice_eco_15c with the held nets' wires detached while held (commit b793e29): same seven passes to 0 violations; 48387 um and 53230 vias on the routed nets; 53933 held nets back with their wires unchanged, none unrouted, 0 antenna violations; 49 min at 6 threads; 5_route.odb of rmc_slice_r15; the eco.tcl session read setup +4.56 ps and hold +10.01 ps on its own parasitics",build/rmc_slice (slice_route_13),,0.0046,0,0.0100,,0,,b793e29
+top_eco_r8c,rmc_top,"held-wire route of top_eco_dry2's edits (232 cells, 433 nets) on top_route_r6 (8 threads, flow of 5c804a2 with ports routed again): 2237 nets routed again, 63373 held; first pass 5972 violations; stopped in its second pass once slice_eco_15c showed the lost held wires",build/rmc_slice (slice_route_13),,,,,,,,5c804a2
+top_eco_r8d,rmc_top,"held-wire route of top_eco_dry2's edits on top_route_r6 (flow of b793e29, 8 threads; 2237 nets routed again beside the 433 touched, 63373 held): 5972, 1253, 744, 54, 13, 13, then 4 violations from pass 7 to pass 64, 85 min; one held net (_41109_) among the markers' sources; its second round was stopped at 30% of its first pass for the session's landing; markers not read; no database",build/rmc_slice (slice_route_13),,,,,,4,,b793e29
+rmc_slice_r15,rmc_slice,"signoff run --record on slice_eco_15d (final stage, views, extraction run rmc_slice_r15_extraction, hand-off views): SIGNOFF FAIL, 25 pass (rebuilt 8 of 8, slack, lvs, ir 0.342%, gatesim, mutants); routing fails (about 150 rule markers: corner spacing and end-of-line on M2 to M5), drc fails (10 M4.S.2, 2 M5.S.2 in 56 of 280 windows), electrical and clocks fail only on stale pending rows (nothing over: clock slew 58.6 ps at TT); setup +8.3 ps SS, hold +8.2 ps FF, port skew 28.6 ps, power 47.96 mW",views of slice_eco_15d,45789,0.0083,,0.0082,,,,b793e29

@@ -161,6 +161,26 @@ Its second pass took 88 min and left 2,495 violations: the shorts fell from 987 
 In its third pass the router stopped with DRT-1231 on ``u_lease.g_written[9].last_value[22]`` SE (net ``fanout_tree_0_0_319_net``), a pin that pin access had passed; the stage wrote the net out, and ``eco_attempts.sh`` started a second session with it off its wires, which was in its first pass when the session's runs ended.
 So no database came of it, and the edits stand unmeasured by sign-off.
 
+The held-wire ECO route
+-----------------------
+
+The router has no incremental mode: on a routed database its passes sweep the whole die, and it may lay the kept nets again (top_eco_r7 above).
+``flow/common/eco_route.py`` (commit 5c804a2 and after; ``SLICE_ECO_HELD_ROUTE=1``, ``TOP_ECO_HELD_ROUTE=1``) routes in a session of its own after ``eco.tcl`` has made the edits, legalised them and given the touched nets global routes (``ECO_HELD_ROUTE=1`` writes that database as ``5_route_placed.odb``).
+Every routed net that the ECO did not touch is held: for the router's session it becomes a special net whose special wires copy its own shapes, with its pins taken off it and its global routes set aside, so that the router sees fixed metal and routes only the touched nets.
+Nets whose M1, M2, V1 or V2 shapes lie within 0.2 um of a new, resized or moved cell, and nets on a port of the block, are not held but routed again with the touched ones.
+After the route each held net gets its pins, global routes and plain wires back, and its wires are counted shape by shape against the count taken before: the stage fails on a difference, on an unrouted net, and on any violation in the router's report, and writes no database then.
+``make eco-route-cases`` runs four bad inputs (a touched net that still has wires, a touched cell that is not in the design, a held net whose wires change while it is held, nets left unrouted by a router that never ran), and each fails with its own message (``tests/cases/eco_route.sh``, on the routed slice, outside CI).
+
+Runs on the slice's electrical ECO (the edits of slice_eco_13d: 103 cells, 206 nets) and the top's (those of top_eco_r7: 232 cells, 433 nets):
+
+* slice_eco_15a (6 threads; pins left on the held nets): pin access 4 to 5 min; the router's passes still sweep the die (18 min for the first, 14 for the second), but with the held nets fixed they converged: 4,108, 390, 258, 17, 4, 4, then 0 violations, in 39 min. The router then crashed while writing the access points back (``dbITerm::setAccessPoint``), on the pins of the held nets, so no database came of it.
+* slice_eco_15b and top_eco_r8b: with the held nets' ports also taken off, the router crashed while reading the design (``TopLayerBTermHandler``); nets on ports are since routed again rather than held (about 650 more nets on the slice).
+* slice_eco_15c (pins off the held nets, nets on ports routed again; 1,562 nets routed again beside the 206 touched, 53,933 held): 5,589, 818, 483, 19, 4, 4, then 0 violations in seven passes, 41 min at 6 threads, and the write-back ran through; but the stage's own count then found every held net without its wires (19 shapes to 0 on the first), since the router's write-back takes the wires off every net that it read. The stage failed and wrote nothing. Held nets now keep their wires detached from the net while they are held, and get them back after (commit b793e29; the case that swaps two held nets' wires fails on the count, and the other 55,598 nets of that case came back unchanged).
+* slice_eco_15d (flow of b793e29, 6 threads, the same edits and nets as 15c): the same seven passes to 0 violations (pin access 6.5 min, first pass 15 min, second 15, the rest 11), 48,387 um and 53,230 vias on the routed nets; the 53,933 held nets came back with their wires unchanged, no net is unrouted, and the antenna check found 0 net and 0 pin violations. 49 min for the stage's route session, against more than an hour for one pass of the route in slice_eco_13d. Its database is the slice of rmc_slice_r15.
+* rmc_slice_r15, sign-off of slice_eco_15d after the final stage, the views for the top, an extraction run of its own (rmc_slice_r15_extraction) and the hand-off views (``make handoff-slice``, copied under ``views/rmc_slice``): slew, clock slew, slack, corners, LVS, gatesim, equiv, macros, power, and rebuilt (8 of 8, with the new hand-off views) pass. electrical and clocks fail only on the two pending rows for the old misses, under which nothing fails now ("remove the row"); they are removed. routing fails: about 150 router-rule markers (corner spacing on M2 to M5, end-of-line keep-out and spacing, one M3 metal spacing), each between two nets of which at least one the ECO laid, e.g. ``clknet_5_0__leaf_clk_regs`` and ``req_wdata[23]`` (a port net, routed again) on M5. drc fails at 10 M4 and 2 M5 spacing markers at the same places. The router of the held session reported none of them, so it seems not to judge those rules against the held nets' special wires (an inference from the markers, not read in the router); so the held route's output needs a pass with every net ordinary, or such a check, before sign-off; that is open.
+* top_eco_r8a (8 threads, pins left on the held nets): first pass 27 min, 3,963 violations; stopped once slice_eco_15a had shown the crash at the write-back. top_eco_r8c (as slice_eco_15c; 2,237 nets routed again beside the 433 touched, 63,373 held): first pass 5,972 violations, stopped in its second once slice_eco_15c had shown the lost wires.
+* top_eco_r8d (flow of b793e29, 8 threads; 2,237 nets routed again beside the 433 touched, 63,373 held): 5,972, 1,253, 744, 54, 13, 13, then 4 violations from the seventh pass to the router's last (64), 85 min; one held net (``_41109_``) was among the sources of the 4 markers, and the second round, with that net routed again too, was stopped in its first pass (30% after 12 min) to leave the machine to the slice's sign-off before the session's landing. No database came of it, and the 4 markers were not read: the second round's start erased the report, which each round now keeps under its own name (``5_eco_drc_roundN.rpt``).
+
 What is open
 ------------
 

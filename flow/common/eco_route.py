@@ -19,7 +19,7 @@
 #   ECO_ROUTE_OUT    database to write
 #   ECO_ROUTE_NETS   file: the touched nets, one a line
 #   ECO_ROUTE_CELLS  file: the new, resized or moved cells, one a line
-#   REPORTS_DIR      where the router's reports go (5_eco_drc.rpt, round by round)
+#   REPORTS_DIR      where the router's reports go (5_eco_drc_roundN.rpt, one a round)
 #   ECO_ROUTE_THREADS the router's threads (openroad -python takes no -threads)
 #   ECO_ROUTE_ARGS, OR_SEED, OR_K, VIA_IN_PIN_MIN_LAYER, VIA_IN_PIN_MAX_LAYER: as in eco.tcl
 #   ECO_ROUTE_CASE   held_changed: two held nets swap their wires while they are held, as a router
@@ -270,8 +270,8 @@ def main():
         if os.environ.get(variable, "") != "":
             args += [flag, os.environ[variable]]
     args += os.environ.get("ECO_ROUTE_ARGS", "").split()
-    report = os.path.join(reports, "5_eco_drc.rpt")
     count = None
+    report = None
     if os.environ.get("ECO_ROUTE_CASE", "") == "held_changed":
         # Two held nets of different shape counts swap their kept wires.
         names = sorted(held)
@@ -288,6 +288,9 @@ def main():
         count = 0
         rounds = 0
     for attempt in range(1, rounds + 1):
+        # Each round keeps its own report (top_eco_r8d's first round ended on 4 markers that the next
+        # round's start erased).
+        report = os.path.join(reports, f"5_eco_drc_round{attempt}.rpt")
         if os.path.exists(report):
             os.remove(report)
         started = time.time()
