@@ -266,6 +266,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # attempt), so the session stops instead: the net goes into ECO_UNROUTE_FILE (default
 # eco_unroute_nets.txt among the reports), for a new session that takes it in ECO_UNROUTE_NETS
 # (flow/common/eco_attempts.sh).
+source [file join [file dirname [info script]] route_violations.tcl]
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete -force $drc_report
@@ -277,30 +278,13 @@ for {set attempt 1} {[dict size $nets] > 0} {incr attempt} {
   if {!$failed} {
     break
   }
-  # The error names only its code; the pin is in the log that the flow writes from this session.
-  set text $message
   set log [file join $::env(LOG_DIR) [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ?
     $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log]
-  if {[file exists $log]} {
-    set channel [open $log]
-    append text \n [read $channel]
-    close $channel
-  }
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= $attempts || [llength $found] == 0} {
+  set stopped [stopped_pin_net $block $message $log]
+  if {$attempt >= $attempts || $stopped eq ""} {
     error "ECO: the router stopped: $message"
   }
-  # The database keeps the escapes of the netlist's names, as the router prints them.
-  set pin [lindex $found end]
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
-  }
-  if {$inst eq "NULL"} {
-    error "ECO: the router stopped on $pin, which is not in the design: $message"
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  lassign $stopped net pin
   if {[info exists ::env(ECO_ROUTE_TOUCHED)] && $::env(ECO_ROUTE_TOUCHED)} {
     set file [expr {[info exists ::env(ECO_UNROUTE_FILE)] ? $::env(ECO_UNROUTE_FILE) :
       "$::env(REPORTS_DIR)/eco_unroute_nets.txt"}]
@@ -331,7 +315,6 @@ if {![design_is_routed -verbose]} {
 # A route that ends at the router's pass limit leaves its violations in the report (2,618 in eco1 on
 # rmc_top_close, written out as if clean): the database then goes to a file of its own, and the stage
 # fails.
-source [file join [file dirname [info script]] route_violations.tcl]
 # With no touched net the router does not run (an edit of masters alone), and there is no report.
 set violations 0
 if {[dict size $nets] > 0} {

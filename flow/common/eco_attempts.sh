@@ -1,8 +1,9 @@
 #!/bin/sh
 # ECO ATTEMPTS
-# Runs an ECO stage (flow/common/eco.tcl with ECO_ROUTE_TOUCHED=1) again while its router stops on a
-# pin without an access point: each stopped session writes that pin's net into FILE, and the next
-# session takes every net in FILE off its wires from the start (ECO_UNROUTE_NETS). At most ATTEMPTS
+# Runs an ECO stage (flow/common/eco.tcl with ECO_ROUTE_TOUCHED=1, or flow/common/route_sweep.tcl)
+# again while its router stops on a pin without an access point: each stopped session writes that
+# pin's net into FILE, and the next session takes every net in FILE off its wires from the start
+# (ECO_UNROUTE_NETS). At most ATTEMPTS
 # sessions run; the stage fails when a session fails without adding a net, or after the last one.
 # Nets already in ECO_UNROUTE_NETS start the list.
 #

@@ -12,7 +12,10 @@
 # access, and so is a net on a port of the block. After the route, a held net named in a marker of the router's report is routed again in the
 # next round (at most ECO_ROUTE_ROUNDS rounds, default 3). At the end each held net loses its special
 # wires and is a signal net again, and its own wires are counted shape by shape against the count
-# taken before the route: the stage fails on any difference.
+# taken before the route: the stage fails on any difference. Its output is not the end of a route:
+# the held session's router reported no marker where sign-off found about 150 end-of-line, corner and
+# spacing markers between nets it laid and held ones (slice_eco_15d, rmc_slice_r15), so
+# flow/common/route_sweep.tcl follows it with every net ordinary (flow/common/rules.mk, eco_held_route).
 #
 # Inputs (environment):
 #   ECO_ROUTE_IN     database that eco.tcl wrote (touched nets without wires, with global routes)
@@ -24,8 +27,13 @@
 #   ECO_ROUTE_ARGS, OR_SEED, OR_K, VIA_IN_PIN_MIN_LAYER, VIA_IN_PIN_MAX_LAYER: as in eco.tcl
 #   ECO_ROUTE_CASE   held_changed: two held nets swap their wires while they are held, as a router
 #                    that touched them might leave them (tests/cases/eco_route.sh, which also runs ECO_ROUTE_ROUNDS=0)
+#   ECO_ROUTE_KEEP_MARKERS 1: markers left in the last round's report do not fail the stage; the
+#                    database is written with them, for flow/common/route_sweep.tcl, which follows and
+#                    fails on any marker that it leaves (the held session's router does not judge every
+#                    rule against held wires, so its output is never the end of a route)
 # The stage fails, and writes no ECO_ROUTE_OUT, on a missing input, an unrouted net, a changed held
-# wire or a violation left in the router's report (the database then goes to *_violations.odb).
+# wire or, unless ECO_ROUTE_KEEP_MARKERS=1, a violation left in the router's report (the database then
+# goes to *_violations.odb).
 
 import os
 import re
@@ -329,7 +337,9 @@ def main():
     tcl(design, f"check_antennas -report_file {os.path.join(reports, 'eco_antennas.log')}")
     if count is None:
         sys.exit("eco_route: the router did not run, so there is no report to judge")
-    if count > 0:
+    if count > 0 and os.environ.get("ECO_ROUTE_KEEP_MARKERS", "0") == "1":
+        log(f"the router left {count} violations ({report}); they go to the sweep with the database")
+    elif count > 0:
         design.writeDb(os.path.splitext(target)[0] + "_violations.odb")
         sys.exit(f"eco_route: the router left {count} violations ({report})")
     design.writeDb(target)
