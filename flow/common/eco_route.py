@@ -27,6 +27,7 @@
 #   ECO_ROUTE_ARGS, OR_SEED, OR_K, VIA_IN_PIN_MIN_LAYER, VIA_IN_PIN_MAX_LAYER: as in eco.tcl
 #   ECO_ROUTE_CASE   held_changed: two held nets swap their wires while they are held, as a router
 #                    that touched them might leave them (tests/cases/eco_route.sh, which also runs ECO_ROUTE_ROUNDS=0)
+#   ECO_ROUTE_UNROUTE 1: the nets in ECO_ROUTE_NETS may be routed; they lose their wires first
 #   ECO_ROUTE_KEEP_MARKERS 1: markers left in the last round's report do not fail the stage; the
 #                    database is written with them, for flow/common/route_sweep.tcl, which follows and
 #                    fails on any marker that it leaves (the held session's router does not judge every
@@ -194,6 +195,32 @@ def marker_nets(report):
     return nets, count
 
 
+def find_net(block, name):
+    """A net by its name as the netlist or a report writes it; the database keeps the escapes of a
+    flattened name's brackets (g_data\\[1\\].u_data_ram.rdata\\[53\\])."""
+    net = block.findNet(name)
+    if net is None:
+        net = block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+    return net
+
+
+def release_all(block, held):
+    """Every held net a signal net again; fails unless each has its pins and its own wires back."""
+    changed = []
+    for name, (before, kept) in held.items():
+        net = block.findNet(name)
+        release(net, kept)
+        if net.getITermCount() != len(kept[1]):
+            sys.exit(f"eco_route: held net {name} did not get its pins back")
+        wire = net.getWire()
+        after = len(wire_shapes(wire)) if wire is not None else 0
+        if after != before:
+            changed.append((name, before, after))
+    if changed:
+        sys.exit(f"eco_route: {len(changed)} held nets changed their wires, e.g. {changed[:5]}")
+    log(f"{len(held)} held nets released with their wires unchanged")
+
+
 def main():
     source = need("ECO_ROUTE_IN")
     target = need("ECO_ROUTE_OUT")
@@ -221,9 +248,28 @@ def main():
         box = inst.getBBox()
         boxes.append((box.xMin() - bloat, box.yMin() - bloat, box.xMax() + bloat, box.yMax() + bloat))
     grid = CellGrid(boxes, 2 * dbu)
+    found = {}
     for name in touched_nets:
-        if block.findNet(name) is None:
+        net = find_net(block, name)
+        if net is None:
             sys.exit(f"eco_route: no net {name} in {source}")
+        found[name] = net.getName()
+    touched_nets = set(found.values())
+    # ECO_ROUTE_UNROUTE=1: the touched nets are routed nets to lay again (the nets of sign-off's
+    # markers on a routed database); they lose their wires here and keep their global routes.
+    # A supply or special net in the list (a marker against the power grid) is not laid again.
+    if os.environ.get("ECO_ROUTE_UNROUTE", "0") == "1":
+        for name in sorted(touched_nets):
+            net = block.findNet(name)
+            if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+                log(f"net {name} is a supply or special net and keeps its wires")
+                touched_nets.discard(name)
+                continue
+            if not net.getGuides():
+                sys.exit(f"eco_route: net {name} to lay again has no global route")
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        log(f"{len(touched_nets)} routed nets lose their wires, to be laid again")
 
     if not touched_nets and not touched_cells:
         # An ECO of masters alone (eco_slice_master.tcl) leaves the router nothing to do, and nets on
@@ -316,19 +362,7 @@ def main():
         log(f"round {attempt + 1} routes again: {' '.join(freed[:20])}{' ...' if len(freed) > 20 else ''}")
 
     # The held nets are signal nets again, with their own wires unchanged.
-    changed = []
-    for name, (before, kept) in held.items():
-        net = block.findNet(name)
-        release(net, kept)
-        if net.getITermCount() != len(kept[1]):
-            sys.exit(f"eco_route: held net {name} did not get its pins back")
-        wire = net.getWire()
-        after = len(wire_shapes(wire)) if wire is not None else 0
-        if after != before:
-            changed.append((name, before, after))
-    if changed:
-        sys.exit(f"eco_route: {len(changed)} held nets changed their wires, e.g. {changed[:5]}")
-    log(f"{len(held)} held nets released with their wires unchanged")
+    release_all(block, held)
 
     routed = tcl(design, "design_is_routed -verbose")
     if routed.strip() not in ("1", "true"):

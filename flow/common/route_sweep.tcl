@@ -4,13 +4,19 @@
 #
 # In the held-wire route the kept nets are special wires, and its router left end-of-line, corner
 # and metal spacing markers where a net it laid meets a held one, markers that it did not report
-# (slice_eco_15d: 0 in its report, about 150 routing-rule and 12 DRC markers in sign-off, rmc_slice_r15).
-# Here the same database, with every net a signal net with its own wires and global route, goes
-# through the detailed router once more. On a database whose nets all have wires the router's first
-# three passes route only nets without wires (none here) and lay nothing; from the fourth it rips up
-# and lays again only the nets named in its markers, now judged against every rule. The stage fails,
-# and writes no ROUTE_SWEEP_OUT, on a missing input, an unrouted net before or after, a router that
-# stops, or a marker left in its report.
+# (slice_eco_15d: 0 in its report, 160 routing-rule markers and 12 DRC markers in sign-off,
+# rmc_slice_r15). Here the same database, with every net a signal net with its own wires and global
+# route, goes through the detailed router once more: on a database whose nets have wires its first
+# pass lays only nets without them, and later passes rip up and lay again the nets of its markers.
+# The stage fails, and writes no ROUTE_SWEEP_OUT, on a missing input, an unrouted net before or after,
+# a router that stops, or a marker left in its report.
+#
+# Measured on slice_eco_15d (slice_sweep16, 6 threads): the first pass took 52 min and 22 GB and
+# ended with 1,234 markers (307 of them M1 spacing), where sign-off's routing check of the same
+# database found 160; the second pass was at 30% after 19 min when the kernel stopped the process for
+# memory (a rule-check session of 23 GB ran beside it). So the pass is slower than a held route of
+# the markers' nets (flow/common/rules.mk, reroute_markers) and sees markers that sign-off does not;
+# it is off unless ECO_ROUTE_SWEEP=1.
 #
 # The router can stop with DRT-1231 on a pin whose net keeps wires that reach it away from every
 # access point it now finds (slice_eco_15d's sweep, 12 min into its first pass, on the scan enable of

@@ -16,7 +16,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
-.PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-eco-electrical slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
+.PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-eco-electrical slice-reroute slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
 .PHONY: slice-route-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-route-picture slice-early slice-clean
 
@@ -77,6 +77,12 @@ else
 		sh flow/common/eco_attempts.sh $(SLICE_REPORTS)/eco_unroute_nets.txt 4 \
 		$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_electrical
 endif
+
+# The nets of a sign-off run's routing markers laid again on the routed slice, the rest held
+# (reroute_markers in flow/common/rules.mk); then slice-final-again.
+SLICE_REROUTE_FROM ?= $(CURDIR)/build/signoff/rmc_slice/routing/violations.txt
+slice-reroute:
+	$(call reroute_markers,$(SLICE_RESULTS),$(SLICE_REPORTS),$(SLICE_WORK)/logs/asap7/rmc_slice/base,$(SLICE_THREADS),$(SLICE_REROUTE_FROM),)
 
 # Threshold-voltage swap on the routed slice (flow/common/vt_swap.tcl), timed with sign-off's
 # extraction of the routed layout (SLICE_SWAP_PARASITICS, from a `signoff run` on the slice); the

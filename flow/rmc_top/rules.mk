@@ -23,7 +23,7 @@ TOP_OPENROAD = openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 TOP_SLOW_LIBS = $$($(TOP_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 
 .PHONY: top-eco top-slice-abstract top-slice-same top-synth top-floorplan top-place top-cts top-grt top-route top-final top-floorplan-again top-place-again
-.PHONY: top-eco top-cts-again top-grt-again top-route-again top-drt-again top-final-again top-check top-outputs top-cases top-upf
+.PHONY: top-eco top-reroute top-cts-again top-grt-again top-route-again top-drt-again top-final-again top-check top-outputs top-cases top-upf
 .PHONY: top-grid-eco top-grid-cases top-timing top-early top-early-synth top-picture top-route-picture top-bumps
 
 # FLOW
@@ -135,6 +135,12 @@ top-eco:
 ifeq ($(TOP_ECO_HELD_ROUTE),1)
 	$(call eco_held_route,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_WORK)/logs/asap7/rmc_top/base,$(TOP_THREADS),OR_SEED=1)
 endif
+
+# The nets of routing markers (a sign-off run's routing list, or the held route's own report) laid
+# again on the routed top, the rest held (reroute_markers in flow/common/rules.mk); then top-final-again.
+TOP_REROUTE_FROM ?= $(CURDIR)/build/signoff/rmc_top/routing/violations.txt
+top-reroute:
+	$(call reroute_markers,$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_WORK)/logs/asap7/rmc_top/base,$(TOP_THREADS),$(TOP_REROUTE_FROM),OR_SEED=1)
 
 # CHECKS
 TOP_CHECK = PLACED_DB=$(TOP_RESULTS)/3_place.odb $(TOP_OPENROAD) flow/rmc_top/check_floorplan.tcl

@@ -114,7 +114,8 @@ Stages on a routed database and checks:
 | command | what it does |
 |---|---|
 | `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_DESIGN_TCL` after `eco_ports.tcl`, such as `eco_slice_master.tcl` and `eco_cell_moves.tcl`; `TOP_ECO_TIMING_TCL`, such as `eco_clock_leaf.tcl`), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (with `TOP_ECO_ROUTE_TOUCHED=1` only those, else every net); a router stopped on a pin without an access point starts a new session with that pin's net off its wires (`flow/common/eco_attempts.sh`); with `TOP_ECO_HELD_ROUTE=1` (or `SLICE_ECO_HELD_ROUTE=1` on `slice-eco-electrical`) the route runs in a session of its own (`flow/common/eco_route.py`) with every other routed net held as fixed metal, nets by the changed cells and nets on ports routed again, and each held net's wires counted back; `slice-final-again` or `top-final-again` then finishes from it |
-| `make eco-route-cases` | the bad inputs that must stop the held-wire route (`tests/cases/eco_route.sh`, on the routed slice) |
+| `make slice-reroute`, `top-reroute` | the nets of routing markers laid again on the routed database with every other net held (`reroute_markers` in `flow/common/rules.mk`: `flow/common/marker_nets.py`, then `eco_route.py` with `ECO_ROUTE_UNROUTE=1`); `SLICE_REROUTE_FROM` or `TOP_REROUTE_FROM` names sign-off's routing list (`routing/violations.txt` of a run) or a router's report; `slice-final-again` or `top-final-again` then finishes from it. `ECO_ROUTE_SWEEP=1` on the held route adds a last router pass with every net ordinary (`flow/common/route_sweep.tcl`), off by default (measured slow, see Open) |
+| `make eco-route-cases` | the bad inputs that must stop the held-wire route and the sweep, and the reading of a stopped router's pin (`tests/cases/eco_route.sh`, on the routed slice) |
 | `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; it has not finished a route (see Open) |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
