@@ -27,6 +27,8 @@
 #   ECO_ROUTE_ARGS, OR_SEED, OR_K, VIA_IN_PIN_MIN_LAYER, VIA_IN_PIN_MAX_LAYER: as in eco.tcl
 #   ECO_ROUTE_CASE   held_changed: two held nets swap their wires while they are held, as a router
 #                    that touched them might leave them (tests/cases/eco_route.sh, which also runs ECO_ROUTE_ROUNDS=0)
+#   ECO_ROUTE_PORTS  route (default): nets on ports are routed again; keep: those away from the
+#                    touched cells stay ordinary nets with their wires
 #   ECO_ROUTE_UNROUTE 1: the nets in ECO_ROUTE_NETS may be routed; they lose their wires first
 #   ECO_ROUTE_KEEP_MARKERS 1: markers left in the last round's report do not fail the stage; the
 #                    database is written with them, for flow/common/route_sweep.tcl, which follows and
@@ -285,6 +287,10 @@ def main():
     started = time.time()
     held = {}
     near = []
+    keep_ports = os.environ.get("ECO_ROUTE_PORTS", "route") == "keep"
+    if os.environ.get("ECO_ROUTE_PORTS", "route") not in ("route", "keep"):
+        sys.exit(f"eco_route: ECO_ROUTE_PORTS is route or keep, not {os.environ['ECO_ROUTE_PORTS']}")
+    kept_ports = []
     unrouted = []
     for net in block.getNets():
         if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -302,10 +308,15 @@ def main():
                 unrouted.append(name)
             continue
         shapes = wire_shapes(wire)
-        # A net on a port is routed again too: the router crashed on a port whose net had left it
+        is_near = any(shape_layers(shape) & near_layers and grid.hits(shape[-1]) for shape in shapes)
+        # A net on a port is not held: the router crashed on a port whose net had left it
         # (TopLayerBTermHandler, in the second slice run), and a port left on a special net is untried.
-        if net.getBTermCount() > 0 or any(shape_layers(shape) & near_layers and grid.hits(shape[-1])
-                                          for shape in shapes):
+        # It is routed again, or with ECO_ROUTE_PORTS=keep it stays an ordinary net with its wires,
+        # which the router lays again only where its markers name it.
+        if net.getBTermCount() > 0 and not is_near and keep_ports:
+            kept_ports.append(name)
+            continue
+        if net.getBTermCount() > 0 or is_near:
             if not net.getGuides():
                 sys.exit(f"eco_route: net {name} is to be routed again but has no global route")
             odb.dbWire_destroy(wire)
@@ -315,7 +326,7 @@ def main():
     if unrouted:
         sys.exit(f"eco_route: {len(unrouted)} nets without wires that the ECO did not touch, e.g. {unrouted[:5]}")
     log(f"{len(touched_nets)} touched nets; {len(near)} nets on ports or by {len(touched_cells)} touched cells routed again; "
-        f"{len(held)} nets held ({time.time() - started:.0f} s)")
+        f"{len(kept_ports)} nets on ports kept as routed; {len(held)} nets held ({time.time() - started:.0f} s)")
 
     args = []
     for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
