@@ -16,13 +16,13 @@ rmc_slice,core_area_um2,26416.9
 rmc_slice,die_area_um2,27136.8
 rmc_slice,excepted_endpoints,0
 rmc_slice,exceptions,2
-rmc_slice,hold_slack_ns,0.008246
+rmc_slice,hold_slack_ns,0.007661
 rmc_slice,period_ns,1.176
-rmc_slice,power_mw,47.9597
-rmc_slice,setup_slack_ns,0.008262
+rmc_slice,power_mw,47.961
+rmc_slice,setup_slack_ns,0.006885
 rmc_slice,synth_cells,50275
 rmc_slice,timed_endpoints,51354
-rmc_slice,wire_length_um,526434
+rmc_slice,wire_length_um,526489
 rmc_top,bench_cycles,8466
 rmc_top,bench_hit_stream_one_slice_pct,100
 rmc_top,bench_hit_stream_pct,100

@@ -181,6 +181,30 @@ Runs on the slice's electrical ECO (the edits of slice_eco_13d: 103 cells, 206 n
 * top_eco_r8a (8 threads, pins left on the held nets): first pass 27 min, 3,963 violations; stopped once slice_eco_15a had shown the crash at the write-back. top_eco_r8c (as slice_eco_15c; 2,237 nets routed again beside the 433 touched, 63,373 held): first pass 5,972 violations, stopped in its second once slice_eco_15c had shown the lost wires.
 * top_eco_r8d (flow of b793e29, 8 threads; 2,237 nets routed again beside the 433 touched, 63,373 held): 5,972, 1,253, 744, 54, 13, 13, then 4 violations from the seventh pass to the router's last (64), 85 min; one held net (``_41109_``) was among the sources of the 4 markers, and the second round, with that net routed again too, was stopped in its first pass (30% after 12 min) to leave the machine to the slice's sign-off before the session's landing. No database came of it, and the 4 markers were not read: the second round's start erased the report, which each round now keeps under its own name (``5_eco_drc_roundN.rpt``).
 
+The router of the held session reports none of sign-off's markers between the nets it laid and the held ones (rmc_slice_r15), though it does report some (top_eco_r9 below: end-of-line markers against the held net ``_41109_``); which rules it leaves out against special wires was not read in its source.
+Two ways to a clean route were run on slice_eco_15d's database:
+
+* slice_sweep16 (``flow/common/route_sweep.tcl``, commit 4a79a2a, 6 threads): one more router session with every net ordinary. Its first session stopped on DRT-1231 12 min into the first pass, on the scan enable of ``u_table.g_entry[0].g_sector[3].sector_data[8]``, a register beside no changed cell, whose held wires reach the pin away from every access point that the new session found; the second session, with that net (``net10050``) routed from its global route (``eco_attempts.sh``), took 52 min and 22 GB for its first pass and ended it at 1,234 markers (307 of them M1 spacing), where sign-off found 160 on the same database; its second pass was at 30% after 19 min when the kernel stopped it for memory, with a 23 GB rule-check session started beside it. The sweep is slower than the held route it follows and sees markers that sign-off does not, so it is off by default (``ECO_ROUTE_SWEEP=1``).
+* slice_reroute16 (the stage of ``make slice-reroute``, commit 4bb2064): the 146 nets named in sign-off's 160 routing markers (its 12 DRC spacing markers lie on the same spots), taken off their wires and laid again in a held session with the 641 port nets, 54,914 nets held: 1,786, 144, 81, 6, 6, then 0 violations, 24 min at 10 threads, held nets back unchanged, 0 antenna violations.
+
+On the top, top_eco_r9 ran the held route of top_eco_r8d again for one round of 10 passes, with its markers kept (commit 4a79a2a): the same pass counts (5,972, 1,253, 744, 54, 13, 13, then 4), 67 min at 8 threads; the 4 markers are M2 end-of-line spacing and keep-out between the held net ``_41109_`` and ``net16388`` at (199.52, 236.93) um.
+top_reroute_r9 (``make top-reroute`` with that report, commit 4bb2064, 4 threads) laid those two nets again with the 807 port nets, 65,234 held: 224, 57, 34, 1, 1, then 0 violations in 12 min.
+
+Sign-off of the rerouted slice:
+
+* rmc_slice_r16_rules (``--only routing,drc`` after the final stage of slice_reroute16): routing 47 markers where rmc_slice_r15 had 160 (corner spacing 14, end-of-line keep-out 27, end-of-line spacing 5, metal spacing 1 on M4). 38 of them lie between a net that the reroute laid again and another net, and 9 on port nets, which each reroute lays again; so each round of the reroute leaves fewer markers but makes new ones of the same kind where its nets meet held ones.
+* rmc_slice_r16 (``signoff run --record`` on slice_reroute16, after the final stage, the views, an extraction run of its own and the hand-off views; excerpt ``runs/signoff_slice_r16.txt``): SIGNOFF FAIL, 27 checks pass (rebuilt 8 of 8, slack, electrical, clocks, LVS, IR 0.342%, gatesim, mutants, macros); routing fails on the same 47 markers, and drc on 2 M4 spacing markers at (46.90, 156.16) um, where the routing check marks ``_06388_`` and ``net9835``; the M5 marker is gone. Setup +6.9 ps at SS, hold +7.7 ps at FF, clock slew 58.6 ps at TT, port skew 27.4 ps.
+* slice_reroute17, a trial of the next round with the nets on ports kept as ordinary routed nets (``ECO_ROUTE_PORTS=keep``, commit 78fe839): the 42 nets of rmc_slice_r16_rules' 47 markers laid again, 644 port nets kept, 55,015 held: 521, 48, 14, 3, 3, then 0 violations in 85 min at 3 threads beside two sign-off runs (the first pass, over the whole die with the kept nets read as routed nets, took 38 min). Its output was not checked by sign-off in this session and is not the slice's database.
+* The gate-level runs on slice_eco_15d's netlist with top_route_r6's (gates_s15, ``runs/gates/eco15_*.txt``): scan shift through 37 of 37 chains with ``pwr_sw_en`` at 1 in all 9,931 shift cycles, the four-state reset and the power-down of VDD_SW pass. The reroute changes no netlist.
+
+Sign-off of the top after its ECO (rmc_top_r9, ``signoff run --record -j 9`` on top_reroute_r9 after ``make top-final-again``, with the slice views of slice_reroute16; excerpt ``runs/signoff_top_r9.txt``):
+
+* The ECO's aims are met where sign-off measured them: setup passes at every corner (the pending row for -30.4 ps at SS has nothing under it), capacitance passes, VSS drop is 1.36% (2.0144% before; VDD_AON 1.43%), and the slice LEF matches the one the slices now take; port-register skew is down from 91.2 to 69.6 ps at SS, at 2 of 876 registers (``u_power_seq.pwr_sw_en`` at 0.665 ns against a mean of 0.595), and ``pwr_sw_en``'s output setup from -3.8 to -0.5 ps.
+* Hold fails where it passed before: -81.4 ps at FF at 31 endpoints (TNS -0.354 ns), -65.4 ps at TT and -33.4 ps at SS, worst the scan link from ``init_done_seen[1]`` to ``u_lease.walk_done[119]``/SI. The launch register hangs on ``clkbuf_leaf_19_clk_regs``, the leaf that the ECO moved to a nearer tree net for the port skew (clock at 0.344 ns at FF); the capture register hangs on ``clkbuf_leaf_157_clk_regs`` (0.503 ns at FF), whose input comes from ``clkbuf_4_15__f_clk_regs`` 128 um away (``clknet_4_15__leaf_clk_regs``, 192 um of wire, a net that the ECO touched). The three hold buffers already on the link are not enough; the ECO's own timing before its route read hold +5.1 ps.
+* Slew still fails at the same 3 pins (worst ``fanout_tree_0_1_49/A`` 0.4469 ns at FF, 0.4458 at SS).
+* routing fails on 147 rule markers (corner spacing 57, end-of-line keep-out 66 and spacing 19 on M2 to M5, metal spacing 5 on M4), of the kind the slice's held route left.
+* LVS failed because the top's GDS held the slice as drawn before its reroute: the top's final stage had merged slice_eco_15d's GDS while slice_reroute16's was being written.
+
 What is open
 ------------
 

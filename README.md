@@ -13,11 +13,11 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 ## Status
 
 The design is not signed off.
-The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6), and the repaired top is routed clean (top_route_r6, 0 violations) and fails sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF; record `runs/top_repairs.rst`).
+The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6); the repaired top routed clean (top_route_r6) failed sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew 91.2 ps, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF).
+Its ECO (the slices on the present LEF, two clock buffers off the rail's end, a leaf on a nearer tree net, slew, setup and hold repair), routed with every other net held (top_eco_r9) and its last 4 router markers laid again (top_reroute_r9, 0 violations in the router), now passes sign-off's setup, capacitance, VSS drop (1.36%) and slice-LEF checks, and fails hold (-81.4 ps at FF, a scan link from a register on the moved leaf), port skew (69.6 ps), 3 slew pins, `pwr_sw_en` output setup (-0.5 ps) and 147 routing-rule markers where the nets it laid meet held ones (rmc_top_r9; `runs/top_repairs.rst`).
 The rows marked "before the repairs" are of the RTL before that change (rmc_top_close, eco1).
 The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) failed sign-off's slew and clock slew (rmc_slice_r13).
-Its electrical ECO, routed by the new held-wire ECO route (slice_eco_15d, commit b793e29, 0 violations in its own router), passes sign-off's slew, clock slew, slack, LVS, gatesim and the rebuilt check with hand-off views, and fails sign-off's routing-rule check (about 150 markers) and DRC (10 M4 and 2 M5 spacing markers in the windows drawn) where the nets it laid meet the nets it held (rmc_slice_r15; `runs/top_repairs.rst`, section The held-wire ECO route).
-The top's ECO, routed the same way (top_eco_r8d), ended its first round at 4 violations and was stopped in its second at the session's landing, so it is not measured by sign-off.
+Its electrical ECO, routed with every other net held (slice_eco_15d), and a reroute of the nets of sign-off's 160 routing markers on it (slice_reroute16), pass 27 sign-off checks, slew, clock slew, slack, LVS, IR and the rebuilt check with hand-off views among them, and fail routing (47 rule markers) and DRC (2 M4 spacing markers) at places where the nets laid again meet held ones (rmc_slice_r16).
 Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
 
@@ -29,23 +29,23 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT), and its rebuilt check stopped without hand-off views; after its electrical ECO (slice_eco_15d): SIGNOFF FAIL, 25 checks pass (rebuilt, slack, lvs, ir, gatesim, mutants among them), routing (about 150 rule markers) and drc (12 spacing markers) fail where ECO-laid nets meet held ones, and electrical and clocks fail only on their two stale pending rows, since removed | rmc_slice_close; rmc_slice_r13; rmc_slice_r15 | 7d74b2a; b7f1720; b793e29 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT); after its electrical ECO and a reroute of sign-off's routing markers (slice_reroute16): SIGNOFF FAIL, 27 checks pass (rebuilt, slack, electrical, clocks, lvs, ir, gatesim, mutants among them), routing (47 rule markers, 160 before the reroute) and drc (2 M4 spacing markers, 12 before) fail where nets laid again meet held ones | rmc_slice_close; rmc_slice_r13; rmc_slice_r15; rmc_slice_r16 | 7d74b2a; b7f1720; b793e29; 4bb2064 |
 | top sign-off | SIGNOFF PASS | repaired RTL: SIGNOFF FAIL, 23 checks pass (drc 0, lvs, routing, gatesim, mutants among them); fails slack, clocks, electrical, ir, macros, rebuilt (no hand-off views of this top), levels (the slice's run fails) and record (627 excepted endpoints against 621 recorded) (`runs/signoff_top_r6.txt`); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
-| slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps | rmc_slice_tag12 | 943d997 |
-| slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps | rmc_slice_tag12 | 943d997 |
-| top setup at SS | at least 0 | repaired RTL: -30.4 ps (5 endpoints, -0.071 ns), output `pwr_sw_en` -3.8 ps; TT and FF met; before the repairs: -55.2 ps (37 endpoints) | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
-| top hold at FF | at least 0 | repaired RTL: -6.8 ps (10 endpoints, -0.026 ns), SS and TT met; before the repairs: -4.6 ps (5 endpoints) | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
+| slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps (slice_tag_12); after the ECO and reroute +6.9 / +129.2 / +184.4 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
+| slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps (slice_tag_12); after the ECO and reroute +21.7 / +16.4 / +7.7 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
+| top setup at SS | at least 0 | after the ECO: met at every corner, output `pwr_sw_en` -0.5 ps; repaired RTL before the ECO: -30.4 ps (5 endpoints, -0.071 ns), `pwr_sw_en` -3.8 ps; before the repairs: -55.2 ps (37 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
+| top hold at FF | at least 0 | after the ECO: -81.4 ps (31 endpoints, -0.354 ns), also -65.4 ps at TT and -33.4 ps at SS (a scan link from the moved leaf); repaired RTL before the ECO: -6.8 ps (10 endpoints, -0.026 ns); before the repairs: -4.6 ps (5 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
 | top after its ECO, timing groups only (not DRC clean) | at least 0; port skew 58.8 ps | setup -12.2 ps at SS (7 endpoints), +121.1 / +190.7 ps at TT / FF; hold +9.2 / +9.6 / +1.2 ps; port skew 57.7 ps at SS; no slew over 0.32 ns | rmc_top_eco_timing (eco1) | fc79e42 |
 | DRC, slice and top | clean | slice 0 (56 of 280 windows); top 0 judged markers (579 of 2,891 windows) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | LVS, slice and top | clean | traced clean (the kit has no LVS deck) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
-| slew, slice and top | 0.32 ns | slice no pin over (slice_tag_12), 23 pins at SS on slice_route_13, none over after its ECO (rmc_slice_r15, b793e29); repaired top 3 pins at TT and FF, worst 0.4426 ns at TT, none at SS, and 1 pin over the capacitance limit | rmc_slice_close; rmc_slice_r13; rmc_top_r6 | 7d74b2a; b7f1720; 61629ca |
-| clock slew at TT, slice and top | 60 ps | slice 54.8 ps (slice_tag_12), 66.5 ps on slice_route_13, 58.6 ps after its ECO; top 46.8 ps | rmc_slice_tag12; rmc_slice_r13; rmc_slice_r15; rmc_top_close | 943d997; b7f1720; b793e29; aa6e9a2 |
+| slew, slice and top | 0.32 ns | slice no pin over (slice_tag_12), 23 pins at SS on slice_route_13, none over after its ECO (rmc_slice_r15, rmc_slice_r16); top 3 pins at every corner after its ECO, worst 0.4469 ns at FF (rmc_top_r9; 3 at TT and FF before it, rmc_top_r6), and no pin over the capacitance limit (1 before) | rmc_slice_close; rmc_slice_r13; rmc_slice_r16; rmc_top_r9; rmc_top_r6 | 7d74b2a; b7f1720; 4bb2064; 4bb2064; 61629ca |
+| clock slew at TT, slice and top | 60 ps | slice 54.8 ps (slice_tag_12), 66.5 ps on slice_route_13, 58.6 ps after its ECO and reroute; top 46.8 ps | rmc_slice_tag12; rmc_slice_r13; rmc_slice_r16; rmc_top_close | 943d997; b7f1720; 4bb2064; aa6e9a2 |
 | slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
-| port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps; repaired top 91.2 ps at 4 of 876 registers (116.6 ps at 138 before the repairs) | rmc_slice_tag12; rmc_top_r6; rmc_top_close | 943d997; 61629ca; aa6e9a2 |
+| port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps (27.4 ps after its ECO and reroute); top after its ECO 69.6 ps at 2 of 876 registers, 91.2 ps at 4 before it, 116.6 ps at 138 before the repairs | rmc_slice_tag12; rmc_slice_r16; rmc_top_r9; rmc_top_r6; rmc_top_close | 943d997; 4bb2064; 4bb2064; 61629ca; aa6e9a2 |
 | top clock tree at SS (own report, extracted) | recorded | repaired top: insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock-pin slew 80.2 ps at SS (`runs/top_clocks_r6.txt`) | top_clocks_r6 (`make top-clocks` on top_route_r6 with rmc_top_r6's extraction) | fda2b4f |
-| static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% | rmc_slice_close | 7d74b2a |
-| static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | repaired top: VSS 2.0144%, VDD_AON and VDD_SW met (rmc_top_r6, 61629ca); before the repairs: VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% | rmc_top_close, rmc_slice_close | aa6e9a2 |
+| static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% (slice_tag_12); 0.342% after its ECO and reroute | rmc_slice_close; rmc_slice_r16 | 7d74b2a; 4bb2064 |
+| static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | after the ECO: VSS 1.36%, VDD_AON 1.43%, VDD_SW met (rmc_top_r9, 4bb2064); repaired top before it: VSS 2.0144% (rmc_top_r6, 61629ca); before the repairs: VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% (rmc_top_close, rmc_slice_close, aa6e9a2) | rmc_top_r9; rmc_top_r6; rmc_top_close, rmc_slice_close | 4bb2064; 61629ca; aa6e9a2 |
 | power at the workload, TT | recorded | slice 47.95 mW, top 397.2 mW with its slices | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
 | slice utilization | 52% | 52.4% | rmc_slice_tag12 | 943d997 |
 | synthesized cells (size check) | slice 72,000, top 48,000 | slice 45,789, top 46,293 | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
@@ -54,7 +54,7 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | channels between slices | at most 12 um | 5.94 um, 11.66 and 11.76 um at the edges | top_route_24 | acf9e16 |
 | flat timing across the hierarchy | met | setup -63.5 ps, hold -68.8 ps; boundary hold -14.2 ps at FF | flat_route23 | 64e5b7b |
 | flat timing, top after its ECO (not DRC clean) | met | setup -62.0 ps at slow (TNS -175.0 ps), hold -5.8 ps slow and -18.7 ps fast; boundary setup +84.5 ps, boundary hold -0.1 ps at fast (`mrsp_err[0]` into slice 7) | flat_eco1 (`runs/flat_timing_eco1.txt`) | f506d69 |
-| scan shift, four-state reset and power-down | pass | repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift, reset and power-down pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
+| scan shift, four-state reset and power-down | pass | slice after its electrical ECO with top_route_r6 (slice_eco_15d's netlist, which the reroute keeps): pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/eco15_*.txt`; the top after its ECO not run); repaired RTL, routed netlists (top_route_r6, slice_route_13): scan shift, reset and power-down pass, 37 of 37 chains, `pwr_sw_en` 1 in all 9,931 shift cycles (`runs/gates/route_r6_*.txt`); placed netlists: pass, 37 of 37 chains (on the RTL before the repair the same check fails in 2,677 of 9,929); earlier RTL: pass on top_route_close's, eco1's and slice_tag_12's netlists | gates_s15; gates_route_r6; gates_place_r6 (`runs/gates/place_r6_*.txt`); gates_close; gates_eco1 | b793e29; 61629ca; 9b62d0b; aa6e9a2; fc79e42 |
 | bench, coverage and mutants | every run passes, the draws' bars | pass (16 of 16 bench items, with the sweeps of the repairs); `make bench-probes` passes | bench_issue26; CI on 09dd500 and on 1a8c70d (a clean clone, empty HOME) | 9b62d0b; 1a8c70d |
 | read hit, port to port | at most 11 cycles | 11 | rmc_top_route24 | 8f22e7d |
 | hit stream at the host port | at least 95% | 100% | rmc_top_route24 | 8f22e7d |
@@ -76,10 +76,9 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
-- The repaired top (top_route_r6, routed clean) fails sign-off (rmc_top_r6): setup -30.4 ps at SS at 5 endpoints (`u_ingress.buffer_read_pointer` to `check_error`) and -3.8 ps at the output `pwr_sw_en`, hold -6.8 ps at FF at 10 endpoints (scan link `mrsp_rdata[41]` to `mrsp_rdata[40]`), port-register skew 91.2 ps at SS at 4 registers, slew at 3 pins and capacitance at 1 pin at TT and FF, VSS drop 2.0144% against 2%, and the slice LEF that sign-off reads (slice_route_13's) differs from the committed views the top was laid out on in 12 implant and threshold-layer obstructions. Causes read: the four late port registers hang on a leaf 120 um from its tree driver, and the VSS peak lies at a row's end under two clock buffers, 10 um from the rail's last via. The top's ECO (top_eco_r7: the slices on the present LEF, the two buffers moved, the leaf on a nearer tree net, slew, setup and hold repair) read setup +10.0 ps and hold +5.1 ps on its own parasitics before the route, and did not finish its route (4,436 violations after a first pass of 76 min at 8 threads, 2,495 after the second, with the M1 and M2 spacing markers nearly unchanged); the route of a few hundred nets works through the whole die. Flat timing has not run on it.
-- The slice after its electrical ECO (slice_eco_15d) fails sign-off's routing-rule check (rmc_slice_r15): about 150 corner-spacing and end-of-line markers on M2 to M5 between nets that the held-wire route laid and nets it held, which the router in that session reported none of (it seems not to judge them against special wires), and 12 DRC spacing markers at the same places; the held route needs a final pass in which every net is an ordinary net, or a check of those rules against the held wires, before its output can be signed off. Its slew and clock slew now pass, and the two pending rows for them are gone.
-- The top's held-wire ECO route (top_eco_r8d, 85 min for its first round at 8 threads) ended its first round at 4 markers, one of them on a held net; the second round, which routes that net again, was stopped at the session's landing. The same routing-rule weakness as the slice's would apply to its output.
-- Before the ECO: the rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) fails sign-off's slew, 23 pins over 0.32 ns at SS (worst 0.3876 ns at `_69409_/B1`, one net of 54 loads), and clock slew, 66.5 ps at TT at 2 of 8,022 clock pins on leaf `clkbuf_leaf_225_clk_regs`, which also drives two tag SRAM clocks (run rmc_slice_r13, listed in `signoff/pending`); its hand-off views were not built, so its rebuilt check stopped. The electrical ECO for it (`make slice-eco-electrical`: larger clock leaf drivers, a slew buffer, hold buffers) has not finished a route: its 0-violation routes in slice_eco_13b and 13c were made after the stopped router had taken the other nets' wires off (read in 13c), which the stage now prevents by starting a new session (`flow/common/eco_attempts.sh`); slice_eco_13d, with the other wires kept, was stopped for want of memory (23.5 GB at 4 threads beside the top's route). It is not in `make signoff`.
+- The top after its ECO (top_eco_r9 with top_reroute_r9, run rmc_top_r9) fails sign-off's hold: -81.4 ps at FF at 31 endpoints (-33.4 ps at SS, -65.4 ps at TT), worst the scan link `init_done_seen[1]` to `u_lease.walk_done[119]`/SI, whose launch register sits on the leaf that the ECO moved to a nearer tree net (clock at 0.344 ns at FF) and whose capture register on `clkbuf_leaf_157_clk_regs` (0.503 ns, 128 um from its tree driver); the ECO's own timing before the route read hold +5.1 ps. Also open there: port skew 69.6 ps at SS at 2 of 876 registers (91.2 before), 3 slew pins (worst `fanout_tree_0_1_49/A` 0.4469 ns at FF; the net has not been read), `pwr_sw_en` output setup -0.5 ps, and 147 routing-rule markers (corner spacing and end-of-line on M2 to M5, 5 metal spacing on M4) of the same kind as the slice's. Its first LVS run compared a top GDS that held the slice before its reroute. Flat timing has not run on it.
+- The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A trial that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`) is in the records. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice is therefore not signed off on this machine, and the top's levels check needs a passing slice run.
+- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) failed sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) before its electrical ECO (rmc_slice_r13); the ECO (`make slice-eco-electrical SLICE_ECO_HELD_ROUTE=1`) and the reroute of sign-off's markers (`make slice-reroute`) mend both (rmc_slice_r15, rmc_slice_r16), but neither stage is in `make signoff`, which therefore rebuilds the slice of slice_route_13.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
