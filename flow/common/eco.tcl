@@ -252,12 +252,8 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 
 # The router takes the flow's own arguments (seed, via-in-pin layers, process node); its layers come
 # from the database, as in the flow.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+source [file join [file dirname [info script]] route_violations.tcl]
+set route_args [router_args]
 # The router can stop with DRT-1231 on a pin that its neighbours' kept wires leave without an access
 # point, on a net that the ECO did not touch (top_eco_13, ten minutes into its first pass). That net
 # then loses its wires too, gets a global route, and the router starts again, at most
@@ -266,7 +262,6 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # attempt), so the session stops instead: the net goes into ECO_UNROUTE_FILE (default
 # eco_unroute_nets.txt among the reports), for a new session that takes it in ECO_UNROUTE_NETS
 # (flow/common/eco_attempts.sh).
-source [file join [file dirname [info script]] route_violations.tcl]
 set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 4}]
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 file delete -force $drc_report

@@ -95,21 +95,7 @@ if {[llength $unrouted] > 0} {
   error "route sweep: [llength $unrouted] nets have no wires before the pass, e.g. [lrange $unrouted 0 4]"
 }
 
-proc append_env_var {list_name var prefix has_arg} {
-  upvar $list_name list
-  if {[info exists ::env($var)] && $::env($var) ne ""} {
-    lappend list $prefix
-    if {$has_arg} {
-      lappend list $::env($var)
-    }
-  }
-}
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_args [router_args]
 if {[info exists ::env(ROUTE_SWEEP_ARGS)]} {
   lappend route_args {*}$::env(ROUTE_SWEEP_ARGS)
 }

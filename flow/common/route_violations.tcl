@@ -42,6 +42,19 @@ proc stopped_pin_net {block message log} {
   return [list [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] $pin]
 }
 
+# The detailed router's arguments from the flow's environment (process node, seed, via-in-pin
+# layers), as the flow passes them; its layers come from the database.
+proc router_args {} {
+  set args {}
+  foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+                      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($var)] && $::env($var) ne ""} {
+      lappend args $flag $::env($var)
+    }
+  }
+  return $args
+}
+
 # tclsh flow/common/route_violations.tcl REPORT: prints the count, exits 1 when it is not 0.
 if {[info exists ::argv0] && [file tail $::argv0] eq "route_violations.tcl"} {
   set count [route_violations [lindex $::argv 0]]
