@@ -23,28 +23,28 @@ rmc_slice,setup_slack_ns,0.006885
 rmc_slice,synth_cells,50275
 rmc_slice,timed_endpoints,51354
 rmc_slice,wire_length_um,526489
-rmc_top,bench_cycles,8466
+rmc_top,bench_cycles,8405
 rmc_top,bench_hit_stream_one_slice_pct,100
 rmc_top,bench_hit_stream_pct,100
 rmc_top,bench_hit_stream_responses,1280
 rmc_top,bench_mem_beats_per_100_cycles,98
-rmc_top,bench_peak_end_ns,7622
-rmc_top,bench_peak_start_ns,7019
+rmc_top,bench_peak_end_ns,7559
+rmc_top,bench_peak_start_ns,6957
 rmc_top,bench_peak_table_occupancy,8
 rmc_top,bench_read_hit_latency_idle_cycles,11
 rmc_top,bench_read_hit_latency_max_cycles,11
 rmc_top,bench_victim_reread_next_cycle,5
 rmc_top,bench_victim_rewrite_next_cycle,4
-rmc_top,cell_area_um2,12056.5
+rmc_top,cell_area_um2,12159.4
 rmc_top,core_area_um2,283886
 rmc_top,die_area_um2,286202
-rmc_top,excepted_endpoints,621
+rmc_top,excepted_endpoints,627
 rmc_top,exceptions,14
-rmc_top,hold_slack_ns,-0.004552
+rmc_top,hold_slack_ns,-0.081375
 rmc_top,max_delays_ns,1.176
 rmc_top,period_ns,1.176
-rmc_top,power_mw,397.211
-rmc_top,setup_slack_ns,-0.05517
-rmc_top,synth_cells,49736
-rmc_top,timed_endpoints,122753
-rmc_top,wire_length_um,1.12949e+06
+rmc_top,power_mw,14.0775
+rmc_top,setup_slack_ns,-0.000528
+rmc_top,synth_cells,49986
+rmc_top,timed_endpoints,122778
+rmc_top,wire_length_um,1.13958e+06

@@ -204,15 +204,18 @@ Sign-off of the top after its ECO (rmc_top_r9, ``signoff run --record -j 9`` on 
 * Slew still fails at the same 3 pins (worst ``fanout_tree_0_1_49/A`` 0.4469 ns at FF, 0.4458 at SS).
 * routing fails on 147 rule markers (corner spacing 57, end-of-line keep-out 66 and spacing 19 on M2 to M5, metal spacing 5 on M4), of the kind the slice's held route left.
 * LVS failed because the top's GDS held the slice as drawn before its reroute: the top's final stage had merged slice_eco_15d's GDS while slice_reroute16's was being written.
+* drc fails on 34 M4 spacing, 3 M2 corner-to-corner and 2 M5 spacing markers in the 579 windows drawn, at places the routing check also marks (e.g. (186.37, 236.36) um, ``_40975_`` and ``fanout_tree_0_0_558_net``), and on the slice cell drawn as before its reroute.
+* After ``make top-final-again`` merged slice_reroute16's GDS, LVS alone passes (rmc_top_r9_lvs, 7 of 7).
+* rebuilt stopped: no hand-off views of this top were built (``make handoff-top`` needs an extraction run first); levels fails since the slice has no passing run. 20 checks pass, among them setup, clock slew (34.3 ps at TT), gatesim, equiv, mutants, crossings and the SDC checks; the figures went to ``runs/signoff.csv`` (``--record``).
 
 What is open
 ------------
 
 * ``func`` timing after the hold repair was not measured in the stage, which reports the flow's mode there (setup -46.1 ps).
   Two timings of the written database outside the stage (from its guides, and from a fresh global route without the stage's routing set-up) did not reproduce the stage's own figures and are not used.
-* The routed top fails sign-off on setup, hold, port skew, slew, capacitance, VSS drop and the slice LEF (above); its ECO (top_eco_r7) did not finish its route, so none of its edits has been measured by sign-off. Flat timing has not run on it.
-  The clock report on it with rmc_top_r6's extraction (``make top-clocks``, ``runs/top_clocks_r6.txt``): ``clk`` at SS, insertion 340.2 to 724.6 ps (mean 624.0), skew 169.1 ps among flops; ``hclk`` 6.5 ps.
-* The ECO's route works through the whole die even for a few hundred nets (76 min for the top's first pass at 8 threads), so each ECO costs a route pass or more; cells that only change threshold voltage keep their footprint and pins, yet their nets are routed again (42 of the 232 cells in top_eco_r7).
+* The top after its ECO (rmc_top_r9) fails hold by up to -81.4 ps at FF, worst on a scan link from a register on the leaf that the ECO moved, port skew (69.6 ps), slew at 3 pins, ``pwr_sw_en`` output setup (-0.5 ps), and the routing-rule and DRC markers of the held-wire route; a hold repair on the links and another reroute of the markers' nets come next. Flat timing and the gate-level runs have not run on its netlist.
+  The clock report on top_route_r6 with rmc_top_r6's extraction (``make top-clocks``, ``runs/top_clocks_r6.txt``): ``clk`` at SS, insertion 340.2 to 724.6 ps (mean 624.0), skew 169.1 ps among flops; ``hclk`` 6.5 ps.
+* The held-wire route still spends its first pass over the whole die (36 min at the top in top_eco_r8d, 15 min at the slice in slice_eco_15d), and each reroute of sign-off's markers lays the port nets again (641 at the slice, 807 at the top) unless ``ECO_ROUTE_PORTS=keep``; cells that only change threshold voltage keep their footprint and pins, yet their nets are routed again (42 of the 232 cells in top_eco_r7).
 * The slice's ECO needs about 23 GB at 4 threads, so it can't run beside the top's route on this machine.
 * The hold repair keeps working on a scan link whose launch is setup-critical: it took 700 passes to clear ``u_ingress.spine_wdata[68]`` SI.
-* ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output misses setup by 3.8 ps at SS on the routed top (rmc_top_r6).
+* ``pwr_sw_en`` now passes a NAND with ``test_mode`` after its register, and its output misses setup by 3.8 ps at SS on the routed top (rmc_top_r6), by 0.5 ps after the ECO (rmc_top_r9).

@@ -14,7 +14,7 @@ The review table is [doc/design_review.rst](doc/design_review.rst), the protocol
 
 The design is not signed off.
 The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6); the repaired top routed clean (top_route_r6) failed sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew 91.2 ps, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF).
-Its ECO (the slices on the present LEF, two clock buffers off the rail's end, a leaf on a nearer tree net, slew, setup and hold repair), routed with every other net held (top_eco_r9) and its last 4 router markers laid again (top_reroute_r9, 0 violations in the router), now passes sign-off's setup, capacitance, VSS drop (1.36%) and slice-LEF checks, and fails hold (-81.4 ps at FF, a scan link from a register on the moved leaf), port skew (69.6 ps), 3 slew pins, `pwr_sw_en` output setup (-0.5 ps) and 147 routing-rule markers where the nets it laid meet held ones (rmc_top_r9; `runs/top_repairs.rst`).
+Its ECO (the slices on the present LEF, two clock buffers off the rail's end, a leaf on a nearer tree net, slew, setup and hold repair), routed with every other net held (top_eco_r9) and its last 4 router markers laid again (top_reroute_r9, 0 violations in the router), now passes sign-off's setup, capacitance, VSS drop (1.36%) and slice-LEF checks, and fails hold (-81.4 ps at FF, a scan link from a register on the moved leaf), port skew (69.6 ps), 3 slew pins, `pwr_sw_en` output setup (-0.5 ps), 147 routing-rule markers and 39 DRC spacing markers where the nets it laid meet held ones (rmc_top_r9, with LVS passing once the slice's new GDS was merged, rmc_top_r9_lvs; `runs/top_repairs.rst`).
 The rows marked "before the repairs" are of the RTL before that change (rmc_top_close, eco1).
 The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) failed sign-off's slew and clock slew (rmc_slice_r13).
 Its electrical ECO, routed with every other net held (slice_eco_15d), and a reroute of the nets of sign-off's 160 routing markers on it (slice_reroute16), pass 27 sign-off checks, slew, clock slew, slack, LVS, IR and the rebuilt check with hand-off views among them, and fail routing (47 rule markers) and DRC (2 M4 spacing markers) at places where the nets laid again meet held ones (rmc_slice_r16).
@@ -30,17 +30,17 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT); after its electrical ECO and a reroute of sign-off's routing markers (slice_reroute16): SIGNOFF FAIL, 27 checks pass (rebuilt, slack, electrical, clocks, lvs, ir, gatesim, mutants among them), routing (47 rule markers, 160 before the reroute) and drc (2 M4 spacing markers, 12 before) fail where nets laid again meet held ones | rmc_slice_close; rmc_slice_r13; rmc_slice_r15; rmc_slice_r16 | 7d74b2a; b7f1720; b793e29; 4bb2064 |
-| top sign-off | SIGNOFF PASS | repaired RTL: SIGNOFF FAIL, 23 checks pass (drc 0, lvs, routing, gatesim, mutants among them); fails slack, clocks, electrical, ir, macros, rebuilt (no hand-off views of this top), levels (the slice's run fails) and record (627 excepted endpoints against 621 recorded) (`runs/signoff_top_r6.txt`); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r6; rmc_top_close | 61629ca; aa6e9a2 |
+| top sign-off | SIGNOFF PASS | after its ECO (top_reroute_r9): SIGNOFF FAIL, 20 checks pass (setup, clock slew, capacitance, VSS drop and the slice LEF among them, the last three failing only on their stale pending rows); fails hold, port skew, slew, `pwr_sw_en` output setup, routing (147 rule markers), drc (39 spacing markers, and the slice cell drawn as before its reroute), lvs (the same cell; LVS passes on the top's GDS merged again, rmc_top_r9_lvs), rebuilt (no hand-off views of this top) and levels (no passing slice run) (`runs/signoff_top_r9.txt`); repaired RTL before the ECO: SIGNOFF FAIL, 23 checks pass (rmc_top_r6); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r9; rmc_top_r9_lvs; rmc_top_r6; rmc_top_close | 4bb2064; 882e789; 61629ca; aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
 | slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps (slice_tag_12); after the ECO and reroute +6.9 / +129.2 / +184.4 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
 | slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps (slice_tag_12); after the ECO and reroute +21.7 / +16.4 / +7.7 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
 | top setup at SS | at least 0 | after the ECO: met at every corner, output `pwr_sw_en` -0.5 ps; repaired RTL before the ECO: -30.4 ps (5 endpoints, -0.071 ns), `pwr_sw_en` -3.8 ps; before the repairs: -55.2 ps (37 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
 | top hold at FF | at least 0 | after the ECO: -81.4 ps (31 endpoints, -0.354 ns), also -65.4 ps at TT and -33.4 ps at SS (a scan link from the moved leaf); repaired RTL before the ECO: -6.8 ps (10 endpoints, -0.026 ns); before the repairs: -4.6 ps (5 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
 | top after its ECO, timing groups only (not DRC clean) | at least 0; port skew 58.8 ps | setup -12.2 ps at SS (7 endpoints), +121.1 / +190.7 ps at TT / FF; hold +9.2 / +9.6 / +1.2 ps; port skew 57.7 ps at SS; no slew over 0.32 ns | rmc_top_eco_timing (eco1) | fc79e42 |
-| DRC, slice and top | clean | slice 0 (56 of 280 windows); top 0 judged markers (579 of 2,891 windows) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
-| LVS, slice and top | clean | traced clean (the kit has no LVS deck) | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
+| DRC, slice and top | clean | slice 0 on slice_tag_12 (56 of 280 windows), 2 M4 spacing markers after its ECO and reroute; top 0 judged markers before its ECO (579 of 2,891 windows, rmc_top_close), 39 spacing markers after it (34 M4.S.2, 3 M2.S.6, 2 M5.S.2) | rmc_slice_close; rmc_slice_r16; rmc_top_close; rmc_top_r9 | 7d74b2a; 4bb2064; aa6e9a2; 4bb2064 |
+| LVS, slice and top | clean | traced clean (the kit has no LVS deck): slice after its ECO and reroute, top after its ECO with the slice's GDS merged again | rmc_slice_r16; rmc_top_r9_lvs; rmc_slice_close; rmc_top_close | 4bb2064; 882e789; 7d74b2a; aa6e9a2 |
 | slew, slice and top | 0.32 ns | slice no pin over (slice_tag_12), 23 pins at SS on slice_route_13, none over after its ECO (rmc_slice_r15, rmc_slice_r16); top 3 pins at every corner after its ECO, worst 0.4469 ns at FF (rmc_top_r9; 3 at TT and FF before it, rmc_top_r6), and no pin over the capacitance limit (1 before) | rmc_slice_close; rmc_slice_r13; rmc_slice_r16; rmc_top_r9; rmc_top_r6 | 7d74b2a; b7f1720; 4bb2064; 4bb2064; 61629ca |
-| clock slew at TT, slice and top | 60 ps | slice 54.8 ps (slice_tag_12), 66.5 ps on slice_route_13, 58.6 ps after its ECO and reroute; top 46.8 ps | rmc_slice_tag12; rmc_slice_r13; rmc_slice_r16; rmc_top_close | 943d997; b7f1720; 4bb2064; aa6e9a2 |
+| clock slew at TT, slice and top | 60 ps | slice 54.8 ps (slice_tag_12), 66.5 ps on slice_route_13, 58.6 ps after its ECO and reroute; top 46.8 ps before its ECO, 34.3 ps after it | rmc_slice_tag12; rmc_slice_r13; rmc_slice_r16; rmc_top_close; rmc_top_r9 | 943d997; b7f1720; 4bb2064; aa6e9a2; 4bb2064 |
 | slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
 | port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps (27.4 ps after its ECO and reroute); top after its ECO 69.6 ps at 2 of 876 registers, 91.2 ps at 4 before it, 116.6 ps at 138 before the repairs | rmc_slice_tag12; rmc_slice_r16; rmc_top_r9; rmc_top_r6; rmc_top_close | 943d997; 4bb2064; 4bb2064; 61629ca; aa6e9a2 |
 | top clock tree at SS (own report, extracted) | recorded | repaired top: insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock-pin slew 80.2 ps at SS (`runs/top_clocks_r6.txt`) | top_clocks_r6 (`make top-clocks` on top_route_r6 with rmc_top_r6's extraction) | fda2b4f |
