@@ -5,7 +5,7 @@ Eight identical cache slices (`rmc_slice`, four ways by 64 sets, 8 SRAMs each) a
 They sit in two rows of four around an always-on spine (`rmc_top`, VDD_AON), which checks every host request against 16 lease regions, steers it to a slice by line address, returns the responses through an eight-way arbiter and merges misses and writebacks onto one 128-bit port to the transport engine.
 The block is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and our own Tcl.
 
-<img src="runs/top_route.png" width="400" alt="routed top (top_route_close): eight slices around the spine, the sensor keep-out on the spine, and the north and south port nets down the edge strips">
+<img src="runs/top_route.png" width="400" alt="routed top after its ECO (top_reroute_r9, make top-route-picture): eight slices around the spine, the sensor keep-out on the spine, and the north and south port nets down the edge strips">
 
 The specification is [doc/spec.rst](doc/spec.rst), and the ports and registers are in [doc/interface.rst](doc/interface.rst).
 The review table is [doc/design_review.rst](doc/design_review.rst), the protocol models are in [doc/protocol_models.rst](doc/protocol_models.rst), and [doc/integration.rst](doc/integration.rst) has the notes for chip integration.
