@@ -194,7 +194,7 @@ Sign-off of the rerouted slice:
 
 * rmc_slice_r16_rules (``--only routing,drc`` after the final stage of slice_reroute16): routing 47 markers where rmc_slice_r15 had 160 (corner spacing 14, end-of-line keep-out 27, end-of-line spacing 5, metal spacing 1 on M4). 38 of them lie between a net that the reroute laid again and another net, and 9 on port nets, which each reroute lays again; so each round of the reroute leaves fewer markers but makes new ones of the same kind where its nets meet held ones.
 * rmc_slice_r16 (``signoff run --record`` on slice_reroute16, after the final stage, the views, an extraction run of its own and the hand-off views; excerpt ``runs/signoff_slice_r16.txt``): SIGNOFF FAIL, 27 checks pass (rebuilt 8 of 8, slack, electrical, clocks, LVS, IR 0.342%, gatesim, mutants, macros); routing fails on the same 47 markers, and drc on 2 M4 spacing markers at (46.90, 156.16) um, where the routing check marks ``_06388_`` and ``net9835``; the M5 marker is gone. Setup +6.9 ps at SS, hold +7.7 ps at FF, clock slew 58.6 ps at TT, port skew 27.4 ps.
-* slice_reroute17, a trial of the next round with the nets on ports kept as ordinary routed nets (``ECO_ROUTE_PORTS=keep``, commit 78fe839): the 42 nets of rmc_slice_r16_rules' 47 markers laid again, 644 port nets kept, 55,015 held: 521, 48, 14, 3, 3, then 0 violations in 85 min at 3 threads beside two sign-off runs (the first pass, over the whole die with the kept nets read as routed nets, took 38 min). Its output was not checked by sign-off in this session and is not the slice's database.
+* slice_reroute17, a trial of the next round with the nets on ports kept as ordinary routed nets (``ECO_ROUTE_PORTS=keep``, commit 78fe839): the 42 nets of rmc_slice_r16_rules' 47 markers laid again, 644 port nets kept, 55,015 held: 521, 48, 14, 3, 3, then 0 violations in 85 min at 3 threads beside two sign-off runs (the first pass, over the whole die with the kept nets read as routed nets, took 38 min). After its final stage, sign-off's routing check alone (rmc_slice_r17_routing) finds 5 markers at 2 places (corner spacing on M2 at (25.75, 53.36) um; end-of-line keep-out and spacing on M4 between ``net14040`` and ``net7536`` at (73.49, 150.15) um), where slice_reroute16 had 47: keeping the port nets stops each round from making new markers on them. Its drc and the other checks were not run, so it is not the slice of any full sign-off run; the build folder holds it, with slice_reroute16's results kept beside it (``5_route_r16.odb``, ``6_final_r16.*``).
 * The gate-level runs on slice_eco_15d's netlist with top_route_r6's (gates_s15, ``runs/gates/eco15_*.txt``): scan shift through 37 of 37 chains with ``pwr_sw_en`` at 1 in all 9,931 shift cycles, the four-state reset and the power-down of VDD_SW pass. The reroute changes no netlist.
 
 Sign-off of the top after its ECO (rmc_top_r9, ``signoff run --record -j 9`` on top_reroute_r9 after ``make top-final-again``, with the slice views of slice_reroute16; excerpt ``runs/signoff_top_r9.txt``):

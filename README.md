@@ -77,7 +77,7 @@ Closed:
 Open, largest first (the list with figures is `signoff/pending`):
 
 - The top after its ECO (top_eco_r9 with top_reroute_r9, run rmc_top_r9) fails sign-off's hold: -81.4 ps at FF at 31 endpoints (-33.4 ps at SS, -65.4 ps at TT), worst the scan link `init_done_seen[1]` to `u_lease.walk_done[119]`/SI, whose launch register sits on the leaf that the ECO moved to a nearer tree net (clock at 0.344 ns at FF) and whose capture register on `clkbuf_leaf_157_clk_regs` (0.503 ns, 128 um from its tree driver); the ECO's own timing before the route read hold +5.1 ps. Also open there: port skew 69.6 ps at SS at 2 of 876 registers (91.2 before), 3 slew pins (worst `fanout_tree_0_1_49/A` 0.4469 ns at FF; the net has not been read), `pwr_sw_en` output setup -0.5 ps, and 147 routing-rule markers (corner spacing and end-of-line on M2 to M5, 5 metal spacing on M4) of the same kind as the slice's. Its first LVS run compared a top GDS that held the slice before its reroute. Flat timing has not run on it.
-- The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A trial that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`) is in the records. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice is therefore not signed off on this machine, and the top's levels check needs a passing slice run.
+- The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A next round that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`, slice_reroute17) left 5 routing markers at 2 places by sign-off's routing check alone (rmc_slice_r17_routing); its drc and full sign-off have not run. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice is therefore not signed off on this machine, and the top's levels check needs a passing slice run.
 - The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) failed sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) before its electrical ECO (rmc_slice_r13); the ECO (`make slice-eco-electrical SLICE_ECO_HELD_ROUTE=1`) and the reroute of sign-off's markers (`make slice-reroute`) mend both (rmc_slice_r15, rmc_slice_r16), but neither stage is in `make signoff`, which therefore rebuilds the slice of slice_route_13.
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
