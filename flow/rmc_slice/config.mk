@@ -89,6 +89,12 @@ export CLOCK_LEAF_SPAN       ?= 30
 
 # ROUTING
 export SKIP_REPORT_METRICS    = 1
+# Clock leaves and signal nets that the stock repair leaves near the limits are mended on the global
+# route's estimates, before detailed routing (flow/rmc_slice/grt_electrical.tcl).
+export POST_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/grt_electrical.tcl
+export GRT_CLOCK_SLEW        ?= 0.070
+export GRT_SLEW_MARGIN       ?= 20
+export GRT_ELECTRICAL_REPORT ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # GDS
