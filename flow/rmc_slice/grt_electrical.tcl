@@ -24,8 +24,9 @@
 # global route's estimate of that leaf is within 4% of the extraction, and 0.070 ns at the slow
 # corner is about 53 ps at TT.
 #
-# With GRT_ELECTRICAL_REPORT=1 nothing is changed: it only reports. Run on its own (make
-# slice-grt-report), it reads 5_1_grt.odb and its guides in the flow's environment.
+# With GRT_ELECTRICAL_REPORT=1 nothing is changed: it only reports (make slice-grt-again
+# GRT_ELECTRICAL_REPORT=1 runs the global route alone with it). It runs only inside the global-route
+# step, whose routes the estimates read: the guides file alone gives none (GRT-0008).
 
 proc grt_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -35,13 +36,7 @@ proc grt_env {name default} {
 }
 
 if {[[ord::get_db] getChip] eq "NULL"} {
-  # On its own: the global-routed database, with its guides as the routes that the estimates read.
-  source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 5_1_grt.odb 5_1_grt.sdc
-  read_guides $::env(RESULTS_DIR)/route.guide
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-  set ::env(GRT_ELECTRICAL_REPORT) 1
+  error "grt_electrical: no design is loaded; this is the global-route step's POST_GLOBAL_ROUTE_TCL"
 }
 
 set ::grt_clock_slew [grt_env GRT_CLOCK_SLEW 0.0]
@@ -178,6 +173,7 @@ proc grt_legalise_and_route {{started 0}} {
 
 grt_report before
 if {$::grt_report_only} {
+  utl::info FLW 281 "GRT electrical: report only (GRT_ELECTRICAL_REPORT=1), nothing changed."
   return
 }
 

@@ -17,7 +17,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_OPENROAD = openroad -no_init -no_splash -exit -threads $(SLICE_THREADS)
 
 .PHONY: slice-tag-vias slice-tag-cases slice-vt-swap slice-eco slice-eco-electrical slice-reroute slice-synth slice-floorplan slice-gp slice-place slice-cts slice-route slice-final slice-cts-again
-.PHONY: slice-route-again slice-grt-again slice-grt-report slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
+.PHONY: slice-route-again slice-grt-again slice-final-again slice-abstract slice-cts-views slice-views slice-check slice-check-cases
 .PHONY: slice-targets slice-targets-cases slice-cells slice-timing slice-picture slice-route-picture slice-early slice-clean
 
 # FLOW
@@ -51,14 +51,12 @@ slice-cts-again:
 slice-route-again:
 	$(SLICE_ORFS) do-route
 
-# The global route alone, from the clock tree (its POST_GLOBAL_ROUTE_TCL included), and the report of
-# flow/rmc_slice/grt_electrical.tcl on its result: the worst clock leaves and signal pins by the global
-# route's estimates; GRT_REPORT_PINS names pins to print as well.
+# The global route alone, from the clock tree, with its POST_GLOBAL_ROUTE_TCL
+# (flow/rmc_slice/grt_electrical.tcl); with GRT_ELECTRICAL_REPORT=1 that hook only reports the worst
+# clock leaves and signal pins on the global route's estimates, and GRT_REPORT_PINS names pins to
+# print as well.
 slice-grt-again:
 	$(SLICE_ORFS) do-5_1_grt
-
-slice-grt-report:
-	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rmc_slice/grt_electrical.tcl RUN_LOG_NAME_STEM=5_1_grt_report
 
 slice-final-again:
 	$(SLICE_ORFS) do-finish do-gds
