@@ -93,6 +93,7 @@ export SKIP_REPORT_METRICS    = 1
 # route's estimates, before detailed routing (flow/rmc_slice/grt_electrical.tcl).
 export POST_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/grt_electrical.tcl
 export GRT_CLOCK_SLEW        ?= 0.070
+export GRT_CLOCK_STEPS       ?= 1
 export GRT_SLEW_MARGIN       ?= 20
 export GRT_ELECTRICAL_REPORT ?= 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -12,7 +12,9 @@
 # router lays every wire:
 #   1. A clock leaf whose register or memory clock pins read over GRT_CLOCK_SLEW (ns, the worst
 #      corner loaded) gets the next larger clock buffer of its own threshold voltage (BUFx12 ->
-#      BUFx16f -> BUFx24), and is timed and sized again, at most twice.
+#      BUFx16f -> BUFx24), and is timed and sized again, GRT_CLOCK_STEPS times at most. The slice
+#      takes one step: with two, clkbuf_leaf_225 went on to BUFx24 (0.0760 to 0.0672 ns here), and
+#      sign-off's VSS drop at that buffer read 0.405% against the slice's 0.4% (run rmc_slice_37).
 #   2. repair_design again, with GRT_SLEW_MARGIN percent of margin on slew and capacitance.
 #   3. If either changed a cell: legalisation and the incremental global route, setup and hold repair
 #      with the flow's margins and without buffer removal (the sized leaves clock their registers
@@ -41,6 +43,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
 
 set ::grt_clock_slew [grt_env GRT_CLOCK_SLEW 0.0]
 set ::grt_slew_margin [grt_env GRT_SLEW_MARGIN 0]
+set ::grt_clock_steps [grt_env GRT_CLOCK_STEPS 1]
 set ::grt_report_only [grt_env GRT_ELECTRICAL_REPORT 0]
 set ::grt_report_count [grt_env GRT_REPORT_COUNT 12]
 set ::grt_next_buffer {BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
@@ -159,8 +162,8 @@ proc grt_report {label} {
 
 # Legalisation and the incremental global route, then new estimates. An edit made through odb (the
 # leaf sizing) leaves the estimator with nets marked stale, and the next repair stops with EST-0104
-# until the placement estimates are made once (seen on this slice's global route, runs est_test_v1
-# to v5); the global route's estimates then replace them.
+# until the placement estimates are made once (seen on this slice's global route, runs est_tests37
+# and est_probe37, runs/probes/est_state_probe.tcl); the global route's estimates then replace them.
 proc grt_legalise_and_route {{started 0}} {
   if {!$started} {
     global_route -start_incremental
@@ -178,9 +181,9 @@ if {$::grt_report_only} {
 }
 
 # 1. CLOCK LEAVES
-# A sized leaf is timed again, and sized once more while it reads over the bar (at most two steps).
+# A sized leaf is timed again, and sized once more while it reads over the bar (GRT_CLOCK_STEPS).
 set upsized 0
-for {set round 1} {$::grt_clock_slew > 0 && $round <= 2} {incr round} {
+for {set round 1} {$::grt_clock_slew > 0 && $round <= $::grt_clock_steps} {incr round} {
   set sized_now 0
   global_route -start_incremental
   foreach leaf [grt_clock_leaves] {
