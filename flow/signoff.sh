@@ -44,7 +44,7 @@ exec python3 flow/stages.py --state build/signoff_run --cores 15 --rerun "${SIGN
 # SLICE LAYOUT
 # The flow's own make skips a step whose files are newer than its inputs, so each level starts
 # from an empty work folder.
-stage slice-place 15 10  # slice_route_10
+stage slice-place 15 20  # slice_place_37
 source $slice_make flow/rmc_slice/*.tcl flow/rmc_slice/*.sdc !flow/rmc_slice/abstract.tcl !flow/rmc_slice/grid_probe.tcl
 source flow/common/synth_check.tcl flow/common/synth_report.tcl flow/common/cell_mix.tcl flow/common/scan_swap.tcl
 source flow/common/scan_stitch.tcl flow/common/post_global_place.tcl flow/common/test_fanout.tcl
@@ -54,9 +54,10 @@ output $slice/1_2_yosys.v $slice/4_cts.odb $slice/4_cts.sdc
 run make slice-clean
 run make slice-cts SLICE_THREADS=15
 
-# The two detailed routes peak at 23 GB each (slice_route_10, top_route_24) on a 47 GB machine, so
-# each one runs alone, on every core.
-stage slice-route 15 77  # slice_route_10: 15.0 CPU hours of routing, at 85% of 15 cores
+# The two detailed routes peak at 23 to 27 GB each (slice_route_37, top_route_24) on a 47 GB machine,
+# so each one runs alone, on every core. The slice's global route repairs slew and clock slew before
+# the detailed route (flow/rmc_slice/grt_electrical.tcl).
+stage slice-route 15 83  # slice_route_37: global route with its repair, and 14.9 CPU hours of routing
 after slice-place
 source $slice_make
 output $slice/5_3_fillcell.odb $slice/5_route.sdc

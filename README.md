@@ -76,6 +76,7 @@ Closed:
 
 Open, largest first (the list with figures is `signoff/pending`):
 
+- `make signoff` builds the top without the ECO on the routed top (whose edits name cells of top_route_r6), on the slice that it builds itself, and that top has not been signed off on this machine. The top's pending rows and its figures in `runs/signoff.csv` are rmc_top_r9's (top_route_r6 after its ECO, with slice_reroute16's views), so at the top a `make signoff` run differs from them: its setup, hold, port skew and power are not known here, and it may fail items that no pending row covers. rmc_top_r9's recorded power, 14.08 mW, leaves out the eight slices, since no run of the slice had judged the slice GDS that it read (its note: the slice's power is only what Liberty states); rmc_top_close read 397.21 mW with them. The top's placement stage on slice_route_37's views reached its clock tree and was stopped for the slice's next route (top_place_37).
 - The top after its ECO (top_eco_r9 with top_reroute_r9, run rmc_top_r9) fails sign-off's hold: -81.4 ps at FF at 31 endpoints (-33.4 ps at SS, -65.4 ps at TT), worst the scan link `init_done_seen[1]` to `u_lease.walk_done[119]`/SI, whose launch register sits on the leaf that the ECO moved to a nearer tree net (clock at 0.344 ns at FF) and whose capture register on `clkbuf_leaf_157_clk_regs` (0.503 ns, 128 um from its tree driver); the ECO's own timing before the route read hold +5.1 ps. Also open there: port skew 69.6 ps at SS at 2 of 876 registers (91.2 before), 3 slew pins (worst `fanout_tree_0_1_49/A` 0.4469 ns at FF; the net has not been read), `pwr_sw_en` output setup -0.5 ps, and 147 routing-rule markers (corner spacing and end-of-line on M2 to M5, 5 metal spacing on M4) of the same kind as the slice's. Its first LVS run compared a top GDS that held the slice before its reroute. Flat timing has not run on it.
 - The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A next round that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`, slice_reroute17) left 5 routing markers at 2 places by sign-off's routing check alone (rmc_slice_r17_routing); its drc and full sign-off have not run. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice is therefore not signed off on this machine, and the top's levels check needs a passing slice run.
 - The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) failed sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) before its electrical ECO (rmc_slice_r13); the ECO (`make slice-eco-electrical SLICE_ECO_HELD_ROUTE=1`) and the reroute of sign-off's markers (`make slice-reroute`) mend both (rmc_slice_r15, rmc_slice_r16), but neither stage is in `make signoff`, which therefore rebuilds the slice of slice_route_13.
@@ -84,7 +85,7 @@ Open, largest first (the list with figures is `signoff/pending`):
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
 - The last full sign-off of the top (rmc_top_close, before the ECO) fails on port skew (116.6 ps at SS), setup at SS (-55.2 ps at 37 endpoints), hold at FF (-4.6 ps at 5) and slew (6 pins at SS); `signoff/pending` lists them with both runs' figures.
 - Flat timing on the top after its ECO misses: setup -62.0 ps at slow and hold -18.7 ps at fast inside the hierarchy, and boundary hold -0.1 ps at fast (flat_eco1); where the worst internal paths lie was not read. The clock report with extracted parasitics ran on it (`runs/top_clocks_eco1.txt`).
-- `make signoff` plans 7 h 07 min (`SIGNOFF_DRY_RUN=1`; 6 h 41 min with `SIGNOFF_TOP_VIEWS=route`) now that the clock edits are made at the global route and the ECO stage is out of the plan, over the 6 h target, and has not run from end to end; the release has not been made.
+- `make signoff` plans 7 h 23 min (`SIGNOFF_DRY_RUN=1`, with the slice's placement and route stages at the 20 and 83 min of slice_place_37 and slice_route_37), over the 6 h target; its slice stages ran here by hand with its commands (slice_place_37 to rmc_slice_38), its top stages have not run, and the release has not been made.
 - The sensor's place and connections in the keep-out (integration notes, section Open items).
 
 ## Building
@@ -95,8 +96,9 @@ Results go to `build/`, which is not committed.
 | command | what it does |
 |---|---|
 | `make bench` | `signoff run --only lock,design,bench` on the top |
-| `make signoff` | both levels from this checkout to GDS, ECOs included, `signoff run` on the slice and then the top, and the project's own checks; it takes hours and runs outside CI |
-| `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | the slice through placement, its clock tree, routing or GDS |
+| `make signoff` | both levels from this checkout to GDS (the slice with its electrical repair at the global route; none of the stages on a routed database below, so neither level's ECO), `signoff run` on the slice and then the top, and the project's own checks; it takes hours and runs outside CI |
+| `make slice-place`, `slice-cts`, `slice-route`, `slice-final` | the slice through placement, its clock tree, routing or GDS; its global route ends with the electrical repair of `flow/rmc_slice/grt_electrical.tcl` (clock leaves over `GRT_CLOCK_SLEW` one size up, slew repaired again, timing repaired again without buffer removal) |
+| `make slice-grt-again` | the slice's global route alone, from its clock tree; with `GRT_ELECTRICAL_REPORT=1` the repair only reports the worst clock leaves and signal pins |
 | `make slice-abstract`, `slice-cts-views`, `slice-views` | the slice's views for the top: placed, after its tree, or from the extracted parasitics (one corner a run) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | the top through placement, its clock tree, global route (with the clock edits of `eco_clock.tcl`, slew and setup repair in `func`, then hold repair), routing or GDS, on the newest slice views or those that `TOP_SLICE_VIEWS` names |
 | `make handoff` | the hand-off views of each level into `build/handoff/<level>/` (`make handoff-slice` and `handoff-top` build one; each first empties its folder, and `HANDOFF=build/<folder>` writes elsewhere): GDS, LEF, Liberty at SS, TT and FF, netlists with and without supply pins, SPEF a corner, SDC for `func`, `shift` and `capture`, UPF, and a manifest with checksums, the commit and whether tracked files were modified. Each level needs a sign-off run of its current final database: `HANDOFF_SLICE_SPEF` and `HANDOFF_TOP_SPEF` name that run's `parasitics` folder, whose `report.json` must list the database's checksum. A top built in another work folder is named by its absolute path (`TOP_WORK=$PWD/build/rmc_top_close`), and the top's models read the slice views that `TOP_SLICE_VIEWS` names, which must be those its sign-off read. It takes about 6 min, two sessions of `HANDOFF_THREADS` (default 2) at a time. The three SPEF files hold the one extraction that sign-off makes, under each corner's name. LEF, Liberty, SDC, UPF and the manifest are committed under `views/` (`make handoff-views`) |
@@ -115,7 +117,7 @@ Stages on a routed database and checks:
 | `make slice-eco`, `top-eco` | the scripted ECO stage (`flow/common/eco.tcl`): the design's own edits (`TOP_ECO_DESIGN_TCL` after `eco_ports.tcl`, such as `eco_slice_master.tcl` and `eco_cell_moves.tcl`; `TOP_ECO_TIMING_TCL`, such as `eco_clock_leaf.tcl`), slew, setup and hold repair on sign-off's extraction (`TOP_ECO_SPEF`) in `func`, legalisation with unchanged cells locked, and routing of the touched nets (with `TOP_ECO_ROUTE_TOUCHED=1` only those, else every net); a router stopped on a pin without an access point starts a new session with that pin's net off its wires (`flow/common/eco_attempts.sh`); with `TOP_ECO_HELD_ROUTE=1` (or `SLICE_ECO_HELD_ROUTE=1` on `slice-eco-electrical`) the route runs in a session of its own (`flow/common/eco_route.py`) with every other routed net held as fixed metal, nets by the changed cells and nets on ports routed again, and each held net's wires counted back; `slice-final-again` or `top-final-again` then finishes from it |
 | `make slice-reroute`, `top-reroute` | the nets of routing markers laid again on the routed database with every other net held (`reroute_markers` in `flow/common/rules.mk`: `flow/common/marker_nets.py`, then `eco_route.py` with `ECO_ROUTE_UNROUTE=1`); `SLICE_REROUTE_FROM` or `TOP_REROUTE_FROM` names sign-off's routing list (`routing/violations.txt` of a run) or a router's report; `slice-final-again` or `top-final-again` then finishes from it. `ECO_ROUTE_SWEEP=1` on the held route adds a last router pass with every net ordinary (`flow/common/route_sweep.tcl`), off by default (measured slow, see Open) |
 | `make eco-route-cases` | the bad inputs that must stop the held-wire route and the sweep, and the reading of a stopped router's pin (`tests/cases/eco_route.sh`, on the routed slice) |
-| `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; it has not finished a route (see Open) |
+| `make slice-eco-electrical` | the slice's electrical ECO (`flow/rmc_slice/eco_electrical.tcl` through `eco.tcl`, with `ECO_ROUTE_TOUCHED=1`) on sign-off's extraction (`SLICE_ECO_PARASITICS`): clock leaves whose clock pins read over 78 ps at SS get a larger buffer, then slew and hold repair; routed with every other net held it leaves routing-rule markers where new wires meet held ones (rmc_slice_r15, rmc_slice_r16), and the slice's global route now makes its two edits before detailed routing |
 | `make slice-vt-swap`, `top-vt-swap` | the threshold-voltage swap (`flow/common/vt_swap.tcl`), timed on sign-off's extraction (`SLICE_SWAP_PARASITICS`, `TOP_SWAP_PARASITICS`); not yet run on a routed top |
 | `make slice-tag-vias`, `slice-tag-cases` | the tag SRAM vias of the current flow (72 nm M4 pads) on a slice routed before them, and the bad input that must stop it |
 | `make top-grid-eco`, `top-grid-cases` | the bump grid of the current flow (M8 and M9 bands of straps of at most 2 um, and the bump pins) on a top routed before it, and the bad inputs that must stop it |
