@@ -16,8 +16,9 @@ The design is not signed off.
 The top's RTL changed at commit 9b62d0b (four repairs: the register handshake across both resets, the counter clears and `pwr_sw_en` in test mode; design review rows R6); the repaired top routed clean (top_route_r6) failed sign-off (rmc_top_r6: setup -30.4 ps at SS, hold -6.8 ps at FF, port skew 91.2 ps, 3 slew pins, 1 capacitance pin, VSS drop 2.01%, and the slice LEF).
 Its ECO (the slices on the present LEF, two clock buffers off the rail's end, a leaf on a nearer tree net, slew, setup and hold repair), routed with every other net held (top_eco_r9) and its last 4 router markers laid again (top_reroute_r9, 0 violations in the router), now passes sign-off's setup, capacitance, VSS drop (1.36%) and slice-LEF checks, and fails hold (-81.4 ps at FF, a scan link from a register on the moved leaf), port skew (69.6 ps), 3 slew pins, `pwr_sw_en` output setup (-0.5 ps), 147 routing-rule markers and 39 DRC spacing markers where the nets it laid meet held ones (rmc_top_r9, with LVS passing once the slice's new GDS was merged, rmc_top_r9_lvs; `runs/top_repairs.rst`).
 The rows marked "before the repairs" are of the RTL before that change (rmc_top_close, eco1).
-The slice's RTL is unchanged and it was signed off (SIGNOFF PASS, rmc_slice_close on slice_tag_12), but that database went with the old machine's build folder; the slice rebuilt from the committed files (slice_route_13) failed sign-off's slew and clock slew (rmc_slice_r13).
-Its electrical ECO, routed with every other net held (slice_eco_15d), and a reroute of the nets of sign-off's 160 routing markers on it (slice_reroute16), pass 27 sign-off checks, slew, clock slew, slack, LVS, IR and the rebuilt check with hand-off views among them, and fail routing (47 rule markers) and DRC (2 M4 spacing markers) at places where the nets laid again meet held ones (rmc_slice_r16).
+The slice is signed off: SIGNOFF PASS, 29 checks, with its hand-off views (rmc_slice_38 on slice_route_38, built by `make signoff`'s slice stages, run with its commands).
+Its global route now repairs the slew and clock slew that the slice of slice_route_13 failed (rmc_slice_r13), before detailed routing (`flow/rmc_slice/grt_electrical.tcl`), so the router lays every wire; the ECO and reroutes on the routed slice (slice_eco_15d, slice_reroute16, rmc_slice_r16) are no longer its path.
+`make signoff` builds the top without the top's ECO, and that top has not been signed off: the top's figures above and its pending rows are rmc_top_r9's (see Open).
 Figures are from the runs and commits named, as of the commit that carries this text.
 Only a run that prints SIGNOFF PASS counts as signed off.
 
@@ -29,24 +30,24 @@ SRAM timing rests on typical-only models with a 10% derate, and SRAM power on es
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (with the outline goal and the hand-off views' rebuilt check) on slice_tag_12; the slice rebuilt on a new machine (slice_route_13) fails electrical (slew) and clocks (clock slew at TT); after its electrical ECO and a reroute of sign-off's routing markers (slice_reroute16): SIGNOFF FAIL, 27 checks pass (rebuilt, slack, electrical, clocks, lvs, ir, gatesim, mutants among them), routing (47 rule markers, 160 before the reroute) and drc (2 M4 spacing markers, 12 before) fail where nets laid again meet held ones | rmc_slice_close; rmc_slice_r13; rmc_slice_r15; rmc_slice_r16 | 7d74b2a; b7f1720; b793e29; 4bb2064 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (the outline goal and the hand-off views' rebuilt check among them) on slice_route_38, `make signoff`'s slice stages with the repair at the global route (`runs/signoff_slice_38.txt`); with two sizing steps at a leaf (slice_route_37) IR failed, VSS 0.405%; without the repair (slice_route_13) electrical (slew) and clocks (clock slew at TT) failed; SIGNOFF PASS, 30 checks, on slice_tag_12 on the old machine | rmc_slice_38; rmc_slice_37; rmc_slice_r13; rmc_slice_close | c28ee46; 6b3b821; b7f1720; 7d74b2a |
 | top sign-off | SIGNOFF PASS | after its ECO (top_reroute_r9): SIGNOFF FAIL, 20 checks pass (setup, clock slew, capacitance, VSS drop and the slice LEF among them, the last three failing only on their stale pending rows); fails hold, port skew, slew, `pwr_sw_en` output setup, routing (147 rule markers), drc (39 spacing markers, and the slice cell drawn as before its reroute), lvs (the same cell; LVS passes on the top's GDS merged again, rmc_top_r9_lvs), rebuilt (no hand-off views of this top) and levels (no passing slice run) (`runs/signoff_top_r9.txt`); repaired RTL before the ECO: SIGNOFF FAIL, 23 checks pass (rmc_top_r6); before the repairs: SIGNOFF FAIL, 27 checks pass | rmc_top_r9; rmc_top_r9_lvs; rmc_top_r6; rmc_top_close | 4bb2064; 882e789; 61629ca; aa6e9a2 |
 | repaired top at global route, with global-route parasitics | at least 0 | setup in `func` at SS -79.9 ps before the clock edits and repair, +11.9 ps after; hold in the flow's mode -29.9 ps before its repair, +10.0 ps after 1,245 hold buffers, which leave setup at -46.1 ps in the flow's mode (`func` after them not measured); host response gate's registers +0.1 ps from the mean at SS after one delay buffer (-20.0 before); no overflow | top_grt_r6b (`runs/top_repairs.rst`) | d1ddc01 |
-| slice setup, SS / TT / FF | at least 0 | +16.4 / +135.0 / +181.0 ps (slice_tag_12); after the ECO and reroute +6.9 / +129.2 / +184.4 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
-| slice hold, SS / TT / FF | at least 0 | +9.5 / +7.9 / +3.3 ps (slice_tag_12); after the ECO and reroute +21.7 / +16.4 / +7.7 ps | rmc_slice_tag12; rmc_slice_r16 | 943d997; 4bb2064 |
+| slice setup, SS / TT / FF | at least 0 | +11.0 / +130.0 / +184.6 ps (slice_route_38); +16.4 / +135.0 / +181.0 ps (slice_tag_12) | rmc_slice_38; rmc_slice_tag12 | c28ee46; 943d997 |
+| slice hold, SS / TT / FF | at least 0 | +21.1 / +12.5 / +4.9 ps (slice_route_38); +9.5 / +7.9 / +3.3 ps (slice_tag_12) | rmc_slice_38; rmc_slice_tag12 | c28ee46; 943d997 |
 | top setup at SS | at least 0 | after the ECO: met at every corner, output `pwr_sw_en` -0.5 ps; repaired RTL before the ECO: -30.4 ps (5 endpoints, -0.071 ns), `pwr_sw_en` -3.8 ps; before the repairs: -55.2 ps (37 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
 | top hold at FF | at least 0 | after the ECO: -81.4 ps (31 endpoints, -0.354 ns), also -65.4 ps at TT and -33.4 ps at SS (a scan link from the moved leaf); repaired RTL before the ECO: -6.8 ps (10 endpoints, -0.026 ns); before the repairs: -4.6 ps (5 endpoints) | rmc_top_r9; rmc_top_r6; rmc_top_close | 4bb2064; 61629ca; aa6e9a2 |
 | top after its ECO, timing groups only (not DRC clean) | at least 0; port skew 58.8 ps | setup -12.2 ps at SS (7 endpoints), +121.1 / +190.7 ps at TT / FF; hold +9.2 / +9.6 / +1.2 ps; port skew 57.7 ps at SS; no slew over 0.32 ns | rmc_top_eco_timing (eco1) | fc79e42 |
-| DRC, slice and top | clean | slice 0 on slice_tag_12 (56 of 280 windows), 2 M4 spacing markers after its ECO and reroute; top 0 judged markers before its ECO (579 of 2,891 windows, rmc_top_close), 39 spacing markers after it (34 M4.S.2, 3 M2.S.6, 2 M5.S.2) | rmc_slice_close; rmc_slice_r16; rmc_top_close; rmc_top_r9 | 7d74b2a; 4bb2064; aa6e9a2; 4bb2064 |
-| LVS, slice and top | clean | traced clean (the kit has no LVS deck): slice after its ECO and reroute, top after its ECO with the slice's GDS merged again | rmc_slice_r16; rmc_top_r9_lvs; rmc_slice_close; rmc_top_close | 4bb2064; 882e789; 7d74b2a; aa6e9a2 |
-| slew, slice and top | 0.32 ns | slice no pin over (slice_tag_12), 23 pins at SS on slice_route_13, none over after its ECO (rmc_slice_r15, rmc_slice_r16); top 3 pins at every corner after its ECO, worst 0.4469 ns at FF (rmc_top_r9; 3 at TT and FF before it, rmc_top_r6), and no pin over the capacitance limit (1 before) | rmc_slice_close; rmc_slice_r13; rmc_slice_r16; rmc_top_r9; rmc_top_r6 | 7d74b2a; b7f1720; 4bb2064; 4bb2064; 61629ca |
-| clock slew at TT, slice and top | 60 ps | slice 54.8 ps (slice_tag_12), 66.5 ps on slice_route_13, 58.6 ps after its ECO and reroute; top 46.8 ps before its ECO, 34.3 ps after it | rmc_slice_tag12; rmc_slice_r13; rmc_slice_r16; rmc_top_close; rmc_top_r9 | 943d997; b7f1720; 4bb2064; aa6e9a2; 4bb2064 |
+| DRC, slice and top | clean | slice 0 on slice_route_38 (56 of 280 windows; 2 M4 spacing markers after the ECO and reroute of slice_reroute16, rmc_slice_r16); top 0 judged markers before its ECO (579 of 2,891 windows, rmc_top_close), 39 spacing markers after it (34 M4.S.2, 3 M2.S.6, 2 M5.S.2) | rmc_slice_38; rmc_slice_r16; rmc_top_close; rmc_top_r9 | c28ee46; 4bb2064; aa6e9a2; 4bb2064 |
+| LVS, slice and top | clean | traced clean (the kit has no LVS deck): slice_route_38, top after its ECO with the slice's GDS of slice_reroute16 merged again | rmc_slice_38; rmc_top_r9_lvs; rmc_slice_close; rmc_top_close | c28ee46; 882e789; 7d74b2a; aa6e9a2 |
+| slew, slice and top | 0.32 ns | slice no pin over on slice_route_38 (23 pins at SS on slice_route_13, without the repair at the global route); top 3 pins at every corner after its ECO, worst 0.4469 ns at FF (rmc_top_r9; 3 at TT and FF before it, rmc_top_r6), and no pin over the capacitance limit (1 before) | rmc_slice_38; rmc_slice_r13; rmc_top_r9; rmc_top_r6 | c28ee46; b7f1720; 4bb2064; 61629ca |
+| clock slew at TT, slice and top | 60 ps | slice 52.8 ps on slice_route_38 (66.5 ps on slice_route_13 without the repair at the global route); top 46.8 ps before its ECO, 34.3 ps after it | rmc_slice_38; rmc_slice_r13; rmc_top_close; rmc_top_r9 | c28ee46; b7f1720; aa6e9a2; 4bb2064 |
 | slice clock tree at SS (own report, extracted) | recorded | insertion 161.2 to 364.5 ps (mean 313.6), flop skew 85.0 ps, clock-pin slew 77.4 ps at SS | slice_clocks_tag12 (`make slice-clocks`, `runs/slice_clocks_tag12.txt`) | fc79e42 |
-| port-register skew at SS, slice and top | 58.8 ps | slice 25.1 ps (27.4 ps after its ECO and reroute); top after its ECO 69.6 ps at 2 of 876 registers, 91.2 ps at 4 before it, 116.6 ps at 138 before the repairs | rmc_slice_tag12; rmc_slice_r16; rmc_top_r9; rmc_top_r6; rmc_top_close | 943d997; 4bb2064; 4bb2064; 61629ca; aa6e9a2 |
+| port-register skew at SS, slice and top | 58.8 ps | slice 28.7 ps (slice_route_38); top after its ECO 69.6 ps at 2 of 876 registers, 91.2 ps at 4 before it, 116.6 ps at 138 before the repairs | rmc_slice_38; rmc_top_r9; rmc_top_r6; rmc_top_close | c28ee46; 4bb2064; 61629ca; aa6e9a2 |
 | top clock tree at SS (own report, extracted) | recorded | repaired top: insertion 340.2 to 724.6 ps (mean 624.0), flop skew 169.1 ps, clock-pin slew 80.2 ps at SS (`runs/top_clocks_r6.txt`) | top_clocks_r6 (`make top-clocks` on top_route_r6 with rmc_top_r6's extraction) | fda2b4f |
-| static IR drop, slice | 0.4% | VDD 0.298%, VSS 0.301% (slice_tag_12); 0.342% after its ECO and reroute | rmc_slice_close; rmc_slice_r16 | 7d74b2a; 4bb2064 |
+| static IR drop, slice | 0.4% | 0.345% on slice_route_38; 0.405% at VSS on slice_route_37, whose leaf clkbuf_leaf_225 took a second sizing step to BUFx24 | rmc_slice_38; rmc_slice_37 | c28ee46; 6b3b821 |
 | static IR drop, top | 2%, and 3% at 1.25 times the workload with the slice's | after the ECO: VSS 1.36%, VDD_AON 1.43%, VDD_SW met (rmc_top_r9, 4bb2064); repaired top before it: VSS 2.0144% (rmc_top_r6, 61629ca); before the repairs: VDD_AON 1.50%, VDD_SW 1.69%, VSS 1.51%; with the slice at 1.25 times: VDD_SW 2.48%, VSS 2.26%, VDD_AON 1.87% (rmc_top_close, rmc_slice_close, aa6e9a2) | rmc_top_r9; rmc_top_r6; rmc_top_close, rmc_slice_close | 4bb2064; 61629ca; aa6e9a2 |
-| power at the workload, TT | recorded | slice 47.95 mW, top 397.2 mW with its slices | rmc_slice_close; rmc_top_close | 7d74b2a; aa6e9a2 |
+| power at the workload, TT | recorded | slice 47.96 mW (slice_route_38); top 397.2 mW with its slices (rmc_top_close); rmc_top_r9 recorded 14.08 mW, the top alone, since no slice run had judged the slice GDS it read | rmc_slice_38; rmc_top_close; rmc_top_r9 | c28ee46; aa6e9a2; 4bb2064 |
 | slice utilization | 52% | 52.4% | rmc_slice_tag12 | 943d997 |
 | synthesized cells (size check) | slice 72,000, top 48,000 | slice 45,789, top 46,293 | rmc_slice_tag12; rmc_top_close | 943d997; aa6e9a2 |
 | SLVT share | at most 28% | slice 7.7% placed, top 5.2% placed; top after its ECO 4.4% of 64,131 cells | slice_place_3; top_place_8; eco1 | 6110af5; bb3429c; fc79e42 |
@@ -67,7 +68,7 @@ Closed:
 - the specification, the review table and the protocol models
 - the RTL of both levels at full size, the reference model and the self-checking testbench with its mutants and coverage in CI
 - the constraints of the three modes, the UPF and its clamp check
-- the slice, routed clean and signed off with the outline goal and its hand-off views (rmc_slice_close)
+- the slice, routed clean and signed off with the outline goal and its hand-off views (rmc_slice_close on the old machine; rmc_slice_38 on this one, by `make signoff`'s slice stages)
 - the closing top (RTL with `mem_rsp_ready`'s own register and the lease unit's held operands, runs `top_*_close`), routed clean and through a full sign-off run (rmc_top_close): DRC, IR, LVS, clock slew and output setup now pass (record `runs/top_closing.rst`)
 - the gate-level checks on the closing netlists, and the hand-off views of both levels (`make handoff`, committed under `views/`)
 - the outline, the bump map and the RTL freeze (specification, section Freeze)
@@ -78,8 +79,8 @@ Open, largest first (the list with figures is `signoff/pending`):
 
 - `make signoff` builds the top without the ECO on the routed top (whose edits name cells of top_route_r6), on the slice that it builds itself, and that top has not been signed off on this machine. The top's pending rows and its figures in `runs/signoff.csv` are rmc_top_r9's (top_route_r6 after its ECO, with slice_reroute16's views), so at the top a `make signoff` run differs from them: its setup, hold, port skew and power are not known here, and it may fail items that no pending row covers. rmc_top_r9's recorded power, 14.08 mW, leaves out the eight slices, since no run of the slice had judged the slice GDS that it read (its note: the slice's power is only what Liberty states); rmc_top_close read 397.21 mW with them. The top's placement stage on slice_route_37's views reached its clock tree and was stopped for the slice's next route (top_place_37).
 - The top after its ECO (top_eco_r9 with top_reroute_r9, run rmc_top_r9) fails sign-off's hold: -81.4 ps at FF at 31 endpoints (-33.4 ps at SS, -65.4 ps at TT), worst the scan link `init_done_seen[1]` to `u_lease.walk_done[119]`/SI, whose launch register sits on the leaf that the ECO moved to a nearer tree net (clock at 0.344 ns at FF) and whose capture register on `clkbuf_leaf_157_clk_regs` (0.503 ns, 128 um from its tree driver); the ECO's own timing before the route read hold +5.1 ps. Also open there: port skew 69.6 ps at SS at 2 of 876 registers (91.2 before), 3 slew pins (worst `fanout_tree_0_1_49/A` 0.4469 ns at FF; the net has not been read), `pwr_sw_en` output setup -0.5 ps, and 147 routing-rule markers (corner spacing and end-of-line on M2 to M5, 5 metal spacing on M4) of the same kind as the slice's. Its first LVS run compared a top GDS that held the slice before its reroute. Flat timing has not run on it.
-- The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A next round that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`, slice_reroute17) left 5 routing markers at 2 places by sign-off's routing check alone (rmc_slice_r17_routing); its drc and full sign-off have not run. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice is therefore not signed off on this machine, and the top's levels check needs a passing slice run.
-- The rebuilt slice (slice_route_13, place and route at 12 threads where slice_tag_12's ran at 15) failed sign-off's slew (23 pins over 0.32 ns at SS) and clock slew (66.5 ps at TT) before its electrical ECO (rmc_slice_r13); the ECO (`make slice-eco-electrical SLICE_ECO_HELD_ROUTE=1`) and the reroute of sign-off's markers (`make slice-reroute`) mend both (rmc_slice_r15, rmc_slice_r16), but neither stage is in `make signoff`, which therefore rebuilds the slice of slice_route_13.
+- The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A next round that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`, slice_reroute17) left 5 routing markers at 2 places by sign-off's routing check alone (rmc_slice_r17_routing); its drc and full sign-off have not run. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice no longer takes this path: its global route makes the same edits before detailed routing (rmc_slice_38).
+- The project's own gate-level runs (scan shift, four-state reset, power-down) and flat timing have not run on slice_route_38's netlist; sign-off's gatesim passed on it (rmc_slice_38).
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
