@@ -293,8 +293,13 @@ proc eco_clock::early {} {
     regsub -all {[^A-Za-z0-9_]} $name _ stem
     # The move leaves the estimates out of step with the netlist (EST-0104 at insert_buffer), so the
     # calling stage's estimate (ECO_CLOCK_ESTIMATE: placement or global_routing) is made again first.
+    # The global route's estimate alone stops with EST-0104 after an odb edit until the placement
+    # estimate has been made once (runs est_tests37 and top_place_39; runs/probes/est_state_probe.tcl).
     set estimate [env ECO_CLOCK_ESTIMATE ""]
     if {$estimate ne ""} {
+      if {$estimate ne "placement"} {
+        estimate_parasitics -placement
+      }
       estimate_parasitics -$estimate
     }
     set links [scan_links $inst]

@@ -40,6 +40,9 @@ if {$grt_clock_edit ne "" || $grt_setup_passes > 0} {
   if {$grt_clock_edit ne ""} {
     set ::env(ECO_CLOCK_ESTIMATE) global_routing
     source $grt_clock_edit
+    # The edits are made partly through odb, after which the global route's estimate needs the
+    # placement estimate first (EST-0104; eco_clock.tcl).
+    estimate_parasitics -placement
     estimate_parasitics -global_routing
   }
   if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
