@@ -98,7 +98,7 @@ output $slice/rmc_slice.lef $slice/rmc_slice_slow.lib $slice/rmc_slice_fast.lib 
 run make slice-final-again slice-views SLICE_THREADS=4
 
 # TOP LAYOUT
-stage top-place 11 43  # top_synth, top_floorplan24, top_place, top_cts24, top_grt_23, top_grt_26's hold repair
+stage top-place 11 45  # top_place_39 to its clock tree (about 21 min) and top_grt_39 (24 min)
 after $top_start
 source $top_make flow/rmc_top/*.tcl flow/rmc_top/*.sdc flow/rmc_top/bumps.csv
 source !flow/rmc_top/eco_ports.tcl !flow/rmc_top/grid_eco.tcl !flow/rmc_top/pre_final_report.tcl
@@ -112,7 +112,7 @@ output $top/1_2_yosys.v $top/5_1_grt.odb $top/5_1_grt.sdc $top/route.guide build
 run rm -rf $top_work/results $top_work/logs $top_work/reports $top_work/objects $top_work/slice_lef_at_synthesis.md5
 run make top-grt TOP_THREADS=11 $top_early
 
-stage top-route 15 140  # top_route_24: 28.4 CPU hours at 81% of 12 threads, here of 15
+stage top-route 15 109  # top_route_39: 22.4 CPU hours in 1 h 49 min at 15 threads
 after top-place slice-layout
 wait slice-final
 source $top_make
@@ -121,7 +121,7 @@ run make top-drt-again TOP_THREADS=15 $top_early
 
 # The clock edits and the setup repair are made at the global route (post_global_route.tcl). The ECO
 # on the routed top (make top-eco) is left out, since its detailed route redoes every net (eco1).
-stage top-final 10 4  # top_final24b
+stage top-final 10 3  # top_route_39's final stage
 after top-route slice-final
 source $top_make flow/rmc_top/pre_final_report.tcl
 output $top/6_final.odb $top/6_final.v $top/6_final.sdc $top/6_final.gds
@@ -140,7 +140,7 @@ output build/handoff/rmc_slice/manifest.tsv
 run signoff run signoff/rmc_slice.toml --only parasitics -j 2 --out $out/rmc_slice_final_extraction
 run make handoff-slice HANDOFF_THREADS=2 HANDOFF_SLICE_SPEF=$out/rmc_slice_final_extraction/parasitics
 
-stage top-handoff 4 20  # top_route_24's views: about 4 min; the extraction: no time on record
+stage top-handoff 4 10  # top_route_39: extraction and views in 7 min, the extraction at -j 8
 after top-final slice-final
 source Makefile flow/common/handoff.mk flow/handoff/* flow/rmc_top/rmc_top.sdc flow/rmc_top/rmc_top.upf
 source signoff/rmc_top.toml signoff/rmc_top.limits.toml designs/rmc_top.json
@@ -161,7 +161,7 @@ output $out/rmc_slice/parasitics/SS.spef $out/rmc_slice/parasitics/FF.spef
 output $out/rmc_slice/ir/VDD.voltage.csv $out/rmc_slice/ir/VSS.voltage.csv
 run signoff run signoff/rmc_slice.toml -j 5 --out $out/rmc_slice
 
-stage top-signoff 15 62  # rmc_top_route24
+stage top-signoff 15 60  # rmc_top_39
 after top-place slice-final top-final top-handoff slice-signoff
 source signoff/rmc_top.toml signoff/rmc_top.limits.toml signoff/pending designs/rmc_top.json
 source flow/rmc_top/rmc_top.sdc $design
@@ -186,7 +186,7 @@ output build/rmc_slice/clock_report.txt build/rmc_top/clock_report.txt
 run make slice-clocks top-clocks $top_final
 
 # The gate-level runs share their cell models (build/gates/cells), so they go one after another.
-stage scan-shift 4 4  # gates_route23_scan
+stage scan-shift 4 6  # gates_39, beside a sign-off run
 after slice-final top-final
 wait top-signoff
 source $gates
@@ -200,7 +200,7 @@ source $gates
 output build/gates/reset/reset.log
 run $netlists bash tests/gates/run.sh reset
 
-stage power-down 1 6  # gates_route23_power
+stage power-down 1 8  # gates_39, beside a sign-off run
 after slice-final top-final
 wait reset
 source $gates

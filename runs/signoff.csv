@@ -35,16 +35,16 @@ rmc_top,bench_read_hit_latency_idle_cycles,11
 rmc_top,bench_read_hit_latency_max_cycles,11
 rmc_top,bench_victim_reread_next_cycle,5
 rmc_top,bench_victim_rewrite_next_cycle,4
-rmc_top,cell_area_um2,12159.4
+rmc_top,cell_area_um2,12175.2
 rmc_top,core_area_um2,283886
 rmc_top,die_area_um2,286202
 rmc_top,excepted_endpoints,627
 rmc_top,exceptions,14
-rmc_top,hold_slack_ns,-0.081375
+rmc_top,hold_slack_ns,-0.006201
 rmc_top,max_delays_ns,1.176
 rmc_top,period_ns,1.176
-rmc_top,power_mw,14.0775
-rmc_top,setup_slack_ns,-0.000528
+rmc_top,power_mw,397.73
+rmc_top,setup_slack_ns,-0.009436
 rmc_top,synth_cells,49986
-rmc_top,timed_endpoints,122778
-rmc_top,wire_length_um,1.13958e+06
+rmc_top,timed_endpoints,122775
+rmc_top,wire_length_um,1.14028e+06
