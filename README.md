@@ -81,7 +81,7 @@ Open, largest first (the list with figures is `signoff/pending`):
 - The top that `make signoff` builds (top_route_39, on slice_route_38's views) misses three items, each a row of `signoff/pending` (figures of rmc_top_39q and rmc_top_39): hold at FF -6.2 ps at 23 endpoints (TNS -0.049 ns), worst the scan link into `u_ingress.spine_wdata[110]`, whose capture leaf (`clk_leaf_buf_90`) arrives 78 ps after its launch's, where the global route's hold repair had read +8.1 ps on its own estimate; `pwr_sw_en` output setup -9.4 ps at SS, its launch register clocked 68 ps after the register the budget counts from; and port skew 63.7 ps at SS at 2 of 876 port registers (`u_power_seq.in_flight[1]`; TT and FF pass). No stage of `make signoff` repairs on the routed top, so these stay until the global route's repairs leave room for them. The setup path that an earlier build of this flow failed at SS, `mem_req_ready` to the enable of `u_egress_arbiter.u_port_gate`'s copies, is met on this one: +36.3 ps at SS on sign-off's extraction (`runs/probes/icg_enable_39.txt`).
 - The top after its ECO on top_route_r6 (top_reroute_r9, run rmc_top_r9) is not what `make signoff` builds; it failed hold (-81.4 ps at FF, a scan link from the leaf that the ECO moved), port skew (69.6 ps), 3 slew pins, `pwr_sw_en` output setup (-0.5 ps), and 147 routing-rule markers and 39 DRC spacing markers where the nets that its held-wire route laid meet held ones.
 - The held-wire ECO route's output is not clean by sign-off: where a net that it lays meets a held net, sign-off's routing check finds corner-spacing, end-of-line and some metal-spacing markers that the held session's router did not report (it seems not to judge all of them against the held nets' special wires; inferred from the markers, not read in the router). Laying again the nets of those markers, with the rest held, leaves fewer markers of the same kind (the slice: 160, then 47, with 2 DRC spacing markers, rmc_slice_r16); each such reroute also lays the nets on ports again, since held port nets crashed the router. A next round that keeps the port nets as ordinary routed nets (`ECO_ROUTE_PORTS=keep`, slice_reroute17) left 5 routing markers at 2 places by sign-off's routing check alone (rmc_slice_r17_routing); its drc and full sign-off have not run. A last router pass with every net ordinary (`ECO_ROUTE_SWEEP=1`) took 52 min and 22 GB for its first pass on the slice and found 1,234 markers where sign-off found 160, so it is off. The slice no longer takes this path: its global route makes the same edits before detailed routing (rmc_slice_38).
-- Flat timing on the netlists that `make signoff` builds (flat_39) misses: `pwr_sw_en` output setup -27.1 ps at slow in `func` against the flat mean arrival, hold -7.1 ps at fast (its paths not read), and boundary hold -4.9 ps at fast (`u_mem_response.mrsp_valid[1]` into slice 1, with two credit returns at -1.7 and -1.3 ps). The project's gate-level runs pass on those netlists (gates_39).
+- Flat timing on the netlists that `make signoff` builds (flat_39) misses: `pwr_sw_en` output setup -27.1 ps at slow in `func` against the flat mean arrival, hold -7.1 ps at fast (its paths not read), and boundary hold -4.9 ps at fast (`u_mem_response.mrsp_valid[1]` into slice 1, with two credit returns at -1.7 and -1.3 ps). `make flat-timing` exits 1 on them (flat_39), so a `make signoff` run would end with `SIGNOFF TARGET FAILED: flat-timing` (as `flow/stages.py` reads; not run as one command). The project's gate-level runs pass on those netlists (gates_39).
 - The bench's runs take 43 s in all, over the 40 s at which sign-off notes that gatesim and mutants become slow.
 - The bench accepts a request's fill error only up to 8 cycles after the fill's last beat, while a request can still join a fill whose completion waits for a writeback burst or another fill's completion; a long wait could make the bench fail a correct design.
 - The top after its ECO (run eco1, flow of commit fc79e42: delay buffers on the host response gate's clock, the ingress read pointer on an earlier leaf, slew, setup and hold repair) is not DRC clean: the ECO's detailed route redid every net and stopped at its pass limit with 2,618 violations, 2,591 of them on clock nets against the rails on M1 and M2. The stage now fails on such a route, and `ECO_ROUTE_TOUCHED=1` takes the guides off the nets it does not touch, since the routed database carries one on every net (slice_eco_13b). Sign-off's timing groups on it (run rmc_top_eco_timing): port skew 57.7 ps at SS (limit 58.8), hold +9.2 / +9.6 / +1.2 ps at SS / TT / FF, no slew over 0.32 ns, and setup -12.2 ps at SS at 7 endpoints (`u_ingress.check_slice[0]` into `check_error`), TT +121.1, FF +190.7 ps. Its database went with the old machine, and its clock edits now run at the global route.
